@@ -1,0 +1,538 @@
+Loop-filter front end specification
+===================================
+
+The loop-filter front end (``loop_filter_front``) is the block of the 8K VVC
+decoder that sits between reconstruction and SAO/ALF. It takes reconstructed
+4x4 luma blocks in the mapped domain, with the chroma prediction and residual
+that belong to them, and it
+
+* maps luma back to the original domain (inverse luma mapping, LMCS),
+* scales the chroma residual by the VPDU's luma-dependent scale and
+  reconstructs chroma,
+* deblocks luma and chroma, vertical edges first,
+* hands finished 4x4 blocks to SAO/ALF in the order that this document defines.
+
+The block is one flat ASAP7 level, closed at 1.0 GHz at the SS corner (0.63 V,
+100 C). This document is the reference for the RTL, the reference model and
+the testbench. The ports and registers are specified in the interface
+description (see the Interface document), and the review of the plan
+is kept in the design review table.
+
+Pictures and data order
+-----------------------
+
+Pictures are 10-bit 4:2:0 with one slice and one tile. The width ``W`` and the
+height ``H`` in luma samples are multiples of 8, with 64 <= W <= 7,680 and
+8 <= H <= 4,320. You program them in ``PIC_SIZE`` before the picture starts.
+
+Block coordinates count 4x4 luma blocks: column ``X = x/4`` from 0 to
+``Wb-1`` and row ``Y = y/4`` from 0 to ``Hb-1``, with ``Wb = W/4`` and
+``Hb = H/4``. A block carries 16 luma samples, its 2x2 Cb and 2x2 Cr samples
+(chroma rows ``2Y`` and ``2Y+1``, chroma columns ``2X`` and ``2X+1``) and the
+parameters of its left and top edges.
+
+CTUs are 128 x 128 and come in raster order. A CTU holds four 64 x 64 VPDUs,
+sent in z-order: top-left (TL), top-right (TR), bottom-left (BL) and
+bottom-right (BR). Inside a VPDU the 4x4 blocks come in raster order. A VPDU
+that the right or bottom picture edge cuts sends only the blocks inside the
+picture, and a VPDU that lies wholly outside sends nothing. The following
+names are used throughout:
+
+==========  ==============================================================
+Name        Meaning
+==========  ==============================================================
+``cx, cy``  CTU column and row
+``u``       VPDU column, ``u = 2*cx + (VPDU is TR or BR)``
+``b``       bank of a VPDU column, ``b = u mod 2``
+``w``       width of a VPDU in block columns, ``min(16, Wb - 16*u)``
+``y'``      block row inside the CTU row, ``Y mod 32``
+top VPDU    TL or TR
+bottom row  the last block row of a CTU row: ``y' = 31``, or ``Y = Hb-1``
+==========  ==============================================================
+
+Because W is a multiple of 8, ``w`` is even and at least 2.
+
+Sizing and throughput
+---------------------
+
+The block has ``LANES = 8`` luma lanes and 4 chroma lanes. A 4x4 block
+(16 luma and 8 chroma samples) is accepted every two cycles, which is called a
+*slot*. At 1.0 GHz that is 8.0 x 10^9 luma samples a second, twice 8K at
+120 fps (7,680 x 4,320 x 120 = 3.98 x 10^9). The lane count has to keep a
+block on whole cycles and each 4-line decision segment on whole filter lines,
+so 4, 8 and 16 are the only possible values, and 8 is the only one in the
+accepted range of 6 to 10.
+
+An 8K picture takes 4,147,200 cycles at one block a slot. At twice 120 fps the
+picture period is 4,166,667 cycles, which leaves 19,467 cycles between
+pictures for the drain described below. The drain of an 8K picture takes about
+2,300 cycles.
+
+``luma_per_lane_cycle`` is measured per picture as the luma samples accepted
+divided by ``LANES`` times the cycles from the picture's first accepted
+reconstruction beat to its last one, inclusive of both. The input never
+throttles inside a picture, so the figure is 1.0 whenever the source is always
+valid and the sink always ready.
+
+Function
+--------
+
+Inverse luma mapping
+~~~~~~~~~~~~~~~~~~~~
+
+When ``CTRL.lmcs_enable`` is 1, every luma sample ``Y`` (mapped domain) is
+mapped back as in ITU-T H.266, clause 8.8.2.2 (inverse mapping process for a
+luma sample):
+
+* the piece index ``i`` is the first index from ``LMCS_BINS.min_bin`` to
+  ``LMCS_BINS.max_bin`` with ``Y < LMCS_PIVOT[i+1]``, or 15 if there is none;
+* the result is ``Clip3(0, 1023, 64*i + ((INV_SCALE[i] * (Y - LMCS_PIVOT[i])
+  + 1024) >> 11))``, with the product taken as a signed value.
+
+``64*i`` is the input pivot of piece ``i`` for 10-bit video. When
+``lmcs_enable`` is 0 the luma samples pass unchanged.
+
+Chroma residual scaling and reconstruction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every chroma sample is reconstructed as
+``Clip3(0, 1023, pred + res')``. ``res'`` is the 16-bit signed residual
+``res`` unchanged, unless both ``CTRL.cres_enable`` and the block's
+``cres`` control bit are 1, in which case
+``res' = sign(res) * ((abs(res) * scale + 1024) >> 11)`` with the VPDU's
+``scale``.
+
+The scale of a VPDU comes from its neighbours, as in the reference decoder's
+derivation for a coding unit that contains the VPDU's top-left sample:
+
+* ``sumL`` is the sum of the 64 mapped-domain luma samples in the column just
+  left of the VPDU (``x = 64*u - 1``), rows ``y0`` to ``y0+63``; a row below
+  the picture takes the sample of the last picture row. It is available when
+  ``u > 0``.
+* ``sumA`` is the sum of the 64 mapped-domain luma samples in the row just
+  above the VPDU (``y = y0 - 1``), columns ``x0`` to ``x0+63``; a column right
+  of the picture takes the sample of the last picture column. It is available
+  when ``y0 > 0``.
+* ``avg`` is ``(sumL + sumA + 64) >> 7`` when both are available,
+  ``(sum + 32) >> 6`` when one is, and 512 when neither is.
+* The piece index of ``avg`` is found as for inverse mapping, and
+  ``scale = CHROMA_SCALE[index]``.
+
+Luma samples are used as they arrive (mapped domain, before inverse mapping).
+The control field ``ssrc`` of the VPDU's first block chooses where the VPDU's
+scale comes from, because a coding unit of 128 luma samples in width or height
+covers more than one VPDU and the reference decoder derives one scale for all
+of them from the coding unit's top-left VPDU:
+
+======  ============================================  =======================
+ssrc    Scale used                                    Legal in
+======  ============================================  =======================
+0       derived from the VPDU's own neighbours        every VPDU
+1       the scale of the VPDU to the left             TR, BR
+2       the scale of the VPDU above                   BL, BR
+3       the scale of the VPDU above and to the left   BR
+======  ============================================  =======================
+
+A 128x128 coding unit gives TL 0, TR 1, BL 2 and BR 3. A 128x64 coding unit
+gives TR 1 (top half) or BR 1 (bottom half), and a 64x128 one gives BL 2 (left
+half) or BR 2 (right half). Other values are illegal and their result is not
+specified.
+
+The scale of a VPDU is ready at most 6 cycles after the slot in which the last
+block of its left neighbour column is accepted (``scale_latency_cycles``). The
+chroma lanes apply it in pipeline stage 8, counted from the input register, so
+no VPDU boundary costs a slot.
+
+Deblocking
+~~~~~~~~~~
+
+Deblocking follows ITU-T H.266, clause 8.8.3 (deblocking filter process), for
+10-bit samples, on the luma samples after inverse mapping and the
+reconstructed chroma. The edge parameters come with each block and are final:
+the block does not derive boundary strengths, filter lengths or QPs. The
+following rules fix what the clause leaves to the decoder and what this block
+leaves out:
+
+* All vertical edges of the picture are filtered before any horizontal edge,
+  on the samples that the vertical pass produced. Within a direction, edges
+  are filtered in order (left to right along a line, top to bottom along a
+  column).
+* Luma edges lie on the 4x4 grid. A luma edge with ``bS = 0`` is not
+  filtered. The decisions are made per 4-line segment (one block edge) from
+  lines 0 and 3, and the filters are the long asymmetric filters of lengths
+  7, 5 and 3, the strong filter and the normal filter, chosen as in the
+  clause from ``maxFilterLengthP`` and ``maxFilterLengthQ``.
+* Chroma edges lie on the 8x8 chroma grid, which is every fourth block
+  (``X mod 4 = 0`` for vertical, ``Y mod 4 = 0`` for horizontal edges). A
+  chroma edge is filtered when its component's ``bS`` is 2, or 1 with the
+  large-boundary flag set. For 4:2:0 the decisions of a 2-line chroma segment
+  (the chroma of one block edge) are made from its lines 0 and 1.
+* At a horizontal edge on a CTU row boundary (``y mod 128 = 0``) the luma P
+  side is taken as not large (at most 3 samples modified, 4 read), and the
+  chroma P side is filtered as the clause specifies for a CTB boundary (one
+  sample modified, two read).
+* Edges on the picture boundary are never filtered, whatever their fields say.
+* ``tC`` and ``beta`` come from the clause's tables with
+  ``qP + 2*(bS-1) + 2*tc_offset_div2`` and ``qP + 2*beta_offset_div2`` for
+  luma, Cb and Cr, with the offsets of ``DBF_OFFSETS``. Luma-adaptive
+  deblocking and palette coding are not supported.
+
+Legal edge parameters are those that the reference decoder derives for a legal
+partition of the picture into coding, transform and subblock units. They have
+a property that the block relies on: no sample that one edge modifies is read
+by another edge of the same direction. Every edge of a direction can therefore
+be computed from that direction's input samples, and the order of the edges
+changes no result. The model checks this property on every stream it writes.
+Illegal parameters give unspecified samples but never stop the block.
+
+Block-level architecture
+------------------------
+
+The order in which finished blocks leave the block is defined by the two
+machines below. They work on whole blocks, one step per slot, and the
+reference model runs the same machines to produce the expected output stream.
+
+Vertical pass
+~~~~~~~~~~~~~
+
+The vertical pass keeps a window of four blocks along a block row. When block
+``c`` of a row arrives, the window holds blocks ``c-3`` to ``c``. The edge
+between ``c-2`` and ``c-1`` (the left edge of ``c-1``) is filtered, and block
+``c-3`` leaves the window, final for the vertical pass, as the step's
+*vertical output*. A 7-sample long filter reads 8 samples on each side, so this
+is the earliest point at which ``c-3`` is final.
+
+A VPDU row has only ``w`` blocks, so the window is saved at the end of each
+VPDU row and restored at the start of the next VPDU row at the same block row.
+The vertical context of in-CTU row ``y'`` holds the last three blocks of the
+row and the left-edge parameters of the last one (the edge that is still
+pending). There are 32 vertical contexts, one for each ``y'``.
+
+For each VPDU, for each of its block rows:
+
+1. The window is loaded from vertical context ``y'``.
+2. For each block of the row in order: the block enters the window, the edge
+   between window positions 1 and 2 is filtered, and window position 0 leaves
+   as the vertical output.
+3. Window positions 1 to 3 are stored back into vertical context ``y'``.
+
+Every arriving block gives exactly one vertical output, which may be empty. The
+vertical output of VPDU column ``u`` in a row is therefore ``w`` blocks:
+
+* for ``u > 0``, columns ``16u-3`` to ``16u+w-4``: the last three columns of
+  the VPDU to the left, then the VPDU's own columns but its last three;
+* for ``u = 0``, the last three columns of the picture (``Wb-3`` to ``Wb-1``)
+  at the same ``y'`` in the previous CTU row, then columns 0 to ``w-4``.
+
+The picture's last three columns thus stay in the vertical contexts when their
+CTU row ends, and they are finished in the first three slots of each row of the
+next CTU row's first VPDUs, as the window restored at ``u = 0`` holds them. The
+left edge of column 0 is the picture edge and is not filtered, so those blocks
+never meet the new row's samples. In CTU row 0 the restored blocks are empty.
+
+Horizontal pass
+~~~~~~~~~~~~~~~
+
+The horizontal pass works on the vertical outputs in the same way along block
+columns. The vertical outputs of a VPDU row form its *horizontal range* of
+``w`` slots, ``i = 0`` to ``w-1``. Each slot has a horizontal context in bank
+``b`` (16 slots a bank, 32 in all) that holds three blocks of that column, the
+top-edge parameters of the newest one, and a *deferred* block. TL and BL share
+bank 0 and TR and BR share bank 1, so a top VPDU's contexts wait through the
+other half's VPDU and continue in the bottom VPDU below.
+
+Every position of a block row of the picture has a *sequence position*
+``p = 16*u + i``: positions 0 to 2 are the previous CTU row's last three
+columns and position ``p >= 3`` is column ``p - 3``. The line buffer holds one
+block, the bottom row of its CTU row, for each sequence position.
+
+For a vertical output ``B`` in slot ``i`` of VPDU column ``u``:
+
+1. In a top VPDU's first row, the old context is read, its deferred block (if
+   any) leaves as an output, and the context is set to two empty blocks and
+   the line-buffer block of position ``p``. That block is empty in CTU row 0,
+   and for positions 0 to 2 also in CTU row 1.
+2. Otherwise the context is read.
+3. ``B`` enters the window ``[ctx0, ctx1, ctx2, B]``. The edge between
+   ``ctx1`` and ``ctx2`` (the top edge of ``ctx2``) is filtered, and ``ctx0``
+   leaves as an output. An edge with an empty block on either side, or on the
+   picture's top edge, is not filtered; the same holds in the vertical pass.
+4. If ``B`` is in a bottom row, the top edge of ``B`` is filtered as well,
+   ``ctx1`` leaves as a second output, ``ctx2`` becomes the deferred block and
+   ``B`` is written to the line buffer at position ``p``. That edge has 4-row
+   transform blocks on both sides (``y mod 8 = 4``), so it is a length-1 luma
+   edge and never a chroma edge.
+5. The context becomes ``[ctx1, ctx2, B]``, or after step 4 the deferred
+   ``ctx2`` and ``B``, and is written back.
+
+Step 3 and step 4 are filtered by separate filters in the same slot. The 32
+deferred flags are registers, cleared by the core reset, so a block left in a
+context by an interrupted picture is never sent. A step
+emits at most two blocks: a top VPDU's first row emits only the deferred
+block, because its window holds two empty blocks, and a bottom row emits two.
+
+The order of outputs within a step is: the deferred block of step 1, then
+``ctx0`` of step 3, then ``ctx1`` of step 4. Empty blocks are not sent.
+
+Because the line buffer is read in the first row of each top VPDU and written
+in the bottom row of each bottom VPDU, both in sequence order, a CTU row reads
+the previous CTU row's bottom blocks before it overwrites them.
+
+Drain at the end of a picture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the last block of a picture, the machines run without input to finish
+the picture:
+
+1. A *drain row* acts as CTU row ``cy_last + 1`` with a single CTU column
+   ``cx = 0`` and the height of the last CTU row. In the TL of that row, the
+   first row's step visits all 16 slots of bank 0 (consuming the deferred
+   blocks), and every row's first three slots take the vertical contexts'
+   blocks (the picture's last three columns) through steps 1 to 5. Its TR
+   visits the 16 slots of bank 1 in its first row only, and its BL (when the
+   last CTU row is taller than 64) continues the first three slots.
+2. The TL of the next drain CTU visits slots 0 to 2 of bank 0 in its first row
+   only, which sends the last three columns' deferred blocks.
+3. The line buffer, which now holds the picture's bottom block row, is read
+   out in sequence order (positions 0 to ``Wb-1``) and sent.
+
+The last block sent carries the picture-end flag. The next picture's first
+block is not accepted until the drain has sent it, so every stage sees one
+picture's tables and settings at a time (``picture_gap_cycles``).
+
+Finished-block counts
+~~~~~~~~~~~~~~~~~~~~~
+
+A VPDU of a CTU inside the picture receives 256 blocks and finishes this many:
+
+=========  =======================================================  =======
+VPDU       Blocks sent during its 256 slots                         Count
+=========  =======================================================  =======
+TL, TR     14 rows of 16 (rows 2 to 15; rows 0 and 1 send only   240
+           the 16 deferred blocks of the last bottom VPDU of the
+           same bank)
+BL, BR     15 rows of 16, plus 2 x 16 in the bottom row              272
+=========  =======================================================  =======
+
+Over a CTU that is 1,024 blocks for 1,024 slots. The 272 blocks of a bottom
+VPDU in 256 slots are why the output sends a block in every cycle when it can:
+a slot can emit two. The model counts the blocks of every VPDU position of the
+test pictures, including the cut ones at the right and bottom edges, and the
+bench checks that the output never needs more than one block a cycle.
+
+Memories
+--------
+
+Word map
+~~~~~~~~
+
+The nine 256x256 macros form three *units* ``U0``, ``U1`` and ``U2``. Unit
+``Uk`` is luma macros ``L(2k)`` and ``L(2k+1)`` and chroma macro ``C(k)``,
+addressed together. A unit word holds three block slots ``s = 0, 1, 2``:
+
+==============  =========================================================
+Field           Place
+==============  =========================================================
+luma of slot 0  ``L(2k)[159:0]``
+luma of slot 1  ``{L(2k+1)[63:0], L(2k)[255:160]}``
+luma of slot 2  ``L(2k+1)[223:64]``
+chroma of s     ``C(k)[80s+79 : 80s]`` (Cb 2x2 then Cr 2x2)
+metadata        ``L(2k+1)[255:224]`` (32 bits) and ``C(k)[255:240]``
+==============  =========================================================
+
+The metadata of a context word holds the pending edge parameters (31 bits,
+``L(2k+1)[254:224]``) and the three slot valid bits (``C(k)[242:240]``).
+Line-buffer words carry no metadata.
+
+==============  =======================  ====================================
+Unit            Addresses                Contents
+==============  =======================  ====================================
+U0              0 to 15                  horizontal contexts, bank 0
+U0              16 to 255                line-buffer words of bank-1 ranges
+U1              0 to 15                  horizontal contexts, bank 1
+U1              16 to 255                line-buffer words of bank-0 ranges
+U2              0 to 31                  vertical contexts, one for each y'
+U2              32 to 191                shared line-buffer words
+U2              192 to 251               above sums, one word a CTU column
+==============  =======================  ====================================
+
+Line-buffer word ``m`` holds sequence positions ``3m`` to ``3m+2`` (slot
+``s = p mod 3``). With ``g = m div 16`` and ``v = m mod 16``, 48 positions
+(three VPDU ranges) make a group of 16 words:
+
+* ``v`` in {0, 5, 10, 15} goes to U2 at ``32 + 4g + {0, 1, 2, 3}``. Words 5
+  and 10 straddle two ranges.
+* The other words lie in one range, ``3g`` for ``v`` 1 to 4, ``3g+1`` for 6
+  to 9 and ``3g+2`` for 11 to 14. A word of an even range (bank 0) goes to U1
+  and one of an odd range to U0, so a unit never holds both the context of a
+  step and the line-buffer word it needs. The address is ``16 + 12*(g div 2)
+  + k`` with ``k`` from this table:
+
+  =========  ======================  ======================
+  ``g``      U1 (even ranges)        U0 (odd ranges)
+  =========  ======================  ======================
+  even       v 1..4 -> 0..3,         v 6..9 -> 0..3
+             v 11..14 -> 4..7
+  odd        v 6..9 -> 8..11         v 1..4 -> 4..7,
+                                     v 11..14 -> 8..11
+  =========  ======================  ======================
+
+For ``Wb = 1,920`` this uses addresses up to 255 in U0 and U1 and up to 191
+in U2 for the line buffer: 307,200 luma bits and 153,600 chroma bits of rows
+124 to 127 (chroma 62 and 63) for a 7,680-sample line.
+
+Each above-sum word (U2, ``192 + cx``) holds the two 16-bit mapped-luma sums of
+row 127 of CTU column ``cx`` (TL/BL half in bits 15:0, TR/BR half in 31:16 of
+``L4``), written after the CTU's bottom VPDUs and read before the next CTU
+row's TL.
+
+The edge store (``fakeram7_2048x39``) holds the top-edge field (bits 30:0 of
+``edge_data[63:32]``) of every block, at address ``1024*(n mod 2) +
+32*y' + (X mod 32)`` for the ``n``-th CTU of the picture in input order. The
+horizontal pass reads a block's top-edge field one step before it filters that
+edge and keeps it in the context.
+
+Slot table
+~~~~~~~~~~
+
+A slot has phase 0 (first cycle) and phase 1. The unit of a step's bank is
+``Ub`` (U0 for bank 0, U1 for bank 1) and the other one is ``Uo``.
+
+====================  ===================  ===================  =============
+Access                Unit, phase          When                 Kind
+====================  ===================  ===================  =============
+context read          Ub, 0                every step           read
+context write         Ub, 1                every step           write
+line-buffer read      Uo or U2, 0          first position of    read
+                                           a word, first row
+                                           of a top VPDU
+line-buffer write     Uo or U2, 1          last position of a   write
+                      (U2: 0)              word, or of the
+                                           row, bottom row
+vertical restore      U2, 1                one slot before the  read
+                                           row's first block
+vertical save         U2, 1                after the row's      write
+                                           last block
+above sum             U2, 1 or 0           a free phase, with   read, write
+                                           a VPDU of slack
+edge store write      edge store, 0        every accepted       write
+                                           block
+edge store read       edge store, 1        every step           read
+====================  ===================  ===================  =============
+
+U0 and U1 are read only in phase 0, so each of their macros is read at most
+once in any two consecutive advancing cycles, and one capture register does.
+U2 is read in both phases and has two capture registers, selected by phase.
+
+A step reads its context in phase 0 and writes it back after the filters,
+several cycles later. A range of width 2 revisits a slot after two slots, so
+the horizontal pass forwards a context that is still on its way back to the
+unit. Every width of the last VPDU from 8 to 64 is tested.
+
+Every macro is single ported and has no write mask. Line-buffer words are
+assembled in a register and written whole. Read data leaves a macro 218 ps
+after the clock edge (plus the 10% derate of its typical-only view) and is
+captured in a register beside the macro. The capture register loads in the
+cycle after every read, also during a stall, and no read is issued while
+``stall_q`` is high.
+
+The kit's simulation models OR each write into the stored word. The project's
+own models (``sram_256x256`` and ``sram_2048x39`` test models) overwrite the
+word, drive X on ``rd_out`` in a cycle after ``ce_in`` was low and after a
+write, and are used for RTL and netlist simulation.
+
+Pipeline
+--------
+
+Stages count cycles from the input register (stage 0), at which a block is
+accepted. Luma moves at half a block a cycle (8 lanes), chroma at 4 samples a
+cycle.
+
+=======  ================================================================
+Stage    Work
+=======  ================================================================
+0        input register: rec and edge beats paired, block position
+1 - 3    inverse mapping (pivot compare, multiply, round and clip)
+1 - 5    neighbour sums and scale derivation
+8 - 10   chroma residual scaling and reconstruction
+11 -     vertical pass window and filter, then horizontal pass
+=======  ================================================================
+
+The exact depth after stage 10 is the RTL's and is not visible at the ports,
+except through the latency from input to output, which the bench does not
+check.
+
+Stall
+-----
+
+``stall_q`` is the only stall: ``stall_q <= ~out_ready``, held at 0 while the
+core reset is active. Every pipeline stage sits behind a clock gate
+(``clock_gate`` wrapper) whose enable is the stage's advance
+``~stall_q`` (with the stage's valid bit where that saves power) or the
+registered core reset, so a synchronous reset reaches every gated flop while
+the sink holds ``out_ready`` low. ``stall_q`` also drives every macro
+``ce_in`` and the two input ready outputs. Pipeline registers have no
+load-enable multiplexers.
+
+Because ``stall_q`` acts one cycle after ``out_ready`` falls, the output stage
+holds up to three blocks: the beat on the port and the two blocks that one
+more slot can emit. ``out_valid`` may be high in consecutive cycles. The sink
+must raise ``out_ready`` whenever it can take a beat, without waiting for
+``out_valid``.
+
+Clocks, resets and modes
+------------------------
+
+=========  ==============  ==============  ====================================
+Clock      Functional      Scan shift      Notes
+=========  ==============  ==============  ====================================
+clk        1.0 ns          5.0 ns          core, all pipeline and macros
+axi_clk    2.0 ns          5.0 ns          clk divided by 2 outside the block,
+                                           rising edges aligned, timed as
+                                           synchronous with clk
+=========  ==============  ==============  ====================================
+
+Both resets are synchronous and active low, and each is registered before it
+fans out (``rst_q``, ``axi_rst_q``). A reset takes effect in the cycle after
+its pin is first sampled low; a transfer accepted in that first cycle is
+discarded. While a domain is in reset, its ports accept nothing:
+``rec_ready``, ``edge_ready`` and ``out_valid`` are 0 under the core reset,
+and ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+``axi_rvalid`` under the AXI reset.
+
+=============  ==========  =================================================
+Reset          Minimum     Effect
+=============  ==========  =================================================
+``rst_n``      4 clk       clears the pipeline, the machines, the stall and
+               cycles      the active tables (LMCS off, offsets 0); the AXI
+                           domain keeps running, and a pending commit is
+                           carried out at the next picture start
+``axi_rst_n``  2 axi_clk   clears the shadow registers and a pending commit;
+               cycles      the core keeps its active tables and keeps running
+=============  ==========  =================================================
+
+After a core reset the input discards reconstruction beats until one with the
+picture-start bit, and edge beats until one with the picture-start bit, so the
+two streams pair again at a picture start. A picture in flight when the reset
+came is lost.
+
+The tables and settings cross from the AXI domain by a commit. Software writes
+the shadow registers and then ``COMMIT.request``. The core copies the shadow
+registers into its active set when it accepts the first block of the next
+picture. The commit reads as pending until the copy is done, and while it is
+pending the block refuses writes to the shadow registers and to ``COMMIT``
+with SLVERR and leaves them unchanged.
+
+Modes are ``func`` (``scan_en`` at 0) and ``shift`` (``scan_en`` at 1, both
+clocks at 200 MHz). There are no asynchronous inputs and no synchronizers:
+``axi_clk`` is a divided copy of the core clock and every crossing between the
+two is timed.
+
+Test
+----
+
+Full scan with 16 chains: 15 on ``clk`` and one on ``axi_clk``, so that no
+chain mixes clocks. Chains are stitched by placement after the first global
+placement. Every clock gate takes ``scan_en`` on its test enable. The scan
+ports stand in the RTL top with ``scan_out`` tied low, and the flow connects
+them.
