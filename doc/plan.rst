@@ -85,7 +85,8 @@ mapped back as in ITU-T H.266, clause 8.8.2.2 (inverse mapping process for a
 luma sample):
 
 * the piece index ``i`` is the first index from ``LMCS_BINS.min_bin`` to
-  ``LMCS_BINS.max_bin`` with ``Y < LMCS_PIVOT[i+1]``, or 15 if there is none;
+  ``LMCS_BINS.max_bin`` with ``Y < LMCS_PIVOT[i+1]``, or
+  ``min(max_bin + 1, 15)`` if there is none;
 * the result is ``Clip3(0, 1023, 64*i + ((INV_SCALE[i] * (Y - LMCS_PIVOT[i])
   + 1024) >> 11))``, with the product taken as a signed value.
 
@@ -282,23 +283,41 @@ Drain at the end of a picture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After the last block of a picture, the machines run without input to finish
-the picture:
+the picture, in this order:
 
-1. A *drain row* acts as CTU row ``cy_last + 1`` with a single CTU column
-   ``cx = 0`` and the height of the last CTU row. In the TL of that row, the
-   first row's step visits all 16 slots of bank 0 (consuming the deferred
-   blocks), and every row's first three slots take the vertical contexts'
-   blocks (the picture's last three columns) through steps 1 to 5. Its TR
-   visits the 16 slots of bank 1 in its first row only, and its BL (when the
-   last CTU row is taller than 64) continues the first three slots.
-2. The TL of the next drain CTU visits slots 0 to 2 of bank 0 in its first row
-   only, which sends the last three columns' deferred blocks.
-3. The line buffer, which now holds the picture's bottom block row, is read
+1. The horizontal pass visits slots 0 to 15 of bank 0 and then of bank 1 and
+   sends their deferred blocks. A visit that finds no deferred block sends
+   nothing, and the contexts are left as they are.
+2. If the last CTU row is cut by the picture's bottom edge (it has ``hb < 32``
+   block rows) and a CTU row lies above it, the picture's last three columns of
+   that row above have finished only rows 0 to ``hb-1``, in the first three
+   slots of the last row's first VPDUs. Their rows ``hb`` to 31 are finished
+   now: for each ``y'`` from ``hb`` to 31, vertical context ``y'`` (which the
+   last row did not overwrite) is loaded and three empty arrivals take its
+   blocks out, and the horizontal pass continues slots 0 to 2 of bank 0 with
+   them (steps 2 to 5). Row 31 is a bottom row and writes positions 0 to 2 of
+   the line buffer.
+3. For each ``y'`` from 0 to ``hb-1`` of the last CTU row (``hb = 32`` when it
+   is not cut), vertical context ``y'`` is loaded and three empty arrivals
+   take the picture's last three columns through slots 0 to 2 of bank 0, as a
+   top VPDU's rows (steps 1 to 5). Its last row is the picture's bottom row.
+4. The horizontal pass visits slots 0 to 2 of bank 0 and sends their deferred
+   blocks.
+5. The line buffer, which now holds the picture's bottom block row, is read
    out in sequence order (positions 0 to ``Wb-1``) and sent.
+
+Step 2 needs the horizontal contexts of slots 0 to 2 from the last row's first
+VPDUs, but when the picture has a VPDU column ``u = 2`` its first row
+overwrites them (bank 0). In a cut last CTU row with a row above it, that first
+row therefore saves the three contexts it reads in slots 0 to 2 into U2
+(addresses 252 to 254) before it writes its own, and step 2 starts by copying
+them back.
 
 The last block sent carries the picture-end flag. The next picture's first
 block is not accepted until the drain has sent it, so every stage sees one
-picture's tables and settings at a time (``picture_gap_cycles``).
+picture's tables and settings at a time (``picture_gap_cycles``). Step 2 adds
+at most 30 rows of three slots to the drain and costs no slot inside the
+picture.
 
 Finished-block counts
 ~~~~~~~~~~~~~~~~~~~~~
@@ -354,6 +373,8 @@ U1              16 to 255                line-buffer words of bank-0 ranges
 U2              0 to 31                  vertical contexts, one for each y'
 U2              32 to 191                shared line-buffer words
 U2              192 to 251               above sums, one word a CTU column
+U2              252 to 254               saved contexts of slots 0 to 2
+                                         (drain step 2)
 ==============  =======================  ====================================
 
 Line-buffer word ``m`` holds sequence positions ``3m`` to ``3m+2`` (slot
@@ -418,6 +439,11 @@ above sum             U2, 1 or 0           a free phase, with   read, write
 edge store write      edge store, 0        every accepted       write
                                            block
 edge store read       edge store, 1        every step           read
+context save          U2, 0                slot after each of   write
+                                           slots 0 to 2 of
+                                           u = 2's first row,
+                                           cut last CTU row
+context copy-back     U2, 0 then Ub, 1     drain step 2 start   read, write
 ====================  ===================  ===================  =============
 
 U0 and U1 are read only in phase 0, so each of their macros is read at most
