@@ -46,6 +46,7 @@ Name        Meaning
 ``b``       bank of a VPDU column, ``b = u mod 2``
 ``w``       width of a VPDU in block columns, ``min(16, Wb - 16*u)``
 ``y'``      block row inside the CTU row, ``Y mod 32``
+``hb``      block rows of the last CTU row, ``Hb - 32*cy_last``
 top VPDU    TL or TR
 bottom row  the last block row of a CTU row: ``y' = 31``, or ``Y = Hb-1``
 ==========  ==============================================================
@@ -283,11 +284,13 @@ Drain at the end of a picture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After the last block of a picture, the machines run without input to finish
-the picture, in this order:
+the picture. The drain counts as CTU row ``cy_last + 1``, so the line-buffer
+blocks of positions 0 to 2 that it reads are empty when the picture has one CTU
+row. The steps come in this order:
 
 1. The horizontal pass visits slots 0 to 15 of bank 0 and then of bank 1 and
    sends their deferred blocks. A visit that finds no deferred block sends
-   nothing, and the contexts are left as they are.
+   nothing. These visits leave every context as it is.
 2. If the last CTU row is cut by the picture's bottom edge (it has ``hb < 32``
    block rows) and a CTU row lies above it, the picture's last three columns of
    that row above have finished only rows 0 to ``hb-1``, in the first three
@@ -309,9 +312,10 @@ the picture, in this order:
 Step 2 needs the horizontal contexts of slots 0 to 2 from the last row's first
 VPDUs, but when the picture has a VPDU column ``u = 2`` its first row
 overwrites them (bank 0). In a cut last CTU row with a row above it, that first
-row therefore saves the three contexts it reads in slots 0 to 2 into U2
-(addresses 252 to 254) before it writes its own, and step 2 starts by copying
-them back.
+row therefore saves each context that it reads in slots 0 to 2 into U2
+(address ``252 + i``) before it writes its own, and step 2 starts by copying
+back exactly the saved ones. When ``u = 2`` is only two blocks wide, slot 2 is
+neither saved nor overwritten.
 
 The last block sent carries the picture-end flag. The next picture's first
 block is not accepted until the drain has sent it, so every stage sees one

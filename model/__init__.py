@@ -1,0 +1,1 @@
+# Reference model of the loop-filter front end

@@ -1,0 +1,411 @@
+# Testbench case files
+
+import argparse
+import random
+import sys
+from collections import Counter
+from pathlib import Path
+
+from .beats import out_beat, picture_beats, register_words
+from .deblock import EdgeField, Offsets
+from .lmcs import BINS, random_tables, with_spare_bins
+from .machines import Machines, compare
+from .picture import check_legality, deblock, reconstruct, vpdu_average
+from .stimulus import COARSE, Style, make_picture
+
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+LEGAL_PAIRS = ((1, 1), (2, 2), (3, 3), (3, 5), (5, 3), (3, 7), (7, 3), (5, 5), (5, 7), (7, 5), (7, 7))
+FIRED = ("long", "strong", "normal1", "normal2")
+NOISY = Style(field_noise=True)
+PAST_LAST_BIN = ("workload", "scale")
+
+CASES = []
+
+
+def case(name, description):
+    def register(builder):
+        CASES.append((name, description, builder))
+        return builder
+    return register
+
+
+# Case definitions
+
+@case("workload", "Four back-to-back pictures with mapping and chroma scaling on.")
+def workload():
+    return [make_picture(256, 128, 101), make_picture(192, 136, 102, tables=_spare_tables(105)),
+            make_picture(320, 64, 103), make_picture(128, 256, 104)]
+
+
+@case("mapoff", "Mapping and scaling off twice, then mapping on with scaling off.")
+def mapoff():
+    return [make_picture(128, 128, 201, lmcs_enable=0, cres_enable=0),
+            make_picture(136, 72, 202, lmcs_enable=0, cres_enable=0),
+            make_picture(256, 128, 203, lmcs_enable=1, cres_enable=0)]
+
+
+@case("lengths", "Large coding units so that every length pair and filter type fires in both directions.")
+def lengths():
+    return [make_picture(256, 256, 300 + k, COARSE) for k in range(3)]
+
+
+@case("stalls", "Three mid-size pictures for random output stalls, the last with a cut second CTU row.")
+def stalls():
+    return [make_picture(384, 256, 401, NOISY), make_picture(320, 128, 402, NOISY),
+            make_picture(192, 200, 403, NOISY)]
+
+
+@case("sizes", "Every last-VPDU width in both banks, cut heights with and without a CTU row above, "
+               "and changing tables and offsets.")
+def sizes():
+    heights = (8, 72, 120, 16, 64, 40, 104, 8)
+    pictures = []
+    for k in range(1, 9):
+        for n, lmcs in ((1, k % 2), (2, 1 - k % 2)):
+            pictures.append(make_picture(64 * n + 8 * k, heights[k - 1], 500 + 10 * k + n, NOISY,
+                                         lmcs_enable=lmcs, offsets=_wide_offsets(500 + 10 * k + n)))
+    pictures.append(make_picture(64, 8, 590, NOISY))
+    pictures.append(make_picture(136, 256, 591, NOISY, lmcs_enable=1))
+    pictures.append(make_picture(200, 256, 592, NOISY, lmcs_enable=0))
+
+    # cut last CTU rows below a full one, with and without a VPDU column u = 2
+    for index, (width, height) in enumerate(((136, 200), (200, 136), (72, 136), (64, 200))):
+        pictures.append(make_picture(width, height, 593 + index, NOISY, lmcs_enable=index % 2,
+                                     offsets=_wide_offsets(593 + index)))
+    return pictures
+
+
+@case("wide", "One 7,680-wide picture of two CTU rows, the second cut, which writes and reads every "
+              "line-buffer word.")
+def wide():
+    return [make_picture(7680, 136, 601)]
+
+
+@case("scale", "128x128, 128x64 and 64x128 coding units with scale sources 1 to 3, "
+                "and the 2-line chroma decision case.")
+def scale():
+    return [make_picture(384, 256, 701, adjust=_chroma_coded_large_units, forced=LARGE_UNITS,
+                         tables=_spare_tables(701)),
+            chroma_segment_picture()]
+
+
+@case("resets", "Four small pictures for resets in mid-traffic.")
+def resets():
+    return [make_picture(128, 64, 801, NOISY), make_picture(64, 64, 802, NOISY, lmcs_enable=0),
+            make_picture(192, 128, 803, NOISY), make_picture(72, 72, 804, NOISY)]
+
+
+# Helpers of the definitions
+
+def _wide_offsets(seed):
+    rng = random.Random(seed)
+    return Offsets(*(rng.randint(-12, 12) for _ in range(6)))
+
+
+def _spare_tables(seed):
+    rng = random.Random(seed)
+    return with_spare_bins(random_tables(rng, narrow=True), rng)
+
+
+LARGE_UNITS = {
+    (0, 0, 128, 128): "leaf",
+    (128, 0, 128, 128): "bt_h", (128, 0, 128, 64): "leaf", (128, 64, 128, 64): "leaf",
+    (256, 0, 128, 128): "bt_v", (256, 0, 64, 128): "leaf", (320, 0, 64, 128): "leaf",
+    (0, 128, 128, 128): "bt_h", (0, 128, 128, 64): "leaf",
+    (128, 128, 128, 128): "leaf",
+    (256, 128, 128, 128): "bt_v", (256, 128, 64, 128): "leaf",
+}
+
+
+def _chroma_coded_large_units(units, rng):
+    for unit in units:
+        if unit.w == 128 or unit.h == 128:
+            unit.intra = unit.subblock = False
+            for tu in unit.chroma_tus:
+                tu.cbf_cb = tu.cbf_cr = 1
+
+
+def chroma_segment_picture():
+    """A vertical and a horizontal chroma edge whose first segment is flat and whose second is not.
+
+    With QP 32 (beta 104) and bS 2, decisions from lines 0 and 1 give the strong
+    filter on the first segment. Line 3 has a second difference of 200, so
+    decisions from lines 0 and 3 of the 4-line group would give the normal filter.
+    """
+    picture = make_picture(128, 64, 702, offsets=Offsets())
+    strong = EdgeField(2, 3, 3, 32, 2, 2, 1, 32, 32)
+
+    # build the vertical edge at block column 8, block rows 4 and 5 (chroma rows 8 to 11, columns 12 to 19)
+    for y_block in (4, 5):
+        picture.left[y_block][8] = strong
+    for row in range(8, 12):
+        for column in range(12, 20):
+            level = 500 if column < 16 else 520
+            if row == 11 and 13 <= column <= 15:
+                level = (600, 500, 600)[column - 13]
+            for plane in (picture.cb_pred, picture.cr_pred):
+                plane[row][column] = level
+            for plane in (picture.cb_res, picture.cr_res):
+                plane[row][column] = 0
+
+    # build the horizontal edge at block row 8, block columns 4 and 5 (chroma columns 8 to 11, rows 12 to 19)
+    for x_block in (4, 5):
+        picture.top[8][x_block] = strong
+    for y_block in range(6, 10):
+        picture.left[y_block][4] = picture.left[y_block][4]._replace(bs_cb=0, bs_cr=0)
+    for column in range(8, 12):
+        for row in range(12, 20):
+            level = 500 if row < 16 else 520
+            if column == 11 and 13 <= row <= 15:
+                level = (600, 500, 600)[row - 13]
+            for plane in (picture.cb_pred, picture.cr_pred):
+                plane[row][column] = level
+            for plane in (picture.cb_res, picture.cr_res):
+                plane[row][column] = 0
+
+    for y_block in range(4, 10):
+        for x_block in range(4, 10):
+            picture.cres[y_block][x_block] = 0
+    return picture
+
+
+# Running a case
+
+def past_last_bin(picture):
+    """Luma samples and chroma-scaled blocks that piece 15 in place of max_bin + 1 would change."""
+    tables = picture.tables
+    spare = tables.max_bin + 1
+    if spare >= BINS - 1:
+        return 0, 0
+    limit = tables.pivot[spare]
+    samples = 0
+    if picture.lmcs_enable:
+        samples = sum(value >= limit for row in picture.luma for value in row)
+    blocks = 0
+    if picture.cres_enable and tables.chroma_scale[spare] != tables.chroma_scale[BINS - 1]:
+        averages = {}
+        for y_block in range(picture.hb):
+            for x_block in range(picture.wb):
+                if not picture.cres[y_block][x_block]:
+                    continue
+                row, u = y_block // 16, x_block // 16
+                while picture.ssrc[row][u]:
+                    source = picture.ssrc[row][u]
+                    row, u = row - (source >> 1), u - (source & 1)
+                if (row, u) not in averages:
+                    averages[(row, u)] = vpdu_average(picture, u, row)
+                blocks += averages[(row, u)] >= limit
+    return samples, blocks
+
+
+def run_pictures(pictures, stats=None, progress=None, past_bin=None):
+    """Check every picture and return the rec, edge, out and meta words of the case."""
+    machines = Machines()
+    rec, edge, out, meta = [], [], [], [len(pictures)]
+    for index, picture in enumerate(pictures):
+        check_legality(picture)
+        recon = reconstruct(picture)
+        final = deblock(picture, recon, stats)
+        if past_bin is not None:
+            samples, blocks = past_last_bin(picture)
+            past_bin["luma"] += samples
+            past_bin["chroma"] += blocks
+        run = machines.run(picture, recon)
+        problems = compare(picture, run, final)
+        if problems:
+            raise SystemExit(f"picture {index}: machines differ from the golden picture: {problems[:5]}")
+        words_rec, words_edge = picture_beats(picture)
+        rec += words_rec
+        edge += words_edge
+        out += [out_beat(sent) for sent in run.sent]
+        meta += register_words(picture)
+        if progress:
+            progress(f"  picture {index + 1}/{len(pictures)}: {picture.width}x{picture.height}, "
+                     f"{len(run.sent)} blocks, at most {run.most_in_slot} a slot")
+    return rec, edge, out, meta
+
+
+def write_case(name, directory, rec, edge, out, meta):
+    directory.mkdir(parents=True, exist_ok=True)
+    for file_name, words, digits in (("meta.hex", meta, 8), ("rec.hex", rec, 96),
+                                     ("edge.hex", edge, 16), ("out.hex", out, 64)):
+        with open(directory / file_name, "w") as handle:
+            handle.writelines(f"{word:0{digits}x}\n" for word in words)
+
+
+README_HEAD = """\
+Test cases
+==========
+
+Each folder below holds the stimulus and the expected output of one testbench
+case. The files are generated by the reference model with
+``python3 -m model.cases`` (add ``--only NAME`` for one case), which rewrites
+them exactly, so you must not edit them by hand. ``python3 -m model.check
+NAME`` replays a case's input through the model and compares the result with
+its ``out.hex``.
+
+Files
+-----
+
+Every file is read with ``$readmemh`` and holds one word per line, most
+significant digit first, with no comments.
+
+============  ======  ==========================================================
+File          Digits  Contents
+============  ======  ==========================================================
+``meta.hex``  8       The number of pictures, then 54 words for each picture:
+                      CTRL, PIC_SIZE, DBF_OFFSETS, LMCS_BINS,
+                      LMCS_PIVOT[0..16], INV_SCALE[0..15], CHROMA_SCALE[0..15]
+                      and NBLOCKS.
+``rec.hex``   96      The reconstruction beats of all pictures in input order.
+``edge.hex``  16      The edge beats, one for each reconstruction beat.
+``out.hex``   64      The expected output beats of all pictures in output order.
+============  ======  ==========================================================
+
+The register words are encoded as the Interface document gives them, and
+NBLOCKS is ``Wb*Hb``. Every picture takes NBLOCKS lines in each of
+``rec.hex``, ``edge.hex`` and ``out.hex``, so you can find a picture's beats
+from the NBLOCKS of the pictures before it.
+
+In the cases ``stalls``, ``sizes`` and ``resets`` the fields that the block
+must ignore carry random values: the whole edge field on the picture boundary,
+the chroma fields of edges off the chroma grid, and ``ssrc`` on every block
+but the first of a VPDU. In the other cases those fields hold what the
+generator derives (bS 0 on the picture boundary), and every block of a VPDU
+carries the VPDU's ``ssrc``.
+
+The cases ``workload``, ``stalls``, ``sizes`` and ``wide`` hold pictures whose
+last CTU row is cut by the bottom edge and lies below a full CTU row. Their
+drain finishes the last three block columns of the row above, and in a picture
+wider than 128 samples it first restores the horizontal contexts that VPDU
+column ``u = 2`` saved.
+
+The second picture of ``workload`` and the first of ``scale`` have mapped luma
+above ``LMCS_PIVOT[max_bin+1]`` with ``max_bin`` at most 13, and VPDU scales
+derived from an average above that pivot. Their ``INV_SCALE`` and
+``CHROMA_SCALE`` words past ``max_bin`` hold random values instead of the 0 and
+2048 that a decoder derives, so a piece index other than ``max_bin + 1``
+changes the output.
+
+Cases
+-----
+
+"""
+
+
+def picture_summary(pictures):
+    if len(pictures) <= 4:
+        return ", ".join(f"{p.width}x{p.height}" for p in pictures)
+    widths = sorted(p.width for p in pictures)
+    heights = sorted(p.height for p in pictures)
+    return f"{len(pictures)} sizes, W {widths[0]} to {widths[-1]}, H {heights[0]} to {heights[-1]}"
+
+
+def readme_text(summaries):
+    rows = [("Case", "Pictures", "Blocks", "Contents")]
+    for name, description, pictures in summaries:
+        rows.append((f"``{name}``", picture_summary(pictures), str(sum(p.wb * p.hb for p in pictures)),
+                     description))
+    widths = [max(len(row[k]) for row in rows) for k in range(3)]
+    rule = "  ".join("=" * width for width in widths) + "  " + "=" * 40
+    lines = [rule]
+    for index, row in enumerate(rows):
+        cells = [row[k].ljust(widths[k]) for k in range(3)]
+        lines.append("  ".join(cells) + "  " + row[3])
+        if index == 0:
+            lines.append(rule)
+    lines.append(rule)
+    return README_HEAD + "\n".join(lines) + "\n"
+
+
+def length_coverage(stats):
+    """Fired luma segments per (direction, pair, boundary) and chroma segments per (direction, clarge, bs)."""
+    luma, kinds, chroma = Counter(), Counter(), Counter()
+    for key, count in stats.items():
+        if key[0] == "luma":
+            _, direction, lenp, lenq, kind, boundary = key
+            kinds[(direction, kind)] += count
+            if kind in FIRED:
+                luma[(direction, (lenp, lenq), boundary)] += count
+        else:
+            _, direction, clarge, bs, kind, boundary = key
+            chroma[(direction, clarge, bs, kind)] += count
+    return luma, kinds, chroma
+
+
+def print_coverage(stats):
+    luma, kinds, chroma = length_coverage(stats)
+    print("  luma pairs fired (inner / VPDU / CTU boundary):")
+    for direction in ("ver", "hor"):
+        cells = []
+        for pair in LEGAL_PAIRS:
+            counts = [luma[(direction, pair, where)] for where in ("inner", "vpdu", "ctu")]
+            cells.append(f"{pair[0]}/{pair[1]} {counts[0]}/{counts[1]}/{counts[2]}")
+        print(f"    {direction}: " + ", ".join(cells))
+    for direction in ("ver", "hor"):
+        print(f"  luma filters {direction}: " + ", ".join(
+            f"{kind} {kinds[(direction, kind)]}" for kind in FIRED + ("none",)))
+    for direction in ("ver", "hor"):
+        print(f"  chroma {direction}: " + ", ".join(
+            f"large {clarge} bS {bs} {kind} {chroma[(direction, clarge, bs, kind)]}"
+            for clarge, bs in ((0, 2), (1, 1), (1, 2)) for kind in ("strong", "weak")))
+
+
+def missing_coverage(stats):
+    luma, kinds, chroma = length_coverage(stats)
+    missing = []
+    for direction in ("ver", "hor"):
+        for pair in LEGAL_PAIRS:
+            if not any(luma[(direction, pair, where)] for where in ("inner", "vpdu", "ctu")):
+                missing.append(f"luma {direction} {pair}")
+        for kind in FIRED + ("none",):
+            if not kinds[(direction, kind)]:
+                missing.append(f"luma {direction} {kind}")
+        for clarge, bs in ((0, 2), (1, 1), (1, 2)):
+            if not sum(chroma[(direction, clarge, bs, kind)] for kind in ("strong", "weak")):
+                missing.append(f"chroma {direction} large {clarge} bS {bs}")
+        for where in ("vpdu", "ctu"):
+            if not any(luma[(direction, pair, where)] for pair in LEGAL_PAIRS):
+                missing.append(f"luma {direction} at a {where} boundary")
+    return missing
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m model.cases")
+    parser.add_argument("--only", action="append", metavar="NAME", help="generate this case only")
+    parser.add_argument("--out", type=Path, default=CASES_DIR, help="folder of the case folders")
+    args = parser.parse_args(argv)
+    names = [name for name, _, _ in CASES]
+    for name in args.only or []:
+        if name not in names:
+            parser.error(f"unknown case {name}; cases are {', '.join(names)}")
+
+    summaries = []
+    for name, description, builder in CASES:
+        if args.only and name not in args.only:
+            continue
+        pictures = builder()
+        summaries.append((name, description, pictures))
+        print(f"{name}: {description}", flush=True)
+        stats, past_bin = Counter(), Counter()
+        rec, edge, out, meta = run_pictures(pictures, stats, lambda text: print(text, flush=True), past_bin)
+        print(f"  past the last bin: {past_bin['luma']} luma samples, "
+              f"{past_bin['chroma']} scaled chroma blocks")
+        if name in PAST_LAST_BIN and not (past_bin["luma"] and past_bin["chroma"]):
+            raise SystemExit(f"{name} case has no luma sample or no chroma scale past the last bin")
+        if name == "lengths":
+            print_coverage(stats)
+            missing = missing_coverage(stats)
+            if missing:
+                raise SystemExit(f"lengths case misses: {', '.join(missing)}")
+        write_case(name, args.out / name, rec, edge, out, meta)
+        print(f"  wrote {len(rec)} input and {len(out)} output beats to {args.out / name}", flush=True)
+    if not args.only:
+        (args.out / "README.rst").write_text(readme_text(summaries))
+        print(f"wrote {args.out / 'README.rst'}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
