@@ -11,13 +11,13 @@ module lff_axi_regs (
   output             axi_wready,
   input      [31:0]  axi_wdata,
   input      [3:0]   axi_wstrb,
-  output reg         axi_bvalid,
+  output             axi_bvalid,
   input              axi_bready,
   output reg [1:0]   axi_bresp,
   input              axi_arvalid,
   output             axi_arready,
   input      [11:0]  axi_araddr,
-  output reg         axi_rvalid,
+  output             axi_rvalid,
   input              axi_rready,
   output reg [31:0]  axi_rdata,
   output     [1:0]   axi_rresp,
@@ -33,6 +33,14 @@ module lff_axi_regs (
   input      [7:0]   scale_latency
 );
 
+  // Drop the response valids in the first reset cycle too, before the registers clear
+  reg bvalid_q;
+  reg rvalid_q;
+
+  assign axi_bvalid = bvalid_q && !axi_rst_q;
+  assign axi_rvalid = rvalid_q && !axi_rst_q;
+
+
   localparam OKAY   = 2'b00;
   localparam SLVERR = 2'b10;
 
@@ -45,9 +53,9 @@ module lff_axi_regs (
   reg        ar_held;
   reg [11:0] ar_addr;
 
-  assign axi_awready = !axi_rst_q && !aw_held && !axi_bvalid;
-  assign axi_wready  = !axi_rst_q && !w_held && !axi_bvalid;
-  assign axi_arready = !axi_rst_q && !ar_held && !axi_rvalid;
+  assign axi_awready = !axi_rst_q && !aw_held && !bvalid_q;
+  assign axi_wready  = !axi_rst_q && !w_held && !bvalid_q;
+  assign axi_arready = !axi_rst_q && !ar_held && !rvalid_q;
   assign axi_rresp   = OKAY;
 
   wire aw_take = axi_awvalid && axi_awready;
@@ -95,7 +103,7 @@ module lff_axi_regs (
 
   // Execute a write once address and data are both in
   wire       pending   = commit_req || commit_ack;
-  wire       execute   = aw_held && w_held && !axi_bvalid;
+  wire       execute   = aw_held && w_held && !bvalid_q;
   wire [5:0] target    = decode(aw_addr);
   wire       writable  = target < 6'd5 || (target >= 6'd8 && target <= 6'd56);
   wire       accepted  = writable && w_strb == 4'hf && !pending;
@@ -103,16 +111,16 @@ module lff_axi_regs (
   wire       commit    = execute && accepted && target == COMMIT && w_data[0];
 
   // Serve a read when no write executes, so a write taken in the same cycle comes first
-  wire       read      = ar_held && !axi_rvalid && !execute;
+  wire       read      = ar_held && !rvalid_q && !execute;
 
   always @(posedge axi_clk)
     if (axi_rst_q) begin
       aw_held    <= 1'b0;
       w_held     <= 1'b0;
       ar_held    <= 1'b0;
-      axi_bvalid <= 1'b0;
+      bvalid_q <= 1'b0;
       axi_bresp  <= OKAY;
-      axi_rvalid <= 1'b0;
+      rvalid_q <= 1'b0;
       commit_req <= 1'b0;
     end else begin
       if (aw_take)
@@ -126,10 +134,10 @@ module lff_axi_regs (
         w_held <= 1'b0;
 
       if (execute) begin
-        axi_bvalid <= 1'b1;
+        bvalid_q <= 1'b1;
         axi_bresp  <= accepted ? OKAY : SLVERR;
       end else if (axi_bready) begin
-        axi_bvalid <= 1'b0;
+        bvalid_q <= 1'b0;
       end
 
       if (ar_take)
@@ -138,9 +146,9 @@ module lff_axi_regs (
         ar_held <= 1'b0;
 
       if (read)
-        axi_rvalid <= 1'b1;
+        rvalid_q <= 1'b1;
       else if (axi_rready)
-        axi_rvalid <= 1'b0;
+        rvalid_q <= 1'b0;
 
       if (commit_ack)
         commit_req <= 1'b0;
