@@ -146,8 +146,10 @@ Registers
 
 The registers are 32 bits wide at word addresses of the AXI4-Lite port.
 ``axi_wstrb`` must be all ones; a write with another strobe is refused with
-SLVERR. An address with no register reads 0 and refuses writes with SLVERR.
-Signed fields are two's complement.
+SLVERR. An address with no register reads 0 with an OKAY response and refuses
+writes with SLVERR, and so does a write to a read-only register. Bits outside
+a register's fields are ignored on write and read as 0. Signed fields are two's
+complement.
 
 ==============  ===============  ====  ============================================
 Address         Name             Acc   Fields
