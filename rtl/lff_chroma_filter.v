@@ -1,28 +1,52 @@
 // Chroma edge filter
 
-module lff_chroma_filter (
+module lff_chroma_filter #(
+  parameter SECOND_PHASE = 1
+) (
   input          clk,
   input          rst_q,
   input          stall_q,
   input          scan_en,
-  input  [159:0] lines_in,
-  input  [1:0]   bs,
+  input          phase,
+  input  [319:0] lines_in,
+  input  [1:0]   bs_cb,
+  input  [1:0]   bs_cr,
   input          clarge,
-  input  [9:0]   tc,
-  input  [8:0]   beta,
+  input  [9:0]   tc_cb,
+  input  [9:0]   tc_cr,
+  input  [8:0]   beta_cb,
+  input  [8:0]   beta_cr,
   input          ctu_boundary,
   input          enable,
-  output [159:0] lines_out
+  output [319:0] lines_out
 );
 
-  wire advance = ~stall_q | rst_q;
+  wire second        = phase == SECOND_PHASE;
+  wire advance       = ~stall_q | rst_q;
+  wire first_advance = (~stall_q & ~second) | rst_q;
+  wire gclk_phase;
   wire gclk_s1;
   wire gclk_s2;
   wire gclk_s3;
 
-  clock_gate u_cg_s1 (.clk(clk), .en(advance), .test_en(scan_en), .gclk(gclk_s1));
-  clock_gate u_cg_s2 (.clk(clk), .en(advance), .test_en(scan_en), .gclk(gclk_s2));
-  clock_gate u_cg_s3 (.clk(clk), .en(advance), .test_en(scan_en), .gclk(gclk_s3));
+  clock_gate u_cg_phase (.clk(clk), .en(advance),       .test_en(scan_en), .gclk(gclk_phase));
+  clock_gate u_cg_s1    (.clk(clk), .en(advance),       .test_en(scan_en), .gclk(gclk_s1));
+  clock_gate u_cg_s2    (.clk(clk), .en(advance),       .test_en(scan_en), .gclk(gclk_s2));
+  clock_gate u_cg_s3    (.clk(clk), .en(first_advance), .test_en(scan_en), .gclk(gclk_s3));
+
+  // Copy the slot phase twice to split the select's fan-out.
+  // The copies toggle and clear with the phase register, so they always equal it.
+  reg [1:0] phase_copy;
+
+  always @(posedge gclk_phase)
+    phase_copy <= ~phase_copy & {2{~rst_q}};
+
+  // Take Cb in the first cycle of the slot and Cr in the second
+  wire [1:0]   take_cr = {phase_copy[1] == SECOND_PHASE, phase_copy[0] == SECOND_PHASE};
+  wire [159:0] lines   = {take_cr[1] ? lines_in[319:240] : lines_in[159:80], take_cr[0] ? lines_in[239:160] : lines_in[79:0]};
+  wire [1:0]   bs      = take_cr[0] ? bs_cr : bs_cb;
+  wire [9:0]   tc      = take_cr[0] ? tc_cr : tc_cb;
+  wire [8:0]   beta    = take_cr[0] ? beta_cr : beta_cb;
 
   function automatic [10:0] magnitude;
     input signed [12:0] value;
@@ -83,14 +107,14 @@ module lff_chroma_filter (
   genvar n;
   generate
     for (n = 0; n < 2; n = n + 1) begin : g_line
-      wire signed [13:0] p3 = {4'd0, lines_in[n * 80 +: 10]};
-      wire signed [13:0] p2 = {4'd0, lines_in[n * 80 + 10 +: 10]};
-      wire signed [13:0] p1 = {4'd0, lines_in[n * 80 + 20 +: 10]};
-      wire signed [13:0] p0 = {4'd0, lines_in[n * 80 + 30 +: 10]};
-      wire signed [13:0] q0 = {4'd0, lines_in[n * 80 + 40 +: 10]};
-      wire signed [13:0] q1 = {4'd0, lines_in[n * 80 + 50 +: 10]};
-      wire signed [13:0] q2 = {4'd0, lines_in[n * 80 + 60 +: 10]};
-      wire signed [13:0] q3 = {4'd0, lines_in[n * 80 + 70 +: 10]};
+      wire signed [13:0] p3 = {4'd0, lines[n * 80 +: 10]};
+      wire signed [13:0] p2 = {4'd0, lines[n * 80 + 10 +: 10]};
+      wire signed [13:0] p1 = {4'd0, lines[n * 80 + 20 +: 10]};
+      wire signed [13:0] p0 = {4'd0, lines[n * 80 + 30 +: 10]};
+      wire signed [13:0] q0 = {4'd0, lines[n * 80 + 40 +: 10]};
+      wire signed [13:0] q1 = {4'd0, lines[n * 80 + 50 +: 10]};
+      wire signed [13:0] q2 = {4'd0, lines[n * 80 + 60 +: 10]};
+      wire signed [13:0] q3 = {4'd0, lines[n * 80 + 70 +: 10]};
 
       // Read p1 in place of p2 and p3 at a CTU row boundary
       wire signed [13:0] p3_used = ctu_boundary ? p1 : p3;
@@ -125,7 +149,7 @@ module lff_chroma_filter (
       strong_s1[l]  <= strong_sums[l];
       delta_s1[l]   <= delta[l];
     end
-    lines_s1        <= lines_in;
+    lines_s1        <= lines;
     filter_on_s1    <= enable && (bs == 2'd2 || (bs == 2'd1 && clarge));
     clarge_s1       <= clarge;
     ctu_boundary_s1 <= ctu_boundary;
@@ -190,11 +214,12 @@ module lff_chroma_filter (
     end
   end
 
+  // Hold Cb while Cr leaves unregistered
   reg [159:0] lines_s3;
 
   always @(posedge gclk_s3)
     lines_s3 <= lines_next;
 
-  assign lines_out = lines_s3;
+  assign lines_out = {lines_next, lines_s3};
 
 endmodule

@@ -243,8 +243,7 @@ module lff_hpass (
   reg  [8:0]   filter_cr_beta;
   reg          filter_clarge;
   reg          filter_ctu_edge;
-  reg          filter_cb_ctu_edge;
-  reg          filter_cr_ctu_edge;
+  reg          filter_ctu_chroma;
   reg          filter_edge_on;
   reg  [1:0]   filter_weak_bs;
   reg  [9:0]   filter_weak_tc;
@@ -271,8 +270,7 @@ module lff_hpass (
     filter_cr_beta     <= beta_cr;
     filter_clarge      <= next_field[18];
     filter_ctu_edge    <= step1[CTU_EDGE];
-    filter_cb_ctu_edge <= step1[CTU_EDGE];
-    filter_cr_ctu_edge <= step1[CTU_EDGE];
+    filter_ctu_chroma  <= step1[CTU_EDGE];
     filter_edge_on     <= next_valid[1] & next_valid[2];
     filter_weak_bs     <= field_b[1:0];
     filter_weak_tc     <= tc_weak;
@@ -323,11 +321,14 @@ module lff_hpass (
     end
   endgenerate
 
-  lff_luma_filter u_luma_filter (
+  // Filter two luma lines a cycle, and Cb then Cr, from phase 1. The results are complete
+  // only in phase 0 of slot 3, where they are merged, forwarded and registered.
+  lff_luma_filter #(.SECOND_PHASE(0)) u_luma_filter (
     .clk          (clk),
     .rst_q        (rst_q),
     .stall_q      (stall_q),
     .scan_en      (scan_en),
+    .phase        (phase),
     .lines_in     (luma_lines),
     .bs           (filter_luma_bs),
     .lenp         (filter_luma_lenp),
@@ -339,41 +340,31 @@ module lff_hpass (
     .lines_out    (luma_filtered)
   );
 
-  lff_chroma_filter u_cb_filter (
+  lff_chroma_filter #(.SECOND_PHASE(0)) u_chroma_filter (
     .clk          (clk),
     .rst_q        (rst_q),
     .stall_q      (stall_q),
     .scan_en      (scan_en),
-    .lines_in     (cb_lines),
-    .bs           (filter_cb_bs),
+    .phase        (phase),
+    .lines_in     ({cr_lines, cb_lines}),
+    .bs_cb        (filter_cb_bs),
+    .bs_cr        (filter_cr_bs),
     .clarge       (filter_clarge),
-    .tc           (filter_cb_tc),
-    .beta         (filter_cb_beta),
-    .ctu_boundary (filter_cb_ctu_edge),
+    .tc_cb        (filter_cb_tc),
+    .tc_cr        (filter_cr_tc),
+    .beta_cb      (filter_cb_beta),
+    .beta_cr      (filter_cr_beta),
+    .ctu_boundary (filter_ctu_chroma),
     .enable       (filter_edge_on),
-    .lines_out    (cb_filtered)
+    .lines_out    ({cr_filtered, cb_filtered})
   );
 
-  lff_chroma_filter u_cr_filter (
-    .clk          (clk),
-    .rst_q        (rst_q),
-    .stall_q      (stall_q),
-    .scan_en      (scan_en),
-    .lines_in     (cr_lines),
-    .bs           (filter_cr_bs),
-    .clarge       (filter_clarge),
-    .tc           (filter_cr_tc),
-    .beta         (filter_cr_beta),
-    .ctu_boundary (filter_cr_ctu_edge),
-    .enable       (filter_edge_on),
-    .lines_out    (cr_filtered)
-  );
-
-  lff_luma_weak u_weak_filter (
+  lff_luma_weak #(.SECOND_PHASE(0)) u_weak_filter (
     .clk       (clk),
     .rst_q     (rst_q),
     .stall_q   (stall_q),
     .scan_en   (scan_en),
+    .phase     (phase),
     .lines_in  (weak_lines),
     .bs        (filter_weak_bs),
     .tc        (filter_weak_tc),

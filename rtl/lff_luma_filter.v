@@ -1,10 +1,13 @@
 // Luma edge filter
 
-module lff_luma_filter (
+module lff_luma_filter #(
+  parameter SECOND_PHASE = 1
+) (
   input          clk,
   input          rst_q,
   input          stall_q,
   input          scan_en,
+  input          phase,
   input  [639:0] lines_in,
   input  [1:0]   bs,
   input  [2:0]   lenp,
@@ -16,12 +19,26 @@ module lff_luma_filter (
   output [639:0] lines_out
 );
 
-  wire advance = ~stall_q | rst_q;
+  wire second         = phase == SECOND_PHASE;
+  wire advance        = ~stall_q | rst_q;
+  wire first_advance  = (~stall_q & ~second) | rst_q;
+  wire second_advance = (~stall_q & second) | rst_q;
+  wire gclk_phase;
   wire gclk_s1;
   wire gclk_s2;
 
-  clock_gate u_cg_s1 (.clk(clk), .en(advance), .test_en(scan_en), .gclk(gclk_s1));
-  clock_gate u_cg_s2 (.clk(clk), .en(advance), .test_en(scan_en), .gclk(gclk_s2));
+  // Copy the slot phase for each line to split the select's fan-out.
+  // The copies toggle and clear with the phase register, so they always equal it.
+  reg [1:0] phase_copy;
+
+  clock_gate u_cg_phase (.clk(clk), .en(advance), .test_en(scan_en), .gclk(gclk_phase));
+
+  always @(posedge gclk_phase)
+    phase_copy <= ~phase_copy & {2{~rst_q}};
+
+  // Decide once per edge and hold the decision for lines 2 and 3
+  clock_gate u_cg_s1 (.clk(clk), .en(first_advance),  .test_en(scan_en), .gclk(gclk_s1));
+  clock_gate u_cg_s2 (.clk(clk), .en(second_advance), .test_en(scan_en), .gclk(gclk_s2));
 
   function automatic [10:0] abs_difference;
     input signed [12:0] value;
@@ -255,15 +272,18 @@ module lff_luma_filter (
     limit_strong_s2 <= {{2'd0, tc_s1}, tc_four_s1, tc_six_s1};
   end
 
-  // Line datapaths
+  // Filter lines 0 and 1 in the first cycle of the slot and lines 2 and 3 in the second.
+  // Lines 2 and 3 leave stage 3 unregistered, so all four lines are valid together only in
+  // the third cycle after the first. The horizontal pass forwards them in that cycle.
   genvar l;
   generate
-    for (l = 0; l < 4; l = l + 1) begin : g_line
+    for (l = 0; l < 2; l = l + 1) begin : g_line
       lff_luma_line u_line (
         .clk             (clk),
         .advance         (advance),
+        .first_advance   (first_advance),
         .scan_en         (scan_en),
-        .line_in         (lines_in[l * 160 +: 160]),
+        .line_in         (phase_copy[l] == SECOND_PHASE ? lines_in[(l + 2) * 160 +: 160] : lines_in[l * 160 +: 160]),
         .weights         ({weights_q, weights_p}),
         .length_p_in     (length_p),
         .length_q_in     (length_q),
@@ -281,7 +301,8 @@ module lff_luma_filter (
         .limit_p_s2      (limit_p_s2),
         .limit_q_s2      (limit_q_s2),
         .limit_strong_s2 (limit_strong_s2),
-        .line_out        (lines_out[l * 160 +: 160])
+        .line_out        (lines_out[l * 160 +: 160]),
+        .line_next       (lines_out[(l + 2) * 160 +: 160])
       );
     end
   endgenerate

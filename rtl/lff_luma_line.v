@@ -3,6 +3,7 @@
 module lff_luma_line (
   input              clk,
   input              advance,
+  input              first_advance,
   input              scan_en,
   input      [159:0] line_in,
   input      [27:0]  weights,
@@ -22,7 +23,8 @@ module lff_luma_line (
   input      [83:0]  limit_p_s2,
   input      [83:0]  limit_q_s2,
   input      [35:0]  limit_strong_s2,
-  output reg [159:0] line_out
+  output reg [159:0] line_out,
+  output reg [159:0] line_next
 );
 
   wire gclk_s1;
@@ -31,7 +33,7 @@ module lff_luma_line (
 
   clock_gate u_cg_s1 (.clk(clk), .en(advance), .test_en(scan_en), .gclk(gclk_s1));
   clock_gate u_cg_s2 (.clk(clk), .en(advance), .test_en(scan_en), .gclk(gclk_s2));
-  clock_gate u_cg_s3 (.clk(clk), .en(advance), .test_en(scan_en), .gclk(gclk_s3));
+  clock_gate u_cg_s3 (.clk(clk), .en(first_advance), .test_en(scan_en), .gclk(gclk_s3));
 
   // Sample j counts away from the edge on each side
   function automatic [9:0] sample_p;
@@ -272,7 +274,6 @@ module lff_luma_line (
   wire [69:0] strong_q_values = {40'd0, strong_s2[59:30]};
   wire [83:0] strong_limits   = {48'd0, limit_strong_s2};
 
-  reg [159:0] line_next;
   integer     j;
 
   reg signed [20:0] long_value;
@@ -315,6 +316,7 @@ module lff_luma_line (
     end
   end
 
+  // Hold the first line of the slot
   always @(posedge gclk_s3)
     line_out <= line_next;
 

@@ -1,10 +1,13 @@
 // Luma weak filter for length-1 edges
 
-module lff_luma_weak (
+module lff_luma_weak #(
+  parameter SECOND_PHASE = 0
+) (
   input          clk,
   input          rst_q,
   input          stall_q,
   input          scan_en,
+  input          phase,
   input  [239:0] lines_in,
   input  [1:0]   bs,
   input  [9:0]   tc,
@@ -13,14 +16,18 @@ module lff_luma_weak (
   output [79:0]  lines_out
 );
 
-  wire advance = ~stall_q | rst_q;
+  wire second        = phase == SECOND_PHASE;
+  wire advance       = ~stall_q | rst_q;
+  wire first_advance = (~stall_q & ~second) | rst_q;
+  wire gclk_edge;
   wire gclk_s1;
   wire gclk_s2;
   wire gclk_s3;
 
-  clock_gate u_cg_s1 (.clk(clk), .en(advance), .test_en(scan_en), .gclk(gclk_s1));
-  clock_gate u_cg_s2 (.clk(clk), .en(advance), .test_en(scan_en), .gclk(gclk_s2));
-  clock_gate u_cg_s3 (.clk(clk), .en(advance), .test_en(scan_en), .gclk(gclk_s3));
+  clock_gate u_cg_edge (.clk(clk), .en(first_advance), .test_en(scan_en), .gclk(gclk_edge));
+  clock_gate u_cg_s1   (.clk(clk), .en(advance),       .test_en(scan_en), .gclk(gclk_s1));
+  clock_gate u_cg_s2   (.clk(clk), .en(advance),       .test_en(scan_en), .gclk(gclk_s2));
+  clock_gate u_cg_s3   (.clk(clk), .en(first_advance), .test_en(scan_en), .gclk(gclk_s3));
 
   function automatic [10:0] curvature;
     input [9:0] outer;
@@ -57,27 +64,34 @@ module lff_luma_weak (
     end
   endgenerate
 
-  reg        [79:0] edge_samples_s1;
-  reg signed [11:0] delta_s1 [0:3];
+  // Decide once per edge and hold the decision for lines 2 and 3
   reg        [12:0] activity_s1;
   reg               filter_on_s1;
   reg        [8:0]  beta_s1;
   reg        [9:0]  tc_s1;
   reg        [13:0] tc_ten_s1;
 
-  integer l;
-
-  always @(posedge gclk_s1) begin
-    for (l = 0; l < 4; l = l + 1) begin
-      edge_samples_s1[l * 20 +: 20] <= lines_in[l * 60 + 20 +: 20];
-      delta_s1[l] <= weak_sum(lines_in[l * 60 +: 60]) >>> 4;
-    end
+  always @(posedge gclk_edge) begin
     activity_s1  <= curve_p[0] + curve_q[0] + curve_p[1] + curve_q[1];
     filter_on_s1 <= enable && bs != 2'd0;
     beta_s1      <= beta;
     tc_s1        <= tc;
     tc_ten_s1    <= 10 * tc;
   end
+
+  // Take lines 0 and 1 in the first cycle of the slot and lines 2 and 3 in the second
+  wire [119:0] pair_lines = second ? lines_in[239:120] : lines_in[119:0];
+
+  reg        [39:0] edge_samples_s1;
+  reg signed [11:0] delta_s1 [0:1];
+
+  integer l;
+
+  always @(posedge gclk_s1)
+    for (l = 0; l < 2; l = l + 1) begin
+      edge_samples_s1[l * 20 +: 20] <= pair_lines[l * 60 + 20 +: 20];
+      delta_s1[l] <= weak_sum(pair_lines[l * 60 +: 60]) >>> 4;
+    end
 
   function automatic signed [15:0] weak_sum;
     input [59:0] line;
@@ -98,13 +112,13 @@ module lff_luma_weak (
 
   wire signed [11:0] tc_signed = {2'd0, tc_s1};
 
-  reg        [79:0] edge_samples_s2;
-  reg signed [11:0] delta_s2 [0:3];
-  reg        [3:0]  apply_s2;
+  reg        [39:0] edge_samples_s2;
+  reg signed [11:0] delta_s2 [0:1];
+  reg        [1:0]  apply_s2;
 
   always @(posedge gclk_s2) begin
     edge_samples_s2 <= edge_samples_s1;
-    for (l = 0; l < 4; l = l + 1) begin
+    for (l = 0; l < 2; l = l + 1) begin
       apply_s2[l] <= filter_on_s1 && activity_s1 < beta_s1 && magnitude(delta_s1[l]) < tc_ten_s1;
       delta_s2[l] <= delta_s1[l] > tc_signed  ? tc_signed :
                      delta_s1[l] < -tc_signed ? -tc_signed :
@@ -119,10 +133,10 @@ module lff_luma_weak (
 
   // Apply the delta to p0 and q0 (stage 3)
 
-  reg [79:0] lines_next;
+  reg [39:0] lines_next;
 
   always @(*)
-    for (l = 0; l < 4; l = l + 1) begin
+    for (l = 0; l < 2; l = l + 1) begin
       lines_next[l * 20 +: 20] = edge_samples_s2[l * 20 +: 20];
       if (apply_s2[l]) begin
         lines_next[l * 20 +: 10]      = clip_pel($signed({4'd0, edge_samples_s2[l * 20 +: 10]}) + delta_s2[l]);
@@ -130,11 +144,12 @@ module lff_luma_weak (
       end
     end
 
-  reg [79:0] lines_s3;
+  // Hold lines 0 and 1 while lines 2 and 3 leave unregistered
+  reg [39:0] lines_s3;
 
   always @(posedge gclk_s3)
     lines_s3 <= lines_next;
 
-  assign lines_out = lines_s3;
+  assign lines_out = {lines_next, lines_s3};
 
 endmodule

@@ -321,11 +321,14 @@ module lff_vpass (
     end
   endgenerate
 
-  lff_luma_filter u_luma_filter (
+  // Filter two luma lines a cycle, and Cb then Cr, from phase 0. The results are complete
+  // only in phase 1 of the merge slot.
+  lff_luma_filter #(.SECOND_PHASE(1)) u_luma_filter (
     .clk          (clk),
     .rst_q        (rst_q),
     .stall_q      (stall_q),
     .scan_en      (scan_en),
+    .phase        (phase),
     .lines_in     (luma_lines),
     .bs           (filter_luma_bs),
     .lenp         (filter_luma_lenp),
@@ -337,34 +340,23 @@ module lff_vpass (
     .lines_out    (luma_filtered)
   );
 
-  lff_chroma_filter u_cb_filter (
+  lff_chroma_filter #(.SECOND_PHASE(1)) u_chroma_filter (
     .clk          (clk),
     .rst_q        (rst_q),
     .stall_q      (stall_q),
     .scan_en      (scan_en),
-    .lines_in     (cb_lines),
-    .bs           (filter_cb_bs),
+    .phase        (phase),
+    .lines_in     ({cr_lines, cb_lines}),
+    .bs_cb        (filter_cb_bs),
+    .bs_cr        (filter_cr_bs),
     .clarge       (filter_clarge),
-    .tc           (filter_cb_tc),
-    .beta         (filter_cb_beta),
+    .tc_cb        (filter_cb_tc),
+    .tc_cr        (filter_cr_tc),
+    .beta_cb      (filter_cb_beta),
+    .beta_cr      (filter_cr_beta),
     .ctu_boundary (1'b0),
     .enable       (filter_chroma_on),
-    .lines_out    (cb_filtered)
-  );
-
-  lff_chroma_filter u_cr_filter (
-    .clk          (clk),
-    .rst_q        (rst_q),
-    .stall_q      (stall_q),
-    .scan_en      (scan_en),
-    .lines_in     (cr_lines),
-    .bs           (filter_cr_bs),
-    .clarge       (filter_clarge),
-    .tc           (filter_cr_tc),
-    .beta         (filter_cr_beta),
-    .ctu_boundary (1'b0),
-    .enable       (filter_chroma_on),
-    .lines_out    (cr_filtered)
+    .lines_out    ({cr_filtered, cb_filtered})
   );
 
   // Merge the filtered edge into the blocks of the earlier steps. The window shifts blocks
