@@ -1,17 +1,19 @@
 # Testbench case files
 
 import argparse
+import itertools
 import random
 import sys
 from collections import Counter
+from dataclasses import replace
 from pathlib import Path
 
 from .beats import out_beat, picture_beats, register_words
-from .deblock import EdgeField, Offsets
-from .lmcs import BINS, random_tables, with_spare_bins
+from .deblock import EdgeField, Offsets, filter_chroma, thresholds
+from .lmcs import BINS, ORG_CW, clip3, conforming, derive_tables, piece_index, random_tables, with_spare_bins
 from .machines import Machines, compare
 from .picture import check_legality, deblock, reconstruct, vpdu_average
-from .stimulus import COARSE, Style, make_picture
+from .stimulus import COARSE, Style, TransformUnit, make_picture
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -82,12 +84,15 @@ def wide():
     return [make_picture(7680, 136, 601)]
 
 
-@case("scale", "128x128, 128x64 and 64x128 coding units with scale sources 1 to 3, "
-                "and the 2-line chroma decision case.")
+@case("scale", "128x128, 128x64 and 64x128 coding units with scale sources 1 to 3, the 2-line chroma "
+                "decision case, full-range LMCS words and chroma samples clipped at their lower bound.")
 def scale():
     return [make_picture(384, 256, 701, adjust=_chroma_coded_large_units, forced=LARGE_UNITS,
                          tables=_spare_tables(701)),
-            chroma_segment_picture()]
+            chroma_segment_picture(),
+            full_range_picture(128, 128, 703, lowest=0x8000),
+            full_range_picture(128, 64, 704, lowest=0, min_bin=2, max_bin=13, pivot_shift=80),
+            chroma_clip_picture()]
 
 
 @case("resets", "Four small pictures for resets in mid-traffic.")
@@ -167,6 +172,138 @@ def chroma_segment_picture():
     for y_block in range(4, 10):
         for x_block in range(4, 10):
             picture.cres[y_block][x_block] = 0
+    return picture
+
+
+def full_range_picture(width, height, seed, lowest, min_bin=0, max_bin=15, pivot_shift=0):
+    """LMCS words from lowest to 0xFFFF, luma in every piece of every lane, odd scaled residuals.
+
+    A pivot shift puts LMCS_PIVOT[min_bin] above 0, so samples below it map with a
+    negative offset into piece min_bin.
+    """
+    rng = random.Random(seed)
+    tables = _full_range_tables(rng, lowest, min_bin, max_bin, pivot_shift)
+    picture = make_picture(width, height, seed, tables=tables)
+    _piece_luma(picture, rng)
+    _odd_residuals(picture, rng)
+    return picture
+
+
+def _full_range_tables(rng, lowest, min_bin, max_bin, pivot_shift):
+    while True:
+        codewords = [clip3(ORG_CW >> 3, (ORG_CW << 3) - 1, int(rng.gauss(56, 16))) for _ in range(BINS)]
+        tables = derive_tables(codewords, rng.randint(-7, 7), min_bin, max_bin)
+        pivot = [value + pivot_shift for value in tables.pivot]
+        if conforming(tables) and pivot[min(max_bin + 1, BINS)] <= 1023:
+            break
+
+    # pin both ends of the word range on random pieces
+    inv_scale = [rng.randint(lowest, 0xFFFF) for _ in range(BINS)]
+    ends = rng.sample(range(min_bin, BINS), 2)
+    inv_scale[ends[0]], inv_scale[ends[1]] = lowest, 0xFFFF
+    chroma_scale = [rng.randrange(1, 0x1000, 2) if rng.random() < 0.5 else rng.randrange(0x1001, 0x10000, 2)
+                    for _ in range(BINS)]
+    return replace(tables, pivot=pivot, inv_scale=inv_scale, chroma_scale=chroma_scale)
+
+
+def _piece_ranges(tables):
+    """(pivot, first, last) of the mapped values that fall in each reachable piece."""
+    ranges = []
+    for i in range(tables.min_bin, min(tables.max_bin + 1, BINS - 1) + 1):
+        first = 0 if i == tables.min_bin else tables.pivot[i]
+        last = tables.pivot[i + 1] - 1 if i <= tables.max_bin and i < BINS - 1 else 1023
+        ranges.append((tables.pivot[i], first, last))
+    return ranges
+
+
+def _piece_luma(picture, rng):
+    ranges = _piece_ranges(picture.tables)
+    for row in picture.luma:
+        for x in range(len(row)):
+            pivot, first, last = rng.choice(ranges)
+            value = pivot + rng.randint(-4, 4) if rng.random() < 0.5 else rng.randint(first, last)
+            row[x] = clip3(first, last, value)
+
+
+def _odd_residuals(picture, rng):
+    for plane in (picture.cb_res, picture.cr_res):
+        for row in plane:
+            for x in range(len(row)):
+                top = rng.choice((63, 63, 63, 1023, 32767))
+                row[x] = rng.randrange(1, top + 1, 2) * rng.choice((1, -1))
+    picture.cres = [[int(rng.random() < 0.9) for _ in row] for row in picture.cres]
+
+
+CLIP_QP = 40
+CLIP_OFFSETS = Offsets(cb_beta=6, cb_tc=-6, cr_beta=6, cr_tc=-5)
+
+
+def _whole_intra_units(units, rng):
+    for unit in units:
+        unit.intra, unit.subblock = True, False
+        unit.qp_cb = unit.qp_cr = CLIP_QP
+        unit.luma_tus = unit.chroma_tus = [TransformUnit(unit.x, unit.y, unit.w, unit.h, 1, 1, 1)]
+
+
+def clip_segment(rng, kind, parity, beta_offset, tc_offset):
+    """Two chroma lines that the strong or weak filter clips at center - tC, a bound of the given parity."""
+    tc, _ = thresholds(CLIP_QP, 2, beta_offset, tc_offset)
+    while True:
+        base = rng.randint(200, 800)
+        lines = []
+        for _ in range(2):
+            line = [base + rng.randint(-6, 6) for _ in range(8)]
+            if kind == "strong":
+                line[rng.randint(1, 6)] += rng.randint(tc + 2, 2 * tc + 8)
+            else:
+                side = slice(0, 4) if rng.random() < 0.5 else slice(4, 8)
+                step = rng.randint((5 * tc + 3) // 2, 4 * tc)
+                line[side] = [value + step for value in line[side]]
+            lines.append(line)
+        low_clips = []
+        filtered = [list(line) for line in lines]
+        if (filter_chroma(filtered, 2, 1, CLIP_QP, beta_offset, tc_offset, low_clips=low_clips) == kind
+                and parity in low_clips):
+            return lines
+
+
+def chroma_clip_picture():
+    """Chroma edges of 32x32 intra units, strong and weak, clipped at the lower bound with both parities.
+
+    Vertical segments sit in block rows 2 to 5 of each unit and horizontal ones in
+    block columns 2 to 5, where the filters of the other direction neither read
+    nor modify them. The rest of the chroma is flat, which no filter changes.
+    """
+    width, height = 256, 64
+    forced = {(x, 0, 64, 64): "qt" for x in range(0, width, 64)}
+    forced.update({(x, y, 32, 32): "leaf" for x in range(0, width, 32) for y in (0, 32)})
+    picture = make_picture(width, height, 705, offsets=CLIP_OFFSETS, forced=forced, adjust=_whole_intra_units)
+    rng = random.Random(705)
+    for plane, level in ((picture.cb_pred, 512), (picture.cr_pred, 512), (picture.cb_res, 0), (picture.cr_res, 0)):
+        for row in plane:
+            row[:] = [level] * len(row)
+
+    designs = itertools.cycle(itertools.product(("strong", "weak"), (0, 1)))
+    for plane, beta_offset, tc_offset in ((picture.cb_pred, CLIP_OFFSETS.cb_beta, CLIP_OFFSETS.cb_tc),
+                                          (picture.cr_pred, CLIP_OFFSETS.cr_beta, CLIP_OFFSETS.cr_tc)):
+        # plant the vertical segments
+        for y_block in range(picture.hb):
+            if y_block % 8 not in (2, 3, 4, 5):
+                continue
+            for x_block in range(8, picture.wb, 8):
+                lines = clip_segment(rng, *next(designs), beta_offset, tc_offset)
+                for r, line in enumerate(lines):
+                    plane[2 * y_block + r][2 * x_block - 4:2 * x_block + 4] = line
+
+        # plant the horizontal segments
+        for y_block in range(8, picture.hb, 8):
+            for x_block in range(picture.wb):
+                if x_block % 8 not in (2, 3, 4, 5):
+                    continue
+                lines = clip_segment(rng, *next(designs), beta_offset, tc_offset)
+                for c, line in enumerate(lines):
+                    for k, value in enumerate(line):
+                        plane[2 * y_block - 4 + k][2 * x_block + c] = value
     return picture
 
 
@@ -288,6 +425,23 @@ derived from an average above that pivot. Their ``INV_SCALE`` and
 2048 that a decoder derives, so a piece index other than ``max_bin + 1``
 changes the output.
 
+The third and fourth pictures of ``scale`` program ``INV_SCALE`` words that no
+decoder derives, because the register is 16 bits wide and the inverse mapping is
+defined for every word. In the third picture every word has bit 15 set, and in
+each of the 16 pieces every luma lane has samples whose result bit 15 changes.
+The lane of luma sample ``i`` is ``i mod 8``, the sample's place in the half
+block that is mapped in one cycle. The fourth picture uses words from 0 to
+0xFFFF and raises ``LMCS_PIVOT[min_bin]`` to 80, so the samples below it map
+with a negative offset. Both pictures have odd ``CHROMA_SCALE`` words and odd
+residual magnitudes, and ``cres`` is set on nine blocks in ten.
+
+The fifth picture of ``scale`` is tiled with 32x32 intra coding units. Its Cb
+and Cr edges, vertical and horizontal, hold segments where the strong or the
+weak filter result falls below the lower bound (the center sample less tC), with
+even and odd bounds. The rest of its chroma is flat, which no filter changes.
+When you regenerate ``scale``, the generator prints these counts and stops if
+any of them is 0.
+
 Cases
 -----
 
@@ -328,7 +482,7 @@ def length_coverage(stats):
             kinds[(direction, kind)] += count
             if kind in FIRED:
                 luma[(direction, (lenp, lenq), boundary)] += count
-        else:
+        elif key[0] == "chroma":
             _, direction, clarge, bs, kind, boundary = key
             chroma[(direction, clarge, bs, kind)] += count
     return luma, kinds, chroma
@@ -371,6 +525,58 @@ def missing_coverage(stats):
     return missing
 
 
+def top_bit_pairs(picture):
+    """(lane, piece) pairs with a sample whose mapped value changes when its INV_SCALE word loses bit 15."""
+    tables = picture.tables
+    pairs = set()
+    if not picture.lmcs_enable or not any(word & 0x8000 for word in tables.inv_scale):
+        return pairs
+    for y, row in enumerate(picture.luma):
+        for x, value in enumerate(row):
+            i = piece_index(value, tables)
+            word = tables.inv_scale[i]
+            if not word & 0x8000:
+                continue
+            offset = value - tables.pivot[i]
+            full, cut = ((ORG_CW * i + ((scale * offset + 1024) >> 11)) for scale in (word, word & 0x7FFF))
+            if clip3(0, 1023, full) != clip3(0, 1023, cut):
+                pairs.add((4 * (y % 2) + x % 4, i))
+    return pairs
+
+
+def negative_offsets(picture):
+    """Samples below LMCS_PIVOT[min_bin] whose mapped value is not clipped to 0."""
+    tables = picture.tables
+    low, word = tables.pivot[tables.min_bin], tables.inv_scale[tables.min_bin]
+    if not picture.lmcs_enable or low == 0:
+        return 0
+    return sum(value < low and ORG_CW * tables.min_bin + ((word * (value - low) + 1024) >> 11) > 0
+               for row in picture.luma for value in row)
+
+
+def scale_coverage(pictures, stats):
+    """What the scale case must reach: top INV_SCALE bits, negative offsets and lower chroma clips."""
+    missing = []
+    pairs = max((len(top_bit_pairs(picture)) for picture in pictures), default=0)
+    print(f"  bit 15 of INV_SCALE shows in {pairs} of {8 * BINS} lane and piece pairs of one picture")
+    if pairs < 8 * BINS:
+        missing.append("every lane in every piece with bit 15 of INV_SCALE set")
+    below = sum(negative_offsets(picture) for picture in pictures)
+    print(f"  {below} luma samples map with a negative offset")
+    if not below:
+        missing.append("luma below LMCS_PIVOT[min_bin]")
+    cells = []
+    for direction, component, kind, parity in itertools.product(("ver", "hor"), (0, 1), ("strong", "weak"),
+                                                                 (0, 1)):
+        count = stats[("low clip", direction, component, kind, parity)]
+        name = f"{direction} {('Cb', 'Cr')[component]} {kind} {('even', 'odd')[parity]}"
+        cells.append(f"{name} {count}")
+        if not count:
+            missing.append(f"chroma lower clip {name}")
+    print("  chroma lower clips: " + ", ".join(cells))
+    return missing
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.cases")
     parser.add_argument("--only", action="append", metavar="NAME", help="generate this case only")
@@ -399,6 +605,10 @@ def main(argv=None):
             missing = missing_coverage(stats)
             if missing:
                 raise SystemExit(f"lengths case misses: {', '.join(missing)}")
+        if name == "scale":
+            missing = scale_coverage(pictures, stats)
+            if missing:
+                raise SystemExit(f"scale case misses: {', '.join(missing)}")
         write_case(name, args.out / name, rec, edge, out, meta)
         print(f"  wrote {len(rec)} input and {len(out)} output beats to {args.out / name}", flush=True)
     if not args.only:

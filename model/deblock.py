@@ -188,29 +188,47 @@ def _chroma_strong_decision(line, d, beta, tc, ctb_boundary):
     return sp3 + sq3 < (beta >> 3) and d < (beta >> 2) and abs(p0 - q0) < ((tc * 5 + 1) >> 1)
 
 
-def _chroma_strong(line, tc, ctb_boundary):
+def _chroma_strong(line, tc, ctb_boundary, low_clips=None):
     p3, p2, p1, p0, q0, q1, q2, q3 = line
     if ctb_boundary:
-        line[3] = clip3(p0 - tc, p0 + tc, (3 * p1 + 2 * p0 + q0 + q1 + q2 + 4) >> 3)
-        line[4] = clip3(q0 - tc, q0 + tc, (2 * p1 + p0 + 2 * q0 + q1 + q2 + q3 + 4) >> 3)
+        targets = {3: (3 * p1 + 2 * p0 + q0 + q1 + q2 + 4) >> 3,
+                   4: (2 * p1 + p0 + 2 * q0 + q1 + q2 + q3 + 4) >> 3}
     else:
-        line[1] = clip3(p2 - tc, p2 + tc, (3 * p3 + 2 * p2 + p1 + p0 + q0 + 4) >> 3)
-        line[2] = clip3(p1 - tc, p1 + tc, (2 * p3 + p2 + 2 * p1 + p0 + q0 + q1 + 4) >> 3)
-        line[3] = clip3(p0 - tc, p0 + tc, (p3 + p2 + p1 + 2 * p0 + q0 + q1 + q2 + 4) >> 3)
-        line[4] = clip3(q0 - tc, q0 + tc, (p2 + p1 + p0 + 2 * q0 + q1 + q2 + q3 + 4) >> 3)
-    line[5] = clip3(q1 - tc, q1 + tc, (p1 + p0 + q0 + 2 * q1 + q2 + 2 * q3 + 4) >> 3)
-    line[6] = clip3(q2 - tc, q2 + tc, (p0 + q0 + q1 + 2 * q2 + 3 * q3 + 4) >> 3)
+        targets = {1: (3 * p3 + 2 * p2 + p1 + p0 + q0 + 4) >> 3,
+                   2: (2 * p3 + p2 + 2 * p1 + p0 + q0 + q1 + 4) >> 3,
+                   3: (p3 + p2 + p1 + 2 * p0 + q0 + q1 + q2 + 4) >> 3,
+                   4: (p2 + p1 + p0 + 2 * q0 + q1 + q2 + q3 + 4) >> 3}
+    targets[5] = (p1 + p0 + q0 + 2 * q1 + q2 + 2 * q3 + 4) >> 3
+    targets[6] = (p0 + q0 + q1 + 2 * q2 + 3 * q3 + 4) >> 3
+
+    # clip each target to its own sample +- tC
+    center = list(line)
+    for k, value in targets.items():
+        low = center[k] - tc
+        if low_clips is not None and value < low:
+            low_clips.append(low & 1)
+        line[k] = clip3(low, center[k] + tc, value)
 
 
-def _chroma_weak(line, tc):
+def _chroma_weak(line, tc, low_clips=None):
     p1, p0, q0, q1 = line[2:6]
-    delta = clip3(-tc, tc, (4 * (q0 - p0) + p1 - q1 + 4) >> 3)
+    raw = (4 * (q0 - p0) + p1 - q1 + 4) >> 3
+    if low_clips is not None:
+        if raw < -tc:
+            low_clips.append((p0 - tc) & 1)
+        if raw > tc:
+            low_clips.append((q0 - tc) & 1)
+    delta = clip3(-tc, tc, raw)
     line[3] = clip_pel(p0 + delta)
     line[4] = clip_pel(q0 - delta)
 
 
-def filter_chroma(lines, bs, clarge, qp, beta_offset, tc_offset, ctb_boundary=False):
-    """Filter one 2-line chroma segment of one component in place."""
+def filter_chroma(lines, bs, clarge, qp, beta_offset, tc_offset, ctb_boundary=False, low_clips=None):
+    """Filter one 2-line chroma segment of one component in place.
+
+    low_clips, when given, gets the parity of the lower bound of every sample
+    whose unclipped value lies below it (the weak filter's bound is p0 - tC or q0 - tC).
+    """
     if not chroma_filtered(bs, clarge):
         return "off"
     tc, beta = thresholds(qp, bs, beta_offset, tc_offset)
@@ -228,10 +246,10 @@ def filter_chroma(lines, bs, clarge, qp, beta_offset, tc_offset, ctb_boundary=Fa
                 and _chroma_strong_decision(first, 2 * d0, beta, tc, ctb_boundary)
                 and _chroma_strong_decision(second, 2 * d1, beta, tc, ctb_boundary)):
             for line in lines:
-                _chroma_strong(line, tc, ctb_boundary)
+                _chroma_strong(line, tc, ctb_boundary, low_clips)
             return "strong"
     for line in lines:
-        _chroma_weak(line, tc)
+        _chroma_weak(line, tc, low_clips)
     return "weak"
 
 

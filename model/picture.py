@@ -178,8 +178,12 @@ def deblock(picture, recon, stats=None):
                     plane = chroma[component]
                     cx = 2 * x_block
                     lines = [_read_line(plane[2 * y_block + r], cx - 4, 8) for r in range(2)]
-                    kind = filter_chroma(lines, bs, field.clarge, qp, beta_offset, tc_offset)
+                    low_clips = []
+                    kind = filter_chroma(lines, bs, field.clarge, qp, beta_offset, tc_offset,
+                                         low_clips=low_clips)
                     stats[("chroma", "ver", field.clarge, bs, kind, _boundary_class(x))] += 1
+                    for parity in low_clips:
+                        stats[("low clip", "ver", component, kind, parity)] += 1
                     for r, line in enumerate(lines):
                         row = plane[2 * y_block + r]
                         for k in range(8):
@@ -208,8 +212,12 @@ def deblock(picture, recon, stats=None):
                     cy = 2 * y_block
                     lines = [[plane[cy - 4 + k][2 * x_block + c] if cy - 4 + k < len(plane) else None
                               for k in range(8)] for c in range(2)]
-                    kind = filter_chroma(lines, bs, field.clarge, qp, beta_offset, tc_offset, ctu_boundary)
+                    low_clips = []
+                    kind = filter_chroma(lines, bs, field.clarge, qp, beta_offset, tc_offset, ctu_boundary,
+                                         low_clips)
                     stats[("chroma", "hor", field.clarge, bs, kind, _boundary_class(y))] += 1
+                    for parity in low_clips:
+                        stats[("low clip", "hor", component, kind, parity)] += 1
                     for c, line in enumerate(lines):
                         for k in range(8):
                             if cy - 4 + k < len(plane):

@@ -2,6 +2,7 @@
 
 import filecmp
 import shutil
+from collections import Counter
 
 import pytest
 
@@ -83,3 +84,15 @@ def test_check_fails_with_piece_fifteen(name, module, monkeypatch, progress):
     _, problems = check.replay(cases.CASES_DIR / name, progress)
     progress(problems[0] if problems else "no difference")
     assert problems
+
+
+def test_scale_coverage_fails_on_the_chroma_segment_picture(progress):
+    progress("the 2-line chroma picture alone must miss the full-range words and the lower chroma clips")
+    pictures = [cases.chroma_segment_picture()]
+    stats = Counter()
+    picture.golden(pictures[0], stats)
+    missing = cases.scale_coverage(pictures, stats)
+    progress(f"{len(missing)} items missing")
+    assert "every lane in every piece with bit 15 of INV_SCALE set" in missing
+    assert "luma below LMCS_PIVOT[min_bin]" in missing
+    assert "chroma lower clip ver Cr strong odd" in missing
