@@ -64,6 +64,14 @@ block on whole cycles and each 4-line decision segment on whole filter lines,
 so 4, 8 and 16 are the only possible values, and 8 is the only one in the
 accepted range of 6 to 10.
 
+The plan's estimate of 50,000 placed cells did not hold. The first synthesis
+of the full RTL gave 124,141 cells, and with the deblocking filters shared over
+the two cycles of a slot (two filter lines a cycle) it gives 109,614 cells at
+synthesis and 122,169 after placement (runs r01 and r02). The largest units are
+the two passes with their filters (about 6,000 registers each) and the memory
+unit. The planned size is therefore 110,000 cells at synthesis and about
+122,000 placed; the outline below is derived from that figure.
+
 An 8K picture takes 4,147,200 cycles at one block a slot. At twice 120 fps the
 picture period is 4,166,667 cycles, which leaves 19,467 cycles between
 pictures for the drain described below. The drain of an 8K picture takes about
@@ -557,6 +565,140 @@ Modes are ``func`` (``scan_en`` at 0) and ``shift`` (``scan_en`` at 1, both
 clocks at 200 MHz). There are no asynchronous inputs and no synchronizers:
 ``axi_clk`` is a divided copy of the core clock and every crossing between the
 two is timed.
+
+Floorplan
+---------
+
+The block is a square core with the ten macros along its north and south edges and
+the logic in the band between them and in the east half. Data enters on the west edge
+and leaves on the east edge, the AXI port is on the south edge, and both clocks enter
+at the north-east corner. You build the floorplan, the power grid and the scan flop
+swap with ``make floorplan``, and the placement with ``make place``. The sizes below
+are the values in ``flow/settings.tcl``.
+
+Outline
+~~~~~~~
+
+The outline is derived from the synthesized netlist so that standard cells and macros
+fill 53% of the core before placement. Cell areas are the LEF areas, which the placement
+and the sign-off utilization use.
+
+==================================  ===============
+Item                                Value
+==================================  ===============
+Standard cells after synthesis      109,614
+Registers                           21,924
+Cell and macro area                 44,312 um2
+Macro area                          28,524 um2
+Core area at 53%                    83,607 um2
+Core (width x height)               289.17 x 289.17 um
+Core margin to the die              2.16 um
+==================================  ===============
+
+The core is square, because no direction of the data flow needs more length than the
+other and a square keeps the longest wire short. Its height must also clear the stack
+on the east side of the south row: the edge store (166.6 um), a 14 um channel and a
+chroma macro (84 um) need 264.6 um, which is below 289.17 um. The outline is rounded to
+whole sites (0.054 um) and rows (0.27 um).
+
+The outline must be derived again when the RTL is frozen. ``make check-floorplan`` fails when the starting
+utilization is more than one point away from 53%.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Every macro has all its pins on one long edge (the left edge in the LEF, on M4). The
+macros are placed in pairs whose pins face each other across a 14 um channel, in which
+the read-capture registers and hold buffers are placed. The backs of the pairs abut.
+Only R0 (pins west) and MY (pins east) are used, because these keep the M4 pins on the
+routing tracks. Every macro is placed on a 0.432 um grid in x and a 2.16 um grid in y,
+counted from the core corner, and carries a 2 um halo in which no rows remain.
+
+=====  =====================  ====  ===========  =====================
+Macro  Instance               Unit  Orientation  Place
+=====  =====================  ====  ===========  =====================
+L0     ``u_mem.u_luma0``      U0    MY           north row, 1st
+L1     ``u_mem.u_luma1``      U0    R0           north row, 2nd
+C0     ``u_mem.u_chroma0``    U0    MY           north row, 3rd
+C2     ``u_mem.u_chroma2``    U2    R0           north row, 4th
+L4     ``u_mem.u_luma4``      U2    MY           north row, 5th
+L5     ``u_mem.u_luma5``      U2    R0           north row, 6th
+L2     ``u_mem.u_luma2``      U1    MY           south row, 1st
+L3     ``u_mem.u_luma3``      U1    R0           south row, 2nd
+C1     ``u_mem.u_chroma1``    U1    MY           south row, 3rd
+E      ``u_mem.u_edge_store`` -     MY           under C2, south edge
+=====  =====================  ====  ===========  =====================
+
+The north row holds U0 and U2 from the west edge, and the south row holds U1 from the
+west edge. Each unit's three macros are addressed together, so they stand side by side
+and share their capture logic. The edge store stands upright on the south edge under
+C2, one channel east of C1, with its pins facing east into the logic. The channel
+between the top of the edge store and C2 is 36 um wide.
+
+The input stage, the inverse mapping and the chroma lanes are placed in the band
+between the two rows, next to the input pins. The vertical and horizontal passes, the
+output stage and the AXI registers are placed in the east half, which the placer fills
+from the data flow without fences.
+
+Pins
+~~~~
+
+=======  ==========================================  ========================================
+Edge     Ports                                       Span
+=======  ==========================================  ========================================
+West     ``rec_*``, ``edge_*``, ``rst_n``,            between the north and south macro rows
+         ``scan_en``, ``scan_in``
+East     ``out_*``, ``scan_out``                      the whole edge below the clock corner
+South    ``axi_*`` but ``axi_clk``                    east of the edge store
+North    ``clk``, ``axi_clk``                         the last 12 um before the north-east
+                                                      corner
+=======  ==========================================  ========================================
+
+Pins are on M4 on the west and east edges and on M5 on the south and north edges. The
+16 ``scan_in`` pins and the 16 ``scan_out`` pins are each kept together in index order,
+so that chain *n* starts and ends at the same height.
+
+Power grid
+~~~~~~~~~~
+
+==========  ==========  ========  ========  ============================================
+Layer       Direction   Width     Pitch     Use
+==========  ==========  ========  ========  ============================================
+M1, M2      horizontal  0.018 um  0.54 um   rails along the rows
+M5          vertical    0.12 um   5.4 um    straps, joined to the rails and to M6
+M6          horizontal  0.288 um  5.4 um    straps, joined to M9 by stacked vias
+M8          horizontal  1.6 um    10.8 um   straps in the gaps between M6 straps
+M9          vertical    1.6 um    10.8 um   straps and the block's supply pins
+==========  ==========  ========  ========  ============================================
+
+VDD and VSS straps of one layer stand half a pitch apart. The M8 straps lie between the
+M6 straps, so that the stacked vias from M6 to M9 never cross M8 metal of the other
+net. The vias above M6 use a cut pitch of 0.34 x 0.114 um, which keeps V6 to V8 at the
+spacing that the DRC deck asks for. The macros' M4 supply stripes are joined to the M5
+straps that cross them. Signals use M2 to M7, so nothing but the grid lies on M8 and M9.
+
+The block is fed at bump positions: a checkerboard of VDD and VSS bumps at a 50 um
+pitch, centred on the core, with 16 um pads. Every M9 strap of the bump's net under a
+pad is a source point. The power grid step writes the points as a ``[power]`` table
+(``build/flow/pdn/power_sources.toml``) for the sign-off configuration.
+
+Clock entry
+~~~~~~~~~~~
+
+Both clocks enter on the north edge within 12 um of the north-east corner, far from the
+input stage on the west edge. The north row of macros ends 47 um short of the east edge, so the clock reaches the logic without crossing a macro. The clock tree is built
+in the next stage of the flow. Until then, the placement times both clocks as ideal.
+
+Scan
+~~~~
+
+Every register is synthesized as a DFFHQN and is swapped for the SDFH of the same drive
+and threshold after the floorplan. The 16 chains are stitched after the first global
+placement: the ``clk`` flops are cut into 15 bands of equal count by height, each band is
+ordered from west to east, and the bands are given to chains 0 to 14 in the order of
+their ``scan_in`` pins. Chain 15 holds every ``axi_clk`` flop, also from west to east.
+SDFH has only a QN output, so every chain inverts at each flop. ``scan_en`` reaches every
+SE pin and every clock gate's test enable through a buffer tree that placement builds.
 
 Test
 ----

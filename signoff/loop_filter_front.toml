@@ -34,5 +34,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after the first global placement"
 
+# Bump feed points on the M9 straps under a checkerboard of 16 um VDD and VSS pads
+# at a 50 um pitch, a usual flip-chip bump pitch; written by the power
+# grid step of the flow for the present 289.17 um core.
 [power]
 mode = "func"
+sources.VDD = [["M9", 47.360, 46.745], ["M9", 47.360, 146.745], ["M9", 47.360, 246.745], ["M9", 101.360, 96.745], ["M9", 90.560, 96.745], ["M9", 101.360, 196.745], ["M9", 90.560, 196.745], ["M9", 155.360, 46.745], ["M9", 144.560, 46.745], ["M9", 155.360, 146.745], ["M9", 144.560, 146.745], ["M9", 155.360, 246.745], ["M9", 144.560, 246.745], ["M9", 198.560, 96.745], ["M9", 198.560, 196.745], ["M9", 252.560, 46.745], ["M9", 241.760, 46.745], ["M9", 252.560, 146.745], ["M9", 241.760, 146.745], ["M9", 252.560, 246.745], ["M9", 241.760, 246.745]]
+sources.VSS = [["M9", 52.760, 96.745], ["M9", 41.960, 96.745], ["M9", 52.760, 196.745], ["M9", 41.960, 196.745], ["M9", 95.960, 46.745], ["M9", 95.960, 146.745], ["M9", 95.960, 246.745], ["M9", 149.960, 96.745], ["M9", 139.160, 96.745], ["M9", 149.960, 196.745], ["M9", 139.160, 196.745], ["M9", 203.960, 46.745], ["M9", 193.160, 46.745], ["M9", 203.960, 146.745], ["M9", 193.160, 146.745], ["M9", 203.960, 246.745], ["M9", 193.160, 246.745], ["M9", 247.160, 96.745], ["M9", 247.160, 196.745]]

@@ -1,0 +1,44 @@
+Runs
+====
+
+One row for each run that decided something, with its record below the table.
+Slack is at the SS corner with 5% derate and 30 ps setup uncertainty, before
+the clock tree (ideal clocks). Hold, routing overflow and DRC are not measured
+before routing, so those columns stay empty until a routed run exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells, synthesis / placed
+     - Cell area (um2)
+   * - r01
+     - first complete RTL, uncommitted snapshot just before commit 1381208
+     - placement
+     - -20.1
+     - -729.8
+     - not measured
+     - not measured
+     - not measured
+     - 124,141 / 141,295
+     - 21,304
+   * - r02
+     - commit 3a2df08
+     - placement
+     - +11.4
+     - 0.0
+     - not measured
+     - not measured
+     - not measured
+     - 109,614 / 122,169
+     - 18,382
+
+Records: r01 and r02 in ``runs/r01-first-placement.rst`` and
+``runs/r02-shared-filters.rst``.
