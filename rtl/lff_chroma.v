@@ -277,7 +277,16 @@ module lff_chroma (
 
   wire [47:0] saved_scales;
   wire [1:0]  source = vpdu_d ^ ssrc_d;
-  wire [15:0] scale  = ssrc_d == 2'd0 || source == BR ? table_scale : saved_scales[source * 16 +: 16];
+  reg  [15:0] saved_source;
+
+  always @(*)
+    case (source)
+      2'd1:    saved_source = saved_scales[16 +: 16];
+      2'd2:    saved_source = saved_scales[32 +: 16];
+      default: saved_source = saved_scales[0 +: 16];
+    endcase
+
+  wire [15:0] scale  = ssrc_d == 2'd0 || source == BR ? table_scale : saved_source;
 
   wire       scale_step = step && rounding;
   wire       gclk_scale;

@@ -173,7 +173,14 @@ module lff_hpass (
   // Line-buffer block of the step
   wire [767:0] lb_word  = (step1[LB_UNIT +: 2] == 2'd2) ? cap_u2_ph0 : (step1[LB_UNIT +: 2] == 2'd1) ? cap_u1 : cap_u0;
   wire [1:0]   lb_index = step1[LB_SLOT +: 2];
-  wire [239:0] lb_block = {lb_word[512 + 80 * lb_index +: 80], lb_word[160 * lb_index +: 160]};
+  reg  [239:0] lb_block;
+
+  always @(*)
+    case (lb_index)
+      2'd1:    lb_block = {lb_word[592 +: 80], lb_word[160 +: 160]};
+      2'd2:    lb_block = {lb_word[672 +: 80], lb_word[320 +: 160]};
+      default: lb_block = {lb_word[512 +: 80], lb_word[0 +: 160]};
+    endcase
 
   // Deferred flags of the 32 contexts
   reg  [15:0] deferred0;
