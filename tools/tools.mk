@@ -1,0 +1,20 @@
+# Tool commands
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIVALENCE_TOOL := eqcheck
+
+# Synthesize the RTL into a folder: $(call synthesize,folder)
+synthesize = FLOW_SETTINGS=flow/settings.tcl TOP=$(TOP) SYNTH_DIR=$(1) THREADS=$(THREADS) \
+	SYNTH_RTL="$(SYNTH_RTL)" SDC_FILE=$(FUNC_SDC) TMPDIR=/tmp $(SYNTH_TOOL) tools/synth.tcl
+
+# Run one layout stage: $(call layout,script,input,folder)
+layout = TOP=$(TOP) STAGE_INPUT=$(2) STAGE_DIR=$(3) SDC_FILE=$(FUNC_SDC) \
+	$(LAYOUT_TOOL) -threads $(THREADS) -exit $(1)
+
+# Run a check script on a stage's database: $(call layout_check,script,database)
+layout_check = TOP=$(TOP) CHECK_INPUT=$(2) BUILD=$(BUILD) $(LAYOUT_TOOL) -exit $(1)
+
+# Prove a netlist equal to the RTL: $(call equivalence,netlist,folder)
+equivalence = TOP=$(TOP) THREADS=$(THREADS) SYNTH_RTL="$(SYNTH_RTL)" FLOW_SETTINGS=flow/settings.tcl \
+	STAGES=$(BUILD)/synth/stages tools/equivalence.sh $(1) $(2)
