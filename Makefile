@@ -1,0 +1,90 @@
+# loop_filter_front build
+
+TOP := loop_filter_front
+BUILD ?= build/flow
+THREADS ?= 8
+SYNTH_RTL ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+include tools/tools.mk
+-include tools/sim.mk
+
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/save.tcl $(FUNC_SDC)
+INPUTS_synth = $(SYNTH_RTL) tools/synth.tcl flow/settings.tcl $(FUNC_SDC)
+INPUTS_floorplan = $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(FLOW_COMMON)
+INPUTS_pdn = $(BUILD)/floorplan/$(TOP).odb flow/pdn.tcl $(FLOW_COMMON)
+INPUTS_scan = $(BUILD)/pdn/$(TOP).odb flow/scan.tcl $(FLOW_COMMON)
+INPUTS_place = $(BUILD)/scan/$(TOP).odb flow/place.tcl flow/chains.tcl flow/checks.tcl flow/report.tcl $(FLOW_COMMON)
+INPUTS_eqcheck = $(BUILD)/place/$(TOP).v $(SYNTH_RTL) tools/equivalence.sh
+
+.PHONY: synth floorplan place early eqcheck check-floorplan flow-clean FORCE
+.DELETE_ON_ERROR:
+
+synth: $(BUILD)/synth/$(TOP).v
+floorplan: $(BUILD)/scan/$(TOP).odb
+place: $(BUILD)/place/$(TOP).odb
+
+# Record the content of a stage's inputs; the file changes only when the content does
+$(BUILD)/%/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v
+$(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(TOP).odb
+$(BUILD)/scan/inputs.sha: $(BUILD)/pdn/$(TOP).odb
+$(BUILD)/place/inputs.sha: $(BUILD)/scan/$(TOP).odb
+$(BUILD)/eqcheck/inputs.sha: $(BUILD)/place/$(TOP).odb
+
+# Synthesis
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
+	@echo "synth: $(words $(SYNTH_RTL)) RTL files"
+	@set -o pipefail; $(call synthesize,$(BUILD)/synth) 2>&1 | tee $(BUILD)/synth/log.txt
+
+# Layout stages, each from the database of the one before
+$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
+	@set -o pipefail; $(call layout,flow/floorplan.tcl,$(BUILD)/synth/$(TOP).v,$(@D)) 2>&1 | tee $(@D)/log.txt
+
+$(BUILD)/pdn/$(TOP).odb: $(BUILD)/pdn/inputs.sha
+	@set -o pipefail; $(call layout,flow/pdn.tcl,$(BUILD)/floorplan/$(TOP).odb,$(@D)) 2>&1 | tee $(@D)/log.txt
+
+$(BUILD)/scan/$(TOP).odb: $(BUILD)/scan/inputs.sha
+	@set -o pipefail; $(call layout,flow/scan.tcl,$(BUILD)/pdn/$(TOP).odb,$(@D)) 2>&1 | tee $(@D)/log.txt
+
+$(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
+	@set -o pipefail; $(call layout,flow/place.tcl,$(BUILD)/scan/$(TOP).odb,$(@D)) 2>&1 | tee $(@D)/log.txt
+
+# Sign-off's early checks on the placed DEF
+early: $(BUILD)/place/$(TOP).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def
+
+# Equivalence of the placed netlist with the RTL
+eqcheck: $(BUILD)/eqcheck/passed
+
+$(BUILD)/eqcheck/passed: $(BUILD)/eqcheck/inputs.sha
+	@$(call equivalence,$(BUILD)/place/$(TOP).v,$(@D))
+	@touch $@
+
+# Floorplan, pin, macro and scan targets of the placed design
+check-floorplan: $(BUILD)/place/$(TOP).odb
+	@$(call layout_check,scripts/floorplan_check.tcl,$(BUILD)/place/$(TOP).odb)
+
+flow-clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/eqcheck
+
+# Continuous integration
+PYTHON ?= python3
+export FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: ci model-test signoff-function
+
+model-test:
+	$(PYTHON) -m pytest -q model/tests
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
+
+ci: model-test signoff-function place check-floorplan eqcheck early xcheck
+	@echo "ci: all steps passed"

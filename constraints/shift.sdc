@@ -1,0 +1,62 @@
+# Scan shift mode
+
+# Clocks
+create_clock -name clk -period 5000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# axi_clk shifts at the core clock's rate; its chain never meets a clk chain, but the two
+# clocks stay timed together as in functional mode.
+create_clock -name axi_clk -period 5000 [get_ports axi_clk]
+set_clock_uncertainty -setup 30 [get_clocks axi_clk]
+set_clock_uncertainty -hold 8 [get_clocks axi_clk]
+
+if {[info exists clock_tree_built] && $clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Hold scan_en high so that every scan flop shifts and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they carry twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Tester budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set axi_clock [at_mean_arrival axi_clk]
+
+# Core ports and scan chains 0 to 14
+set core_inputs [get_ports {rec_valid rec_data[*] edge_valid edge_data[*] out_ready rst_n scan_en}]
+set core_outputs [get_ports {rec_ready edge_ready out_valid out_data[*]}]
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_clock -max 2000 $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set_output_delay {*}$core_clock -max 2000 $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# AXI ports and scan chain 15
+set axi_inputs [get_ports {axi_rst_n axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*]
+                           axi_bready axi_arvalid axi_araddr[*] axi_rready scan_in[15]}]
+set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready
+                            axi_rvalid axi_rdata[*] axi_rresp[*] scan_out[15]}]
+set_input_delay {*}$axi_clock -max 2000 $axi_inputs
+set_input_delay {*}$axi_clock -min 0 $axi_inputs
+set_output_delay {*}$axi_clock -max 2000 $axi_outputs
+set_output_delay {*}$axi_clock -min 0 $axi_outputs

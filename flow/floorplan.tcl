@@ -1,0 +1,132 @@
+# Floorplan
+
+source [file dirname [info script]]/setup.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Make the die and rows
+set core_lx $core_margin
+set core_ly $core_margin
+set core_ux [expr {$core_margin + $core_width}]
+set core_uy [expr {$core_margin + $core_height}]
+set die_ux [expr {$core_ux + $core_margin}]
+set die_uy [expr {$core_uy + $core_margin}]
+initialize_floorplan -die_area "0 0 $die_ux $die_uy" -core_area "$core_lx $core_ly $core_ux $core_uy" -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+puts [format "floorplan: core %.3f x %.3f um" $core_width $core_height]
+
+# Find each macro by its master and its role in the memory map
+set macro_by_role [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
+    continue
+  }
+  set roles [dict keys [dict filter $macro_roles script {role pattern} {string match $pattern [$inst getName]}]]
+  if {[llength $roles] != 1} {
+    error "floorplan: macro [$inst getName] matches roles {$roles}"
+  }
+  dict set macro_by_role [lindex $roles 0] $inst
+}
+foreach role [dict keys $macro_roles] {
+  if {![dict exists $macro_by_role $role]} {
+    error "floorplan: no macro found for role $role"
+  }
+}
+
+# Place a row of macros from the west edge. Even places face their pins east (MY) and odd
+# places face them west (R0), so each pair shares one channel and backs abut.
+set macro_box [dict create]
+foreach {row_name roles} [list north $north_row south $south_row] {
+  set x $core_lx
+  set index 0
+  foreach role $roles {
+    set inst [dict get $macro_by_role $role]
+    set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+    set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+    set x [expr {$core_lx + ceil(($x - $core_lx) / $macro_x_grid - 1e-6) * $macro_x_grid}]
+    if {$row_name eq "north"} {
+      set y [expr {$core_ly + floor(($core_uy - $height - $core_ly) / $macro_y_grid) * $macro_y_grid}]
+    } else {
+      set y $core_ly
+    }
+    set orientation [expr {$index % 2 == 0 ? "MY" : "R0"}]
+    place_macro -macro_name [$inst getName] -location "$x $y" -orientation $orientation -exact
+    dict set macro_box $role [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    puts [format "floorplan: %-3s %-18s %-3s at %8.3f %8.3f" $role [[$inst getMaster] getName] $orientation $x $y]
+    set x [expr {$x + $width + ($index % 2 == 0 ? $pin_channel : 0)}]
+    incr index
+  }
+  set row_end($row_name) $x
+}
+
+# Stand the edge store east of the south row, pins east, below a chroma macro
+set inst [dict get $macro_by_role $edge_store]
+set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+set x [expr {$core_lx + ceil(($row_end(south) - $core_lx) / $macro_x_grid - 1e-6) * $macro_x_grid}]
+place_macro -macro_name [$inst getName] -location "$x $core_ly" -orientation MY -exact
+dict set macro_box $edge_store [list $x $core_ly [expr {$x + $width}] [expr {$core_ly + $height}]]
+puts [format "floorplan: %-3s %-18s %-3s at %8.3f %8.3f" $edge_store [[$inst getMaster] getName] MY $x $core_ly]
+
+# Check that the edge store stands under its chroma macro with a channel above it
+lassign [dict get $macro_box $edge_store_under] above_lx above_ly above_ux above_uy
+lassign [dict get $macro_box $edge_store] store_lx store_ly store_ux store_uy
+if {$store_lx < $above_lx - 1e-6 || $store_ux > $above_ux + 1e-6} {
+  error "floorplan: $edge_store is not under $edge_store_under"
+}
+if {$above_ly - $store_uy < $pin_channel - 1e-6} {
+  error [format "floorplan: channel above %s is %.2f um, less than %.2f" $edge_store [expr {$above_ly - $store_uy}] $pin_channel]
+}
+
+# Fix the macros
+foreach inst [dict values $macro_by_role] {
+  $inst setPlacementStatus FIRM
+}
+
+# Cut rows around the macros and insert taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Collect port names for each edge
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# Put inputs west between the macro rows, outputs east, AXI south and the clocks at the north-east corner
+set west_low [expr {[lindex [dict get $macro_box [lindex $south_row 0]] 3] + $macro_halo}]
+set west_high [expr {[lindex [dict get $macro_box [lindex $north_row 0]] 1] - $macro_halo}]
+set south_low [expr {$store_ux + $macro_halo}]
+set clock_low [expr {$core_ux - $clock_pin_span}]
+set_io_pin_constraint -pin_names [ports_matching $pins_west] -region "left:$west_low-$west_high"
+set_io_pin_constraint -pin_names [ports_matching $pins_east] -region "right:$core_ly-[expr {$core_uy - $clock_pin_span}]"
+set_io_pin_constraint -pin_names [ports_matching $pins_south] -region "bottom:$south_low-$core_ux"
+set_io_pin_constraint -pin_names [ports_matching $pins_clock] -region "top:$clock_low-$core_ux"
+set_io_pin_constraint -pin_names [lmap chain $scan_chains {string cat scan_in\[$chain\]}] -group -order
+set_io_pin_constraint -pin_names [lmap chain $scan_chains {string cat scan_out\[$chain\]}] -group -order
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+# Record the starting utilization of cells and macros, taps left out
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE_WELLTAP"} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set start_utilization [expr {$cell_area / ($core_width * $core_height)}]
+set figures [open $stage_dir/figures.txt w]
+puts $figures "start_utilization $start_utilization"
+close $figures
+puts [format "floorplan: cells and macros fill %.1f%% of the core" [expr {100 * $start_utilization}]]
+
+source [file dirname [info script]]/save.tcl

@@ -1,0 +1,91 @@
+# Power grid
+
+source [file dirname [info script]]/setup.tcl
+set block [ord::get_db_block]
+
+# Connect supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps over the core, pins on M9
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $mesh_pitch -spacing [expr {$mesh_pitch / 2 - $m5_width}] -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $mesh_pitch -spacing [expr {$mesh_pitch / 2 - $m6_width}] -offset $m6_offset
+
+# Lay the M8 straps in the gaps between M6 straps, so that the stacks from M6 to M9 never
+# cross M8 metal of the other net.
+set m8_offset [expr {$m6_offset + $m6_width + ($mesh_pitch / 2 - $m6_width - $top_width) / 2}]
+add_pdn_stripe -grid core -layer M8 -width $top_width -pitch $top_pitch -spacing [expr {$mesh_pitch / 2 - $top_width}] -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $top_pitch -spacing [expr {$top_pitch / 2 - $top_width}] -offset $m9_offset
+
+# Vias between the layers. The cut pitch above M6 keeps V6 to V8 at the spacing that the
+# DRC deck asks for, which is wider than that of the default via arrays.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
+
+# Join the macro supply pins on M4 to the M5 straps
+define_pdn_grid -name macros -macro -cells [join $macro_masters |] -voltage_domains CORE -halo $macro_halo
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# Check both supplies
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+puts "pdn: VDD and VSS connected"
+
+# Find the M9 straps of each supply
+set dbu [$block getDbUnitsPerMicron]
+set straps [dict create VDD {} VSS {}]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $top_supply_layer} {
+        dict lappend straps $net [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+      }
+    }
+  }
+}
+
+# Feed each supply at the bumps above it: a checkerboard of VDD and VSS bumps centred on
+# the core, with a source point on every M9 strap of the bump's net under its pad.
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set reach [expr {int(floor((min([$core dx], [$core dy]) / 2.0 / $dbu - $bump_pad / 2) / $bump_pitch))}]
+set sources [dict create VDD {} VSS {}]
+for {set column -$reach} {$column <= $reach} {incr column} {
+  for {set row -$reach} {$row <= $reach} {incr row} {
+    set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+    set x [expr {$centre_x + $column * $bump_pitch}]
+    set y [expr {$centre_y + $row * $bump_pitch}]
+    set points 0
+    foreach strap [dict get $straps $net] {
+      lassign $strap strap_lx strap_ux
+      if {$strap_ux > $x - $bump_pad / 2 && $strap_lx < $x + $bump_pad / 2} {
+        dict lappend sources $net [format {["%s", %.3f, %.3f]} $top_supply_layer [expr {($strap_lx + $strap_ux) / 2}] $y]
+        incr points
+      }
+    }
+    if {!$points} {
+      error [format "pdn: the %s bump at %.1f %.1f reaches no M9 strap" $net $x $y]
+    }
+  }
+}
+set file [open $stage_dir/power_sources.toml w]
+puts $file "\[power\]"
+foreach net {VDD VSS} {
+  puts $file "sources.$net = \[[join [dict get $sources $net] {, }]\]"
+}
+close $file
+puts "pdn: [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS source points"
+
+source [file dirname [info script]]/save.tcl

@@ -1,0 +1,124 @@
+# Flow settings
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+set macro_masters {fakeram7_256x256 fakeram7_2048x39}
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Return the Liberty files of one corner (SS, TT or FF) for the given threshold flavours.
+proc corner_libs {corner flavours} {
+  global lib_dir macro_masters
+  set files {}
+  foreach vt $flavours {
+    lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  foreach master $macro_masters {
+    lappend files $lib_dir/$master.lib
+  }
+  return $files
+}
+
+# Return the cell LEFs for the given threshold flavours, macros last.
+proc cell_lefs {flavours} {
+  global lef_dir macro_masters
+  set tags [dict create LVT L RVT R SLVT SL]
+  set files {}
+  foreach vt $flavours {
+    lappend files $lef_dir/asap7sc7p5t_28_[dict get $tags $vt]_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    lappend files $lef_dir/$master.lef
+  }
+  return $files
+}
+
+# Synthesis
+set synth_flavours {LVT RVT SLVT}
+set slvt_share_max 0.25
+# Plain flops without a scan twin, latches and falling-edge flops are barred, so that every
+# register can be swapped for an SDFH after the floorplan. The full adder cell is barred too,
+# because its weak carry output made chains that missed the clock by 300 ps after placement.
+set dont_use_common {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* FAx1_*}
+set dont_use_synth [concat $dont_use_common SDF*]
+
+# Layout corners
+set layout_flavours $synth_flavours
+set corners {slow fast}
+set corner_kit {slow SS fast FF}
+set dont_use_layout $dont_use_common
+
+# Floorplan
+set core_margin 2.16
+set core_width 289.17
+set core_height 289.17
+set utilization_target 0.53
+set utilization_tolerance 0.01
+set utilization_max 0.65
+set aspect_max 1.5
+set core_height_min 262.0
+set macro_halo 2.0
+set pin_channel 14.0
+set pin_channel_min 10.0
+set macro_orientations {R0 MY}
+set macro_x_grid 0.432
+set macro_y_grid 2.16
+set tap_distance 25
+
+# Macros by role, found by instance name
+set macro_roles {
+  L0 *u_luma0.* L1 *u_luma1.* C0 *u_chroma0.*
+  L2 *u_luma2.* L3 *u_luma3.* C1 *u_chroma1.*
+  L4 *u_luma4.* L5 *u_luma5.* C2 *u_chroma2.*
+  E *u_edge_store.*
+}
+# Rows from west to east; pins face each other in pairs across a channel
+set north_row {L0 L1 C0 C2 L4 L5}
+set south_row {L2 L3 C1}
+set edge_store E
+set edge_store_under C2
+
+# Pins by edge; the clocks enter at the north-east corner
+set pins_west {rec_* edge_* rst_n scan_en scan_in*}
+set pins_east {out_* scan_out*}
+set pins_south {axi_a* axi_w* axi_b* axi_r*}
+set pins_clock {clk axi_clk}
+set pin_layers_horizontal M4
+set pin_layers_vertical M5
+set clock_pin_span 12.0
+
+# Power grid
+set rail_width 0.018
+set mesh_pitch 5.4
+set m5_width 0.12
+set m5_offset 1.0
+set m6_width 0.288
+set m6_offset 1.0
+set top_width 1.6
+set top_pitch 10.8
+set m9_offset 2.0
+set stack_cut_pitch {0.34 0.114}
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# Scan chains; the last one runs on axi_clk
+set scan_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+set chain_spread_max 2
+
+# Placement
+set signal_layers M2-M7
+set top_signal_layer M7
+set top_supply_layer M9
+set clock_layers M4-M7
+set place_density 0.55
+set setup_margin 0
+set report_paths 20
+set module_paths 5000
+set stall_register u_stall.stall_q*

@@ -1,0 +1,64 @@
+# Design setup
+
+source [file dirname [info script]]/settings.tcl
+set top $::env(TOP)
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+
+# Read libraries at both corners
+define_corners {*}$corners
+foreach corner $corners {
+  foreach file [corner_libs [dict get $corner_kit $corner] $layout_flavours] {
+    read_liberty -corner $corner $file
+  }
+}
+
+# Read the netlist, or the database of the stage before
+if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
+  read_db $::env(STAGE_INPUT)
+} else {
+  read_lef $tech_lef
+  foreach file [cell_lefs $layout_flavours] {
+    read_lef $file
+  }
+  read_verilog $::env(STAGE_INPUT)
+  link_design $top
+}
+
+# Read constraints, and stop on any object pattern in them that matches nothing
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename $command sdc_$command
+  proc $command {args} [string map [list COMMAND $command] {
+    set patterns {}
+    set options {}
+    while {[llength $args]} {
+      set args [lassign $args word]
+      if {$word in {-filter -of_objects}} {
+        set args [lassign $args value]
+        lappend options $word $value
+      } elseif {[string match -* $word]} {
+        lappend options $word
+      } else {
+        lappend patterns {*}$word
+      }
+    }
+    foreach pattern $patterns {
+      if {![llength [sdc_COMMAND {*}$options $pattern]]} {
+        error "COMMAND: $pattern matches nothing"
+      }
+    }
+    sdc_COMMAND {*}$options $patterns
+  }]
+}
+read_sdc $::env(SDC_FILE)
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename $command {}
+  rename sdc_$command $command
+}
+
+# Read wire models and bar cells
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_layout
+
+# Leave scan_en free in layout, so that the shift paths from QN to SI get hold repair.
+unset_case_analysis [get_ports scan_en]
