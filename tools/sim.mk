@@ -24,7 +24,7 @@ endef
 export BENCH_RUNS
 
 VERILATOR ?= verilator
-VERILATOR_FLAGS ?= --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+VERILATOR_FLAGS ?= --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	--x-assign unique --x-initial unique --build-jobs $(SIM_JOBS) -CFLAGS -O1
 
 POPPY ?= poppy
