@@ -86,5 +86,5 @@ model-test:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
 
-ci: model-test signoff-function place check-floorplan eqcheck early xcheck
+ci: model-test signoff-function bench place check-floorplan eqcheck early xcheck
 	@echo "ci: all steps passed"

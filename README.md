@@ -53,7 +53,8 @@ sign-off run; the items in the table marked "not built yet" or "not run yet".
     make ci
 
 runs what CI runs: the model's tests, the sign-off command's lock, design,
-bench and mutant checks, synthesis, floorplan and placement, the equivalence
+bench and mutant checks, the bench again with the slot-table assertions
+enabled, synthesis, floorplan and placement, the equivalence
 check of the placed netlist, the early sign-off checks on the placed design,
 the floorplan and scan check, and the four-state reset check. `make bench`
 runs the nine bench runs alone in about a minute.
