@@ -75,7 +75,7 @@ unit. The planned size is therefore 110,000 cells at synthesis and about
 An 8K picture takes 4,147,200 cycles at one block a slot. At twice 120 fps the
 picture period is 4,166,667 cycles, which leaves 19,467 cycles between
 pictures for the drain described below. The drain of an 8K picture takes about
-2,300 cycles.
+4,100 cycles, most of them for the line-buffer readout at one block a slot.
 
 ``luma_per_lane_cycle`` is measured per picture as the luma samples accepted
 divided by ``LANES`` times the cycles from the picture's first accepted
@@ -321,8 +321,8 @@ Step 2 needs the horizontal contexts of slots 0 to 2 from the last row's first
 VPDUs, but when the picture has a VPDU column ``u = 2`` its first row
 overwrites them (bank 0). In a cut last CTU row with a row above it, that first
 row therefore saves each context that it reads in slots 0 to 2 into U2
-(address ``252 + i``) before it writes its own, and step 2 starts by copying
-back exactly the saved ones. When ``u = 2`` is only two blocks wide, slot 2 is
+(address ``252 + i``) before it writes its own, and the first row of step 2
+reads exactly the saved ones from there instead of from bank 0. When ``u = 2`` is only two blocks wide, slot 2 is
 neither saved nor overwritten.
 
 The last block sent carries the picture-end flag. The next picture's first
@@ -437,15 +437,21 @@ Access                Unit, phase          When                 Kind
 context read          Ub, 0                every step           read
 context write         Ub, 1                every step           write
 line-buffer read      Uo or U2, 0          first position of    read
-                                           a word, first row
-                                           of a top VPDU
+                                           a word, and first
+                                           slot of a range,
+                                           first row of a top
+                                           VPDU
 line-buffer write     Uo or U2, 1          last position of a   write
                       (U2: 0)              word, or of the
-                                           row, bottom row
+                                           row, bottom row; to
+                                           U2 in the first free
+                                           phase 0 from the
+                                           third slot on
 vertical restore      U2, 1                one slot before the  read
                                            row's first block
-vertical save         U2, 1                after the row's      write
-                                           last block
+vertical save         U2, 1                first phase 1 after  write
+                                           the row's last block
+                                           without a restore
 above sum             U2, 1 or 0           a free phase, with   read, write
                                            a VPDU of slack
 edge store write      edge store, 0        every accepted       write
@@ -455,7 +461,8 @@ context save          U2, 0                slot after each of   write
                                            slots 0 to 2 of
                                            u = 2's first row,
                                            cut last CTU row
-context copy-back     U2, 0 then Ub, 1     drain step 2 start   read, write
+saved context read    U2, 0                first row of drain   read
+                                           step 2
 ====================  ===================  ===================  =============
 
 U0 and U1 are read only in phase 0, so each of their macros is read at most
