@@ -39,6 +39,16 @@ before routing, so those columns stay empty until a routed run exists.
      - not measured
      - 109,614 / 122,169
      - 18,382
+   * - r03
+     - commit 0e76172, CI run from a clean clone
+     - placement
+     - +11.1
+     - 0.0
+     - not measured
+     - not measured
+     - not measured
+     - 106,937 / 119,669
+     - 18,221
 
-Records: r01 and r02 in ``runs/r01-first-placement.rst`` and
-``runs/r02-shared-filters.rst``.
+Each run's record is the document of the same name in this folder ("r01: first
+placement of the full design" and so on).

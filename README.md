@@ -39,7 +39,8 @@ records are in `runs/`.
 
 ## What is closed and what is open
 
-Closed: the specification (doc/plan.rst) with its interface and review table,
+Closed: the Loop-filter front end specification with its Interface document and
+Design review table,
 the reference model with its tests and cases, the full RTL, the self-checking
 testbench (all runs pass on the RTL), constraints for both modes, and the flow
 through synthesis, floorplan, power grid, scan insertion and placement at the
@@ -64,7 +65,7 @@ runs the nine bench runs alone in about a minute.
 The project needs the installed `signoff` command (the project's sign-off),
 Verilator, Python 3 with NumPy and pytest, OpenROAD and KLayout for pictures,
 and the synthesis, place-and-route, simulation and equivalence tools described
-in `tools/README.rst`.
+in `tools/` (its README lists their versions and which one runs each step).
 
 ## Repository
 
