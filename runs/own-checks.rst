@@ -1,0 +1,44 @@
+Own checks seen to fail
+=======================
+
+Every check that the project writes was run once on a bad input and failed.
+The sign-off command's own checks are not listed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen
+   * - model tests
+     - a flipped bit in an expected stream, a missing case file, overlapping
+       edges, machines without drain step 2, with all saved contexts copied
+       back, and with the old inverse-mapping index rule
+     - each test failed
+   * - testbench
+     - a behavioural stand-in of the block with one planted fault at a time:
+       AXI ready in reset, input ready after an ``out_ready`` drop, no SLVERR
+       during a pending commit, the read and write meeting rule, the first
+       cycle after reset, an extra beat, a wrong picture-end flag, ``bvalid``
+       dropped early, a throughput loss; corrupted and shortened case files
+     - every fault failed its run, naming the beat and the field
+   * - slot-table assertions
+     - two real U2 conflicts during bring-up
+     - both fired
+   * - four-state reset check
+     - an X on ``rec_ready``
+     - failed
+   * - flow checks up to placement
+     - an unconstrained endpoint, a constraint pattern that matches nothing, a
+       macro off its legal place, an unconnected supply pin
+     - the flow stopped
+   * - floorplan and scan check
+     - utilization off 53%, a moved pin, a broken chain, a cell in a macro
+       halo, a wrong macro orientation, a signal layer above M7
+     - each failed
+   * - power grid step
+     - a disconnected grid and a bump that reaches no strap
+     - the step stopped
+   * - equivalence job
+     - a placed netlist with one gate changed
+     - not equivalent
