@@ -84,7 +84,42 @@ model-test:
 	$(PYTHON) -m pytest -q model/tests
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 
 ci: model-test signoff-function bench place check-floorplan eqcheck early xcheck
 	@echo "ci: all steps passed"
+
+# Clock tree, routing and final layout
+INPUTS_cts = $(BUILD)/place/$(TOP).odb flow/cts.tcl $(FLOW_COMMON)
+INPUTS_route = $(BUILD)/cts/$(TOP).odb flow/route.tcl $(FLOW_COMMON)
+INPUTS_final = $(BUILD)/route/$(TOP).odb flow/final.tcl scripts/stream_gds.py $(FLOW_COMMON)
+KLAYOUT ?= klayout
+
+.PHONY: cts route final clock-report
+
+cts: $(BUILD)/cts/$(TOP).odb
+route: $(BUILD)/route/$(TOP).odb
+final: $(BUILD)/final/$(TOP).gds
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).odb
+$(BUILD)/final/inputs.sha: $(BUILD)/route/$(TOP).odb
+
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
+	@set -o pipefail; $(call layout,flow/cts.tcl,$(BUILD)/place/$(TOP).odb,$(@D)) 2>&1 | tee $(@D)/log.txt
+
+$(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
+	@set -o pipefail; $(call layout,flow/route.tcl,$(BUILD)/cts/$(TOP).odb,$(@D)) 2>&1 | tee $(@D)/log.txt
+
+$(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
+	@set -o pipefail; $(call layout,flow/final.tcl,$(BUILD)/route/$(TOP).odb,$(@D)) 2>&1 | tee $(@D)/log.txt
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb scripts/stream_gds.py
+	@set -o pipefail; $(KLAYOUT) -zz -rd files=$(@D)/stream.txt -rd def_file=$(@D)/$(TOP).def -rd top=$(TOP) \
+		-rd gds_file=$@ -r scripts/stream_gds.py 2>&1 | tee $(@D)/stream.log
+
+# Insertion delay and skew of both clocks, from the routed database if there is one
+CLOCK_DATABASE ?= $(firstword $(wildcard $(BUILD)/route/$(TOP).odb) $(BUILD)/cts/$(TOP).odb)
+
+clock-report:
+	@$(call layout_check,scripts/clock_report.tcl,$(CLOCK_DATABASE))

@@ -26,6 +26,7 @@ records are in `runs/`.
 | Chroma scale latency | at most 6 cycles | 4 | sign-off `bench` (workload) |
 | Picture gap | at most 19,467 cycles | 426 (small pictures) | sign-off `bench` (workload) |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | pass (4 and 2 survivors) | sign-off `mutants` |
+| Coverage, lines / branches | at least 90% each | 99.2% / 98.9% | sign-off `coverage` |
 | Clock 1.0 ns at SS, worst setup slack | at least 0 | +11.4 ps, TNS 0, after placement with ideal clocks | r02 |
 | Setup uncertainty / hold | 30 ps / 8 ps | in both SDCs; hold not yet timed | constraints |
 | Stall-path slack at SS | reported | +135.4 ps over 459 endpoints, after placement | r02 |
@@ -54,7 +55,7 @@ sign-off run; the items in the table marked "not built yet" or "not run yet".
     make ci
 
 runs what CI runs: the model's tests, the sign-off command's lock, design,
-bench and mutant checks, the bench again with the slot-table assertions
+bench, coverage and mutant checks, the bench again with the slot-table assertions
 enabled, synthesis, floorplan and placement, the equivalence
 check of the placed netlist, the early sign-off checks on the placed design,
 the floorplan and scan check, and the four-state reset check. `make bench`
