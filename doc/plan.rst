@@ -12,7 +12,7 @@ that belong to them, and it
 * deblocks luma and chroma, vertical edges first,
 * hands finished 4x4 blocks to SAO/ALF in the order that this document defines.
 
-The block is one flat ASAP7 level, closed at 1.0 GHz at the SS corner (0.63 V,
+The block is one flat ASAP7 level, built for 1.0 GHz at the SS corner (0.63 V,
 100 C). This document is the reference for the RTL, the reference model and
 the testbench. The ports and registers are specified in the interface
 description (see the Interface document), and the review of the plan
@@ -64,7 +64,7 @@ block on whole cycles and each 4-line decision segment on whole filter lines,
 so 4, 8 and 16 are the only possible values, and 8 is the only one in the
 accepted range of 6 to 10.
 
-The plan's estimate of 50,000 placed cells did not hold. The first synthesis
+The first estimate of 50,000 placed cells did not hold. The first synthesis
 of the full RTL gave 124,141 cells, and with the deblocking filters shared over
 the two cycles of a slot (two filter lines a cycle) it gives 109,614 cells at
 synthesis and 122,169 after placement (runs r01 and r02). The largest units are
