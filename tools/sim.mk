@@ -74,3 +74,25 @@ xcheck:
 	$(POPPY) sim -f $(SIM_BUILD)/xcheck.f --top $(XCHECK_TOP) --seed $(XCHECK_SEED) 2>&1 | tee $(SIM_BUILD)/xcheck.log; \
 	status=$${PIPESTATUS[0]}; \
 	grep -q "^XCHECK PASS" $(SIM_BUILD)/xcheck.log && [ $$status -eq 0 ]
+
+# Scan shift flush of a gate-level netlist in the four-state simulator. Cell models come
+# from the platform at run time, renamed for the L and SL flavours, which it lacks.
+SCAN_NETLIST ?= build/flow/place/loop_filter_front.v
+SCAN_BUILD ?= build/scan/$(subst /,-,$(patsubst build/%,%,$(patsubst %/,%,$(dir $(SCAN_NETLIST)))))
+SCAN_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_SEED ?= 1
+
+.PHONY: scan-flush
+
+scan-flush: SHELL := /bin/bash
+scan-flush:
+	@test -s $(SCAN_NETLIST) || { echo "scan-flush: no netlist $(SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(SCAN_BUILD)
+	@echo "scan-flush: $(SCAN_NETLIST) in $(SCAN_BUILD)"
+	$(PYTHON) scripts/scan_cells.py $(SCAN_NETLIST) $(SCAN_BUILD)/cells.v --models $(SCAN_MODELS) --own rtl/sim/*.v
+	@printf '%s\n' tb/lff_scan_tb.sv $(SCAN_NETLIST) $(SCAN_BUILD)/cells.v rtl/sim/*.v > $(SCAN_BUILD)/flush.f
+	@flops=$$(grep -c -E '^ *SDFH' $(SCAN_NETLIST)); \
+	$(POPPY) sim -f $(SCAN_BUILD)/flush.f --top lff_scan_tb -nospecify --timescale 1ns/1ps --threads $(SIM_JOBS) \
+		+flops=$$flops +seed=$(SCAN_SEED) 2>&1 | tee $(SCAN_BUILD)/flush.log; \
+	status=$${PIPESTATUS[0]}; \
+	grep -q "^16 passed, 0 failed" $(SCAN_BUILD)/flush.log && [ $$status -eq 0 ]
