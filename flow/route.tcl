@@ -1,0 +1,99 @@
+# Routing
+
+set clock_tree_built 1
+source [file dirname [info script]]/setup.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Route globally
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
+
+# Count the gcell edges over capacity
+# The router accepts edges that are over the adjusted capacity while raw tracks are left, but
+# nets then detour around them and detailed routing slows down.
+set overflow 0
+set file [open $stage_dir/congestion.rpt]
+foreach line [split [read $file] \n] {
+  if {[string match "violation type*" $line]} {
+    incr overflow
+  }
+}
+close $file
+
+# Time the global routes
+set wns_floor -50.0
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -format end > $stage_dir/global_paths.txt
+report_checks -path_delay max -format full -fields {cap slew fanout net} -digits 1 >> $stage_dir/global_paths.txt
+set wns [sta::worst_slack -max]
+puts [format "route: %d gcell edges over capacity, worst setup slack %.1f ps, worst hold slack %.1f ps" \
+  $overflow $wns [sta::worst_slack -min]]
+
+# Stop before detailed routing on overflow or a far miss
+if {$overflow || $wns < $wns_floor} {
+  write_db $stage_dir/$top.global.odb
+  error "route: global route not fit for detailed routing, see $stage_dir/congestion.rpt and global_paths.txt"
+}
+
+# Repair on the global routes and route the changes again
+set hold_margin_route 5
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin_route
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Check antennas on the global routes
+# The ASAP7 kit has no antenna rules and no diode cell, so a count above zero stops the stage.
+set antennas [check_antennas]
+if {$antennas} {
+  error "route: $antennas antenna violations on the global routes"
+}
+
+# Route in detail
+set route_options [list -output_drc $stage_dir/drc.rpt -verbose 1]
+if {[info exists ::env(ROUTE_TIME_LIMIT)]} {
+  lappend route_options -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+}
+detailed_route {*}$route_options
+
+# Fill the rows
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+check_placement
+
+# Count what the router left
+set markers 0
+set file [open $stage_dir/drc.rpt]
+foreach line [split [read $file] \n] {
+  if {[string match "violation type*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $file
+set opens [check_wiring]
+puts "route: $markers router markers, $opens wiring faults"
+
+# Save before extraction, which drops the router's patches
+source [file dirname [info script]]/save.tcl
+
+# Time the extracted wires at both corners
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner [dict keys $corner_kit] {
+  puts "route: setup and hold at the $corner corner"
+  report_checks -path_delay max -corner $corner -format slack_only -digits 1
+  report_checks -path_delay min -corner $corner -format slack_only -digits 1
+}
+report_tns -digits 1
+set figures [open $stage_dir/figures.txt w]
+puts $figures "router_markers $markers"
+puts $figures "wiring_faults $opens"
+puts $figures "wns [sta::worst_slack -max]"
+puts $figures "tns [sta::total_negative_slack -max]"
+puts $figures "worst_hold [sta::worst_slack -min]"
+close $figures

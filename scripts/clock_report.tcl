@@ -1,0 +1,108 @@
+# Clock tree report
+
+source [file dirname [info script]]/../flow/settings.tcl
+set top $::env(TOP)
+set database $::env(CHECK_INPUT)
+set report_file [file rootname $database].clocks.txt
+set latency_limit 350.0
+set skew_limit 80.0
+set root_fanout_max 64
+
+# Read the slow corner alone
+foreach file [corner_libs SS $layout_flavours] {
+  read_liberty $file
+}
+read_db $database
+set block [ord::get_db_block]
+set clock_tree_built 1
+read_sdc [file dirname [info script]]/../constraints/func.sdc
+source $platform_dir/setRC.tcl
+
+# Time the tree without derates, so that latency and skew are those of the tree itself
+unset_timing_derate
+
+# Extract a routed database, estimate a placed one
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  puts "clock_report: extracting the routed wires of $database"
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  puts "clock_report: estimating the placed wires of $database"
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# Measure each clock at its registers and macro clock pins
+set faults {}
+set report [open $report_file w]
+puts $report "Clock latency at SS, rising edge, without derates ([expr {$routed ? "extracted" : "estimated"}] wires)"
+puts $report ""
+puts $report [format "%-8s %7s %7s %9s %9s %9s %9s" clock sinks macros "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
+set macro_lines {}
+foreach clock {clk axi_clk} {
+  set root [[$block findBTerm $clock] getNet]
+  set root_loads [llength [$root getITerms]]
+  if {$root_loads > $root_fanout_max} {
+    lappend faults "$clock: the port drives $root_loads pins directly, so no tree is built"
+  }
+  set pins [all_registers -clock $clock -clock_pins]
+  if {![llength $pins]} {
+    lappend faults "$clock: no register clock pins"
+    continue
+  }
+  set arrivals {}
+  set macros 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      lappend faults "$clock: no arrival at [get_full_name $pin]"
+      continue
+    }
+    lappend arrivals $arrival
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+      incr macros
+      lappend macro_lines [list $clock [get_full_name $pin] $arrival]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set low [lindex $arrivals 0]
+  set high [lindex $arrivals end]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set skew [expr {$high - $low}]
+  puts $report [format "%-8s %7d %7d %9.1f %9.1f %9.1f %9.1f" $clock [llength $arrivals] $macros $low $mean $high $skew]
+  puts [format "clock_report: %s insertion delay %.1f ps (limit %.0f), skew %.1f ps (limit %.0f), %d sinks" \
+    $clock $high $latency_limit $skew $skew_limit [llength $arrivals]]
+  if {$high > $latency_limit} {
+    lappend faults [format "%s: insertion delay %.1f ps is over %.0f ps" $clock $high $latency_limit]
+  }
+  if {$skew > $skew_limit} {
+    lappend faults [format "%s: skew %.1f ps is over %.0f ps" $clock $skew $skew_limit]
+  }
+  dict set means $clock $mean
+}
+
+# List the macro clock pins against their clock's mean
+if {[llength $macro_lines]} {
+  puts $report ""
+  puts $report [format "%-40s %10s %14s" "macro clock pin" "arrival" "from the mean"]
+  foreach line $macro_lines {
+    lassign $line clock name arrival
+    puts $report [format "%-40s %10.1f %14.1f" $name $arrival [expr {$arrival - [dict get $means $clock]}]]
+  }
+}
+close $report
+puts "clock_report: wrote $report_file"
+
+if {[llength $faults]} {
+  foreach fault [lrange $faults 0 19] {
+    puts "clock_report: FAIL $fault"
+  }
+  error "clock_report: [llength $faults] checks failed"
+}
+puts "clock_report: both clocks within limits"
