@@ -112,8 +112,11 @@ First round
      - The edge store (20.33 x 166.6 um, pins on one long edge) does not fit
        under a chroma macro in a 250 um core.
      - serious
-     - The core is at least 262 um tall.
-     - the floorplan check and the early sign-off run
+     - The core is at least 262 um tall. The edge store now stands alone in
+       the south-east corner, because under a chroma macro it formed a wall
+       across the core that global routing could not cross (run r04).
+     - the floorplan check, the early sign-off run, and global route
+       (run r05)
    * - DR-14
      - With an own trunk, gated branches are not balanced against the macros
        and the stall register.

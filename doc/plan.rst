@@ -336,14 +336,13 @@ Finished-block counts
 
 A VPDU of a CTU inside the picture receives 256 blocks and finishes this many:
 
-=========  =======================================================  =======
-VPDU       Blocks sent during its 256 slots                         Count
-=========  =======================================================  =======
-TL, TR     14 rows of 16 (rows 2 to 15; rows 0 and 1 send only   240
-           the 16 deferred blocks of the last bottom VPDU of the
-           same bank)
-BL, BR     15 rows of 16, plus 2 x 16 in the bottom row              272
-=========  =======================================================  =======
+===========  ========================================================  =======
+VPDU         Blocks sent during its 256 slots                          Count
+===========  ========================================================  =======
+TL, TR       14 rows of 16 (rows 2 to 15); rows 0 and 1 send only the  240
+             16 deferred blocks of the last bottom VPDU of the bank
+BL, BR       15 rows of 16, plus 2 x 16 in the bottom row              272
+===========  ========================================================  =======
 
 Over a CTU that is 1,024 blocks for 1,024 slots. The 272 blocks of a bottom
 VPDU in 256 slots are why the output sends a block in every cycle when it can:
@@ -431,39 +430,33 @@ Slot table
 A slot has phase 0 (first cycle) and phase 1. The unit of a step's bank is
 ``Ub`` (U0 for bank 0, U1 for bank 1) and the other one is ``Uo``.
 
-====================  ===================  ===================  =============
-Access                Unit, phase          When                 Kind
-====================  ===================  ===================  =============
-context read          Ub, 0                every step           read
-context write         Ub, 1                every step           write
-line-buffer read      Uo or U2, 0          first position of    read
-                                           a word, and first
-                                           slot of a range,
-                                           first row of a top
-                                           VPDU
-line-buffer write     Uo or U2, 1          last position of a   write
-                      (U2: 0)              word, or of the
-                                           row, bottom row; to
-                                           U2 in the first free
-                                           phase 0 from the
-                                           third slot on
-vertical restore      U2, 1                one slot before the  read
-                                           row's first block
-vertical save         U2, 1                first phase 1 after  write
-                                           the row's last block
-                                           without a restore
-above sum             U2, 1 or 0           a free phase, with   read, write
-                                           a VPDU of slack
-edge store write      edge store, 0        every accepted       write
-                                           block
-edge store read       edge store, 1        every step           read
-context save          U2, 0                slot after each of   write
-                                           slots 0 to 2 of
-                                           u = 2's first row,
+====================  ===================  ==========================  ===========
+Access                Unit, phase          When                        Kind
+====================  ===================  ==========================  ===========
+context read          Ub, 0                every step                  read
+context write         Ub, 1                every step                  write
+line-buffer read      Uo or U2, 0          first position of a word,   read
+                                           and first slot of a range,
+                                           first row of a top VPDU
+line-buffer write     Uo or U2, 1 (U2: 0)  last position of a word,    write
+                                           or of the row, bottom row;
+                                           to U2 in the first free
+                                           phase 0 from the third
+                                           slot on
+vertical restore      U2, 1                one slot before the row's   read
+                                           first block
+vertical save         U2, 1                first phase 1 after the     write
+                                           row's last block without a
+                                           restore
+above sum             U2, 1 or 0           a free phase, with a VPDU   read, write
+                                           of slack
+edge store write      edge store, 0        every accepted block        write
+edge store read       edge store, 1        every step                  read
+context save          U2, 0                slot after each of slots 0  write
+                                           to 2 of u = 2's first row,
                                            cut last CTU row
-saved context read    U2, 0                first row of drain   read
-                                           step 2
-====================  ===================  ===================  =============
+saved context read    U2, 0                first row of drain step 2   read
+====================  ===================  ==========================  ===========
 
 U0 and U1 are read only in phase 0, so each of their macros is read at most
 once in any two consecutive advancing cycles, and one capture register does.
@@ -603,9 +596,8 @@ Core margin to the die              2.16 um
 ==================================  ===============
 
 The core is square, because no direction of the data flow needs more length than the
-other and a square keeps the longest wire short. Its height must also clear the stack
-on the east side of the south row: the edge store (166.6 um), a 14 um channel and a
-chroma macro (84 um) need 264.6 um, which is below 289.17 um. The outline is rounded to
+other and a square keeps the longest wire short. Its height must also hold the edge store (166.6 um) upright with room for the
+east pins above it, which 289.17 um does. The outline is rounded to
 whole sites (0.054 um) and rows (0.27 um).
 
 The outline must be derived again when the RTL is frozen. ``make check-floorplan`` fails when the starting
@@ -621,26 +613,29 @@ Only R0 (pins west) and MY (pins east) are used, because these keep the M4 pins 
 routing tracks. Every macro is placed on a 0.432 um grid in x and a 2.16 um grid in y,
 counted from the core corner, and carries a 2 um halo in which no rows remain.
 
-=====  =====================  ====  ===========  =====================
-Macro  Instance               Unit  Orientation  Place
-=====  =====================  ====  ===========  =====================
-L0     ``u_mem.u_luma0``      U0    MY           north row, 1st
-L1     ``u_mem.u_luma1``      U0    R0           north row, 2nd
-C0     ``u_mem.u_chroma0``    U0    MY           north row, 3rd
-C2     ``u_mem.u_chroma2``    U2    R0           north row, 4th
-L4     ``u_mem.u_luma4``      U2    MY           north row, 5th
-L5     ``u_mem.u_luma5``      U2    R0           north row, 6th
-L2     ``u_mem.u_luma2``      U1    MY           south row, 1st
-L3     ``u_mem.u_luma3``      U1    R0           south row, 2nd
-C1     ``u_mem.u_chroma1``    U1    MY           south row, 3rd
-E      ``u_mem.u_edge_store`` -     MY           under C2, south edge
-=====  =====================  ====  ===========  =====================
+=====  ========================  ====  ===========  =====================
+Macro  Instance                  Unit  Orientation  Place
+=====  ========================  ====  ===========  =====================
+L0     ``u_mem.u_luma0``         U0    MY           north row, 1st
+L1     ``u_mem.u_luma1``         U0    R0           north row, 2nd
+C0     ``u_mem.u_chroma0``       U0    MY           north row, 3rd
+C2     ``u_mem.u_chroma2``       U2    R0           north row, 4th
+L4     ``u_mem.u_luma4``         U2    MY           north row, 5th
+L5     ``u_mem.u_luma5``         U2    R0           north row, 6th
+L2     ``u_mem.u_luma2``         U1    MY           south row, 1st
+L3     ``u_mem.u_luma3``         U1    R0           south row, 2nd
+C1     ``u_mem.u_chroma1``       U1    MY           south row, 3rd
+E      ``u_mem.u_edge_store``    -     R0           south-east corner
+=====  ========================  ====  ===========  =====================
 
 The north row holds U0 and U2 from the west edge, and the south row holds U1 from the
 west edge. Each unit's three macros are addressed together, so they stand side by side
-and share their capture logic. The edge store stands upright on the south edge under
-C2, one channel east of C1, with its pins facing east into the logic. The channel
-between the top of the edge store and C2 is 36 um wide.
+and share their capture logic. The edge store stands upright in the south-east
+corner with its pins facing west into the logic. It stood first under C2, east of
+C1, but there it formed one wall with C2 across the core that east-west wires could
+cross only on M6, and global routing overflowed on 7,105 gcell edges (run r04). In
+the corner it leaves the band between the rows open from the west edge to the east
+edge, and the overflow fell to 1,938 edges, all with free tracks (run r05).
 
 The input stage, the inverse mapping and the chroma lanes are placed in the band
 between the two rows, next to the input pins. The vertical and horizontal passes, the
@@ -655,8 +650,10 @@ Edge     Ports                                       Span
 =======  ==========================================  ========================================
 West     ``rec_*``, ``edge_*``, ``rst_n``,            between the north and south macro rows
          ``scan_en``, ``scan_in``
-East     ``out_*``, ``scan_out``                      the whole edge below the clock corner
-South    ``axi_*`` but ``axi_clk``                    east of the edge store
+East     ``out_*``, ``scan_out``                      between the edge store and the clock
+                                                      corner
+South    ``axi_*`` but ``axi_clk``                    between the south row and the edge
+                                                      store
 North    ``clk``, ``axi_clk``                         the last 12 um before the north-east
                                                       corner
 =======  ==========================================  ========================================

@@ -59,23 +59,25 @@ foreach {row_name roles} [list north $north_row south $south_row] {
   set row_end($row_name) $x
 }
 
-# Stand the edge store east of the south row, pins east, below a chroma macro
+# Stand the edge store in the south-east corner, pins west. In the middle of the core it
+# formed a wall with the macro above it that east-west wires could cross only on M6.
 set inst [dict get $macro_by_role $edge_store]
 set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
 set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-set x [expr {$core_lx + ceil(($row_end(south) - $core_lx) / $macro_x_grid - 1e-6) * $macro_x_grid}]
-place_macro -macro_name [$inst getName] -location "$x $core_ly" -orientation MY -exact
+set x [expr {$core_lx + floor(($core_ux - $width - $core_lx) / $macro_x_grid + 1e-6) * $macro_x_grid}]
+place_macro -macro_name [$inst getName] -location "$x $core_ly" -orientation R0 -exact
 dict set macro_box $edge_store [list $x $core_ly [expr {$x + $width}] [expr {$core_ly + $height}]]
-puts [format "floorplan: %-3s %-18s %-3s at %8.3f %8.3f" $edge_store [[$inst getMaster] getName] MY $x $core_ly]
+puts [format "floorplan: %-3s %-18s %-3s at %8.3f %8.3f" $edge_store [[$inst getMaster] getName] R0 $x $core_ly]
 
-# Check that the edge store stands under its chroma macro with a channel above it
-lassign [dict get $macro_box $edge_store_under] above_lx above_ly above_ux above_uy
+# Check that the edge store leaves a pin channel to the south row and a clear band above it
 lassign [dict get $macro_box $edge_store] store_lx store_ly store_ux store_uy
-if {$store_lx < $above_lx - 1e-6 || $store_ux > $above_ux + 1e-6} {
-  error "floorplan: $edge_store is not under $edge_store_under"
+set south_ux [lindex [dict get $macro_box [lindex $south_row end]] 2]
+if {$store_lx - $south_ux < $pin_channel - 1e-6} {
+  error [format "floorplan: %s stands %.2f um from the south row, less than %.2f" $edge_store [expr {$store_lx - $south_ux}] $pin_channel]
 }
-if {$above_ly - $store_uy < $pin_channel - 1e-6} {
-  error [format "floorplan: channel above %s is %.2f um, less than %.2f" $edge_store [expr {$above_ly - $store_uy}] $pin_channel]
+set north_ly [lindex [dict get $macro_box [lindex $north_row end]] 1]
+if {$store_uy > $north_ly - $pin_channel + 1e-6} {
+  error [format "floorplan: %s reaches %.2f um, into the north row's channel" $edge_store $store_uy]
 }
 
 # Fix the macros
@@ -105,11 +107,13 @@ proc ports_matching {patterns} {
 # Put inputs west between the macro rows, outputs east, AXI south and the clocks at the north-east corner
 set west_low [expr {[lindex [dict get $macro_box [lindex $south_row 0]] 3] + $macro_halo}]
 set west_high [expr {[lindex [dict get $macro_box [lindex $north_row 0]] 1] - $macro_halo}]
-set south_low [expr {$store_ux + $macro_halo}]
+set south_low [expr {$south_ux + $macro_halo}]
+set south_high [expr {$store_lx - $macro_halo}]
+set east_low [expr {$store_uy + $macro_halo}]
 set clock_low [expr {$core_ux - $clock_pin_span}]
 set_io_pin_constraint -pin_names [ports_matching $pins_west] -region "left:$west_low-$west_high"
-set_io_pin_constraint -pin_names [ports_matching $pins_east] -region "right:$core_ly-[expr {$core_uy - $clock_pin_span}]"
-set_io_pin_constraint -pin_names [ports_matching $pins_south] -region "bottom:$south_low-$core_ux"
+set_io_pin_constraint -pin_names [ports_matching $pins_east] -region "right:$east_low-[expr {$core_uy - $clock_pin_span}]"
+set_io_pin_constraint -pin_names [ports_matching $pins_south] -region "bottom:$south_low-$south_high"
 set_io_pin_constraint -pin_names [ports_matching $pins_clock] -region "top:$clock_low-$core_ux"
 set_io_pin_constraint -pin_names [lmap chain $scan_chains {string cat scan_in\[$chain\]}] -group -order
 set_io_pin_constraint -pin_names [lmap chain $scan_chains {string cat scan_out\[$chain\]}] -group -order

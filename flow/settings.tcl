@@ -83,7 +83,6 @@ set macro_roles {
 set north_row {L0 L1 C0 C2 L4 L5}
 set south_row {L2 L3 C1}
 set edge_store E
-set edge_store_under C2
 
 # Pins by edge; the clocks enter at the north-east corner
 set pins_west {rec_* edge_* rst_n scan_en scan_in*}

@@ -1,7 +1,8 @@
 r04: first clock tree and global route
 ======================================
 
-The placed database of r02 went through the clock tree and global routing.
+The placed database of r02 (commit 3a2df08) went through the clock tree and
+global routing.
 
 Clock tree
 ----------
@@ -47,14 +48,14 @@ straps share, or through the 36 um gap between the two macros. The placer puts
 connected logic on both sides of the column and the nets detour round it (one
 net that spans 25.5 um is routed over 217.7 um).
 
-============================================  ========  ============
-Try                                           Overflow  Worst setup
-============================================  ========  ============
-layer adjustment 0.25                         7,105     -1,290.6 ps
-layer adjustment 0.10                         66        -679 ps
-routability-driven placement                  unchanged unchanged
-repair at global route                        8,808     -517.7 ps
-============================================  ========  ============
+============================================  =========  ============
+Try                                           Overflow   Worst setup
+============================================  =========  ============
+layer adjustment 0.25                         7,105      -1,290.6 ps
+layer adjustment 0.10                         66         -679 ps
+routability-driven placement                  unchanged  unchanged
+repair at global route                        8,808      -517.7 ps
+============================================  =========  ============
 
 The cause is the floorplan, not the router's settings: the edge store and C2
 form a wall across the core. The next run moves the edge store out of the

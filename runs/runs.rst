@@ -49,6 +49,26 @@ before routing, so those columns stay empty until a routed run exists.
      - not measured
      - 106,937 / 119,669
      - 18,221
+   * - r04
+     - commit 3a2df08 (the placed database of r02)
+     - global route
+     - -1,290.6
+     - not measured
+     - -41.4
+     - 7,105 edges
+     - not routed
+     - 109,614 / 129,300
+     - not measured
+   * - r05
+     - commit a91474c
+     - global route
+     - -11.3
+     - not measured
+     - -14.9
+     - 1,938 edges
+     - not routed
+     - 106,937 / 125,951
+     - 18,933
 
 Each run's record is the document of the same name in this folder ("r01: first
 placement of the full design" and so on).
