@@ -9,46 +9,54 @@ buffer macros and a 2048x39 edge store, built for 1.0 GHz at the SS corner
 
 ![Placement of the block](doc/figures/placement.png)
 
-The picture shows the placed design of run r02 (dots are cells: blue
-registers, orange buffers and inverters, grey logic; boxes are macros).
+The picture shows the placed design of run r05 (dots are cells: blue
+registers, orange buffers and inverters, grey logic, green tap columns; boxes
+are the ten macros, with the edge store upright in the south-east corner).
 
 ## Targets and results
 
-The block is **not signed off**: it has been placed but has no clock tree,
-routing or GDS yet. Figures come from the runs named in the table, all on the
-RTL of commit 3a2df08 or later RTL with the same netlist function; the run
-records are in `runs/`.
+The block is **not signed off**: it has been placed and given a clock tree,
+but global routing still overflows, so there is no detailed route, GDS or
+whole sign-off run yet. Figures come from the runs named in the table; the
+run records are in `runs/`. Bench, coverage and mutant figures are from the
+sign-off command on commit 1a24910.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Bench against the model, 9 runs | all pass | 9 of 9 pass | sign-off `bench`, commit below |
+| Bench against the model, 9 runs | all pass | 9 of 9 pass | sign-off `bench` |
 | Throughput, `luma_per_lane_cycle` | at least 1.0 | 1.0002 | sign-off `bench` (workload) |
 | Chroma scale latency | at most 6 cycles | 4 | sign-off `bench` (workload) |
 | Picture gap | at most 19,467 cycles | 426 (small pictures) | sign-off `bench` (workload) |
 | Mutants, all modules / control | 26 of 30 / 14 of 20 | pass (4 and 2 survivors) | sign-off `mutants` |
 | Coverage, lines / branches | at least 90% each | 99.2% / 98.9% | sign-off `coverage` |
-| Clock 1.0 ns at SS, worst setup slack | at least 0 | +11.4 ps, TNS 0, after placement with ideal clocks | r02 |
-| Setup uncertainty / hold | 30 ps / 8 ps | in both SDCs; hold not yet timed | constraints |
-| Stall-path slack at SS | reported | +135.4 ps over 459 endpoints, after placement | r02 |
-| SLVT share of cells | at most 25% | 9.6% placed (15.6% at synthesis) | r02 |
-| Starting utilization, aspect | 53%, within 1.5:1 | 53.0%, 289.17 x 289.17 um core | r02 |
-| Cells | about 50,000 planned | 109,614 synthesized, 122,169 placed; planned size corrected | r02 |
-| Equivalence, placed netlist to RTL | proved | proved after both resets | `make eqcheck` on r02 |
-| Insertion delay / skew | 350 ps / 80 ps | not built yet | - |
+| Cells | about 50,000 planned | 106,937 synthesized, 118,193 placed; planned size corrected | r05 |
+| Starting utilization, aspect | 53%, within 1.5:1 | 52.8%, 289.17 x 289.17 um core | r05 |
+| SLVT share of cells | at most 25% | 12.2% placed, 12.9% after the tree | r05 |
+| Setup at SS, 1.0 ns, after placement | at least 0 | +12.9 ps, TNS 0, ideal clocks | r05 |
+| Stall-path slack at SS | reported | +170.0 ps after placement, +168.5 ps after the tree | r05 |
+| Insertion delay / skew, clk | 350 ps / 80 ps | 340.8 ps / 57.9 ps at SS, estimated wires | r05 |
+| Insertion delay / skew, axi_clk | 350 ps / 80 ps | 318.4 ps / 13.6 ps at SS, estimated wires | r05 |
+| Setup after the tree, SS / FF | at least 0 | +21.6 ps / +269.5 ps (clk) | r05 |
+| Hold after the tree, SS / FF (8 ps uncertainty) | at least 0 | +15.5 ps / +5.1 ps (clk) | r05 |
+| Global route overflow | none | 1,938 gcell edges over the adjusted capacity, all with free tracks | r05 |
+| Equivalence, placed netlist to RTL | proved | proved after both resets | r03 |
+| Scan flush, 16 chains | all pass | 16 of 16 (placed netlist) | scan flush record |
 | Static IR drop | 3% per rail | not run yet | - |
 | Sign-off (all checks) | SIGNOFF PASS | not run yet | - |
 
 ## What is closed and what is open
 
 Closed: the Loop-filter front end specification with its Interface document and
-Design review table,
-the reference model with its tests and cases, the full RTL, the self-checking
-testbench (all runs pass on the RTL), constraints for both modes, and the flow
-through synthesis, floorplan, power grid, scan insertion and placement at the
-real clock.
+Design review table, the reference model with its tests and cases, the full RTL,
+the self-checking testbench (all runs pass on the RTL, 99% line and branch
+coverage, mutants above both bars), constraints for both modes, and the flow
+through synthesis, floorplan, power grid, scan insertion, placement at the real
+clock and the clock tree. The placed netlist is proved equal to the RTL, and a
+scan flush passes through all 16 chains of it.
 
-Open, each listed in `signoff/pending`: clock tree, routing, GDS and the whole
-sign-off run; the items in the table marked "not built yet" or "not run yet".
+Open, each listed in `signoff/pending`: detailed routing (global routing still
+overflows next to the north macro row), GDS and the whole sign-off run, the
+static IR drop, and the hand-off views. The RTL is not frozen yet.
 
 ## Running it
 
