@@ -690,8 +690,29 @@ Clock entry
 ~~~~~~~~~~~
 
 Both clocks enter on the north edge within 12 um of the north-east corner, far from the
-input stage on the west edge. The north row of macros ends 47 um short of the east edge, so the clock reaches the logic without crossing a macro. The clock tree is built
-in the next stage of the flow. Until then, the placement times both clocks as ideal.
+input stage on the west edge. The north row of macros ends 47 um short of the east edge,
+so the clock reaches the logic without crossing a macro.
+
+The tree is built from the clock ports through every clock gate, so that the 170 gated
+nets and the ungated registers are balanced by one tree. A tree built on the gated nets
+alone gave each gated net a tree of its own, 190 ps shorter than the rest (run r04).
+The clock wires are estimated on M5, and the tree builder works to a skew of 60 ps. The
+SRAM clock pins are taken off the net before the tree and each is then driven by a
+buffer of its own from the ungated part of the clk tree, aimed about 30 ps before the
+mean register, because the macros' inputs need about 50 ps of hold. The clock gates are
+ICGx2 so that the deepest register stays under the 350 ps limit. ``axi_clk`` is padded
+at its port until its mean latency equals that of clk, so that crossing paths see no
+skew between the two. After the tree the SDC is read again with the tree built, and
+setup and hold are repaired at SS and FF.
+
+=========  ======  =====================  =========  ==============================
+Clock      Sinks   Latency min / mean /   Skew       Run
+                   max at SS
+=========  ======  =====================  =========  ==============================
+clk        21,070  see run r05, max       57.9 ps    r05, estimated wires
+                   340.8 ps
+axi_clk    864     max 318.4 ps           13.6 ps    r05, estimated wires
+=========  ======  =====================  =========  ==============================
 
 Scan
 ~~~~
