@@ -34,8 +34,18 @@ The sign-off command's own checks are not listed here.
      - the flow stopped
    * - floorplan and scan check
      - utilization off 53%, a moved pin, a broken chain, a cell in a macro
-       halo, a wrong macro orientation, a signal layer above M7
+       halo, a wrong macro orientation, a signal layer above M7, an SLVT bar
+       lowered to 5% (the placed design has 11.4%)
      - each failed
+   * - SLVT share at synthesis
+     - the bar lowered to 5% (synthesis gives 11.1%)
+     - synthesis stopped
+   * - clock report
+     - the placed database, which has no clock tree
+     - six failures (no tree, 13.7 ns insertion delay)
+   * - scan flush
+     - a chain cut, two chains crossed, a chain shortened by a loop
+     - the run failed each time
    * - power grid step
      - a disconnected grid and a bump that reaches no strap
      - the step stopped

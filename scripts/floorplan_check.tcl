@@ -81,6 +81,26 @@ if {$placed > $utilization_max} {
 puts [format "floorplan_check: core %.2f x %.2f um, utilization %.3f at start and %.3f placed" $width $height $start $placed]
 verdict utilization $faults
 
+# Threshold flavours of the placed cells
+set faults {}
+set counted 0
+set slvt 0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[regexp {_(R|L|SL)$} $master -> flavour]} {
+    incr counted
+    if {$flavour eq "SL"} {
+      incr slvt
+    }
+  }
+}
+set slvt_share [expr {$counted ? double($slvt) / $counted : 1.0}]
+if {$slvt_share > $slvt_share_max} {
+  lappend faults [format "SLVT share %.3f above %.3f" $slvt_share $slvt_share_max]
+}
+puts [format "floorplan_check: %d of %d cells are SLVT (%.1f%%)" $slvt $counted [expr {100 * $slvt_share}]]
+verdict threshold $faults
+
 # Macro orientation and grid: the pins on the left LEF edge face east (MY) or west (R0)
 set faults {}
 set grid [expr {[$tech getManufacturingGrid] / double($dbu)}]
