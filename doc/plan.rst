@@ -636,6 +636,9 @@ C1, but there it formed one wall with C2 across the core that east-west wires co
 cross only on M6, and global routing overflowed on 7,105 gcell edges (run r04). In
 the corner it leaves the band between the rows open from the west edge to the east
 edge, and the overflow fell to 1,938 edges, all with free tracks (run r05).
+Because C0 (U0) and C2 (U2) share one pin channel, the capture logic of both
+units gathers at its mouth; global placement holds the cell density down in a
+box 45 um deep under that mouth, which halves the overflow again (run r06).
 
 The input stage, the inverse mapping and the chroma lanes are placed in the band
 between the two rows, next to the input pins. The vertical and horizontal passes, the

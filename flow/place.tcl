@@ -3,8 +3,32 @@
 source [file dirname [info script]]/setup.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Hold down the density under the shared pin channel
+# C0 and C2 belong to different units, so the capture logic of both gathers where their channel
+# opens under the north row, and its own nets overflowed the global routes there (run r05).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign $mouth_macros west_role east_role
+foreach inst [$block getInsts] {
+  foreach role $mouth_macros {
+    if {[[$inst getMaster] isBlock] && [string match [dict get $macro_roles $role] [$inst getName]]} {
+      set macro_box($role) [$inst getBBox]
+    }
+  }
+}
+set mouth_lx [expr {double([$macro_box($west_role) xMax]) / $dbu}]
+set mouth_ux [expr {double([$macro_box($east_role) xMin]) / $dbu + $mouth_reach}]
+set mouth_uy [expr {double([$macro_box($east_role) yMin]) / $dbu}]
+set mouth_ly [expr {$mouth_uy - $mouth_depth}]
+set mouth_blockage [create_blockage -region [list $mouth_lx $mouth_ly $mouth_ux $mouth_uy] -max_density $mouth_density]
+puts [format "place: density held to %d%% in %.2f %.2f %.2f %.2f" $mouth_density $mouth_lx $mouth_ly $mouth_ux $mouth_uy]
+
 # Place globally
 global_placement -timing_driven -density $place_density
+
+# Drop the partial blockage before legalizing
+# Only the global placer needs it, and check_placement counts the taps under it as faults.
+odb::dbBlockage_destroy $mouth_blockage
 
 # Stitch scan chains by location
 source [file dirname [info script]]/chains.tcl

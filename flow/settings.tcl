@@ -117,6 +117,13 @@ set top_signal_layer M7
 set top_supply_layer M9
 set clock_layers M4-M7
 set place_density 0.55
+# Cell density is held down under the channel that C0 and C2 share, from its mouth to
+# mouth_reach under C2. The placer counts the blocked share as filled and then applies its
+# own target, so a limit of 55% leaves about 30% cells.
+set mouth_macros {C0 C2}
+set mouth_depth 45.0
+set mouth_reach 16.0
+set mouth_density 55
 set setup_margin 0
 set report_paths 20
 set module_paths 5000

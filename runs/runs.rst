@@ -69,6 +69,16 @@ before routing, so those columns stay empty until a routed run exists.
      - not routed
      - 106,937 / 125,951
      - 18,933
+   * - r06
+     - commit 0c723eb with the placement change of this run
+     - global route
+     - -20.8
+     - not measured
+     - -27.6
+     - 900 edges
+     - not routed
+     - 106,937 / 118,487
+     - not measured
 
 Each run's record is the document of the same name in this folder ("r01: first
 placement of the full design" and so on).

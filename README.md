@@ -38,7 +38,7 @@ sign-off command on commit 1a24910.
 | Insertion delay / skew, axi_clk | 350 ps / 80 ps | 318.4 ps / 13.6 ps at SS, estimated wires | r05 |
 | Setup after the tree, SS / FF | at least 0 | +21.6 ps / +269.5 ps (clk) | r05 |
 | Hold after the tree, SS / FF (8 ps uncertainty) | at least 0 | +15.5 ps / +5.1 ps (clk) | r05 |
-| Global route overflow | none | 1,938 gcell edges over the adjusted capacity, all with free tracks | r05 |
+| Global route overflow | none | 900 gcell edges over the adjusted capacity, all with free tracks; setup -20.8 ps and hold -27.6 ps at global route | r06 |
 | Equivalence, placed netlist to RTL | proved | proved after both resets | r03 |
 | Scan flush, 16 chains | all pass | 16 of 16 (placed netlist) | scan flush record |
 | Static IR drop | 3% per rail | not run yet | - |
