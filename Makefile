@@ -17,9 +17,9 @@ INPUTS_floorplan = $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(FLOW_COMMON)
 INPUTS_pdn = $(BUILD)/floorplan/$(TOP).odb flow/pdn.tcl $(FLOW_COMMON)
 INPUTS_scan = $(BUILD)/pdn/$(TOP).odb flow/scan.tcl $(FLOW_COMMON)
 INPUTS_place = $(BUILD)/scan/$(TOP).odb flow/place.tcl flow/chains.tcl flow/checks.tcl flow/report.tcl $(FLOW_COMMON)
-INPUTS_eqcheck = $(BUILD)/place/$(TOP).v $(SYNTH_RTL) tools/equivalence.sh
+INPUTS_equivalence = $(BUILD)/place/$(TOP).v $(SYNTH_RTL) tools/equivalence.sh
 
-.PHONY: synth floorplan place early eqcheck check-floorplan flow-clean FORCE
+.PHONY: synth floorplan place early equivalence check-floorplan flow-clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -36,7 +36,7 @@ $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v
 $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(TOP).odb
 $(BUILD)/scan/inputs.sha: $(BUILD)/pdn/$(TOP).odb
 $(BUILD)/place/inputs.sha: $(BUILD)/scan/$(TOP).odb
-$(BUILD)/eqcheck/inputs.sha: $(BUILD)/place/$(TOP).odb
+$(BUILD)/equivalence/inputs.sha: $(BUILD)/place/$(TOP).odb
 
 # Synthesis
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
@@ -61,9 +61,9 @@ early: $(BUILD)/place/$(TOP).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def
 
 # Equivalence of the placed netlist with the RTL
-eqcheck: $(BUILD)/eqcheck/passed
+equivalence: $(BUILD)/equivalence/passed
 
-$(BUILD)/eqcheck/passed: $(BUILD)/eqcheck/inputs.sha
+$(BUILD)/equivalence/passed: $(BUILD)/equivalence/inputs.sha
 	@$(call equivalence,$(BUILD)/place/$(TOP).v,$(@D))
 	@touch $@
 
@@ -72,7 +72,7 @@ check-floorplan: $(BUILD)/place/$(TOP).odb
 	@$(call layout_check,scripts/floorplan_check.tcl,$(BUILD)/place/$(TOP).odb)
 
 flow-clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/eqcheck
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/equivalence
 
 # Continuous integration
 PYTHON ?= python3
@@ -86,7 +86,7 @@ model-test:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 
-ci: model-test signoff-function bench place check-floorplan eqcheck early xcheck
+ci: model-test signoff-function bench place check-floorplan equivalence early xcheck
 	@echo "ci: all steps passed"
 
 # Clock tree, routing and final layout

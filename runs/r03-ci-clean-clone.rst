@@ -22,7 +22,7 @@ word; synthesis gave 106,937 cells.
     PASS  design       14 of 14 items passed, 12 s
     PASS  bench        13 of 13 items passed, 44 s
     PASS  mutants      2 of 2 items passed, 412 s
-    eqcheck: Verdict: EQUIVALENT (exit 0) ... the run starts from a reset
+    equivalence: proved equal (exit 0), from the state after both resets
 
     early run on the placed DEF:
     PASS  placement    2 of 2 items passed, 29 s
