@@ -55,8 +55,11 @@ clock and the clock tree. The placed netlist is proved equal to the RTL, and a
 scan flush passes through all 16 chains of it.
 
 Open, each listed in `signoff/pending`: detailed routing (global routing still
-overflows next to the north macro row), GDS and the whole sign-off run, the
-static IR drop, and the hand-off views. The RTL is not frozen yet.
+overflows next to the pin channel that C0 and C2 share under the north macro
+row, run r06), GDS and the whole sign-off run, the static IR drop, and the
+hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC). The
+RTL is not frozen yet. `make cts route` builds the clock tree and stops at
+global route while it overflows.
 
 ## Running it
 
@@ -80,13 +83,13 @@ in `tools/` (its README lists their versions and which one runs each step).
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | the RTL, one module per file; `rtl/sim/` holds simulation models of the macros and the clock gate |
-| `tb/` | the testbench and the four-state reset check |
+| `tb/` | the testbench, the four-state reset check and the scan flush |
 | `model/` | the reference model, its generator and tests |
 | `tests/cases/` | generated stimulus and expected output |
 | `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | floorplan, power grid, scan and placement scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and streaming scripts |
 | `tools/` | tool commands and the synthesis script |
 | `scripts/` | the project's own checks and pictures |
 | `signoff/` | sign-off configuration, locked limits and open items |
