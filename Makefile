@@ -72,7 +72,8 @@ check-floorplan: $(BUILD)/place/$(TOP).odb
 	@$(call layout_check,scripts/floorplan_check.tcl,$(BUILD)/place/$(TOP).odb)
 
 flow-clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/equivalence
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/equivalence \
+		$(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/views
 
 # Continuous integration
 PYTHON ?= python3
@@ -117,6 +118,21 @@ $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb scripts/stream_gds.py
 	@set -o pipefail; $(KLAYOUT) -zz -rd files=$(@D)/stream.txt -rd def_file=$(@D)/$(TOP).def -rd top=$(TOP) \
 		-rd gds_file=$@ -r scripts/stream_gds.py 2>&1 | tee $(@D)/stream.log
+
+# Hand-off views, one layout session a corner
+VIEW_CORNERS := ss tt ff
+INPUTS_views = $(BUILD)/final/$(TOP).odb flow/views.tcl flow/settings.tcl $(FUNC_SDC)
+INPUTS_views/ss = $(INPUTS_views)
+INPUTS_views/tt = $(INPUTS_views)
+INPUTS_views/ff = $(INPUTS_views)
+
+.PHONY: views
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib)
+
+$(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(corner)/inputs.sha): $(BUILD)/final/$(TOP).odb
+
+$(BUILD)/views/$(TOP)_%.lib: $(BUILD)/views/%/inputs.sha
+	@set -o pipefail; VIEW_CORNER=$* $(call layout,flow/views.tcl,$(BUILD)/final/$(TOP).odb,$(BUILD)/views) 2>&1 | tee $(BUILD)/views/$*/log.txt
 
 # Insertion delay and skew of both clocks, from the routed database if there is one
 CLOCK_DATABASE ?= $(firstword $(wildcard $(BUILD)/route/$(TOP).odb) $(BUILD)/cts/$(TOP).odb)
