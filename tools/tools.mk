@@ -9,7 +9,7 @@ synthesize = FLOW_SETTINGS=flow/settings.tcl TOP=$(TOP) SYNTH_DIR=$(1) THREADS=$
 	SYNTH_RTL="$(SYNTH_RTL)" SDC_FILE=$(FUNC_SDC) TMPDIR=/tmp $(SYNTH_TOOL) tools/synth.tcl
 
 # Run one layout stage: $(call layout,script,input,folder)
-layout = TOP=$(TOP) STAGE_INPUT=$(2) STAGE_DIR=$(3) SDC_FILE=$(FUNC_SDC) \
+layout = TOP=$(TOP) STAGE_INPUT=$(2) STAGE_DIR=$(3) SDC_FILE=$(FUNC_SDC) WIRING_CHECK=tools/wiring_check.tcl \
 	$(LAYOUT_TOOL) -threads $(THREADS) -exit $(1)
 
 # Run a check script on a stage's database: $(call layout_check,script,database)
