@@ -19,8 +19,9 @@ Supplies              VDD and VSS on M9 straps, 1.6 um wide, 10.8 um pitch
 Routing               signals on M1 to M7; M8 and M9 carry only the grid
 Clock pins            ``clk`` and ``axi_clk`` on the north edge, within 12 um
                       of the north-east corner
-Other pins            inputs west between the macro rows, ``out_*`` and
-                      ``scan_out`` east above the edge store, AXI south
+Other pins            inputs west between the heights of the macro rows,
+                      ``out_*`` and ``scan_out`` east above the edge store,
+                      AXI south, west of the south macro row
 ====================  ========================================================
 
 Clocks and resets

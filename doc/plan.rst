@@ -570,7 +570,7 @@ Floorplan
 ---------
 
 The block is a square core with the ten macros along its north and south edges and
-the logic in the band between them and in the east half. Data enters on the west edge
+the logic in the band between them and in the south-west. Data enters on the west edge
 and leaves on the east edge, the AXI port is on the south edge, and both clocks enter
 at the north-east corner. You build the floorplan, the power grid and the scan flop
 swap with ``make floorplan``, and the placement with ``make place``. The sizes below
@@ -606,44 +606,46 @@ utilization is more than one point away from 53%.
 Macro placement
 ~~~~~~~~~~~~~~~
 
-Every macro has all its pins on one long edge (the left edge in the LEF, on M4). The
-macros are placed in pairs whose pins face each other across a 14 um channel, in which
-the read-capture registers and hold buffers are placed. The backs of the pairs abut.
-Only R0 (pins west) and MY (pins east) are used, because these keep the M4 pins on the
-routing tracks. Every macro is placed on a 0.432 um grid in x and a 2.16 um grid in y,
-counted from the core corner, and carries a 2 um halo in which no rows remain.
+Every macro has all its pins on one long edge (the left edge in the LEF, on M4). Each
+pin edge faces a 14 um channel, in which the read-capture registers and hold buffers
+are placed. Only R0 (pins west) and MY (pins east) are used, because these keep the M4
+pins on the routing tracks. Every macro is placed on a 0.432 um grid in x and a 2.16 um
+grid in y, counted from the core corner, and carries a 2 um halo in which no rows remain.
 
-=====  ========================  ====  ===========  =====================
+=====  ========================  ====  ===========  ==========================
 Macro  Instance                  Unit  Orientation  Place
-=====  ========================  ====  ===========  =====================
-L0     ``u_mem.u_luma0``         U0    MY           north row, 1st
-L1     ``u_mem.u_luma1``         U0    R0           north row, 2nd
-C0     ``u_mem.u_chroma0``       U0    MY           north row, 3rd
-C2     ``u_mem.u_chroma2``       U2    R0           north row, 4th
-L4     ``u_mem.u_luma4``         U2    MY           north row, 5th
-L5     ``u_mem.u_luma5``         U2    R0           north row, 6th
+=====  ========================  ====  ===========  ==========================
+L4     ``u_mem.u_luma4``         U2    MY           north row, 1st
+L5     ``u_mem.u_luma5``         U2    R0           north row, 2nd
+C2     ``u_mem.u_chroma2``       U2    MY           north row, 3rd
+C0     ``u_mem.u_chroma0``       U0    R0           north row, 4th
+L0     ``u_mem.u_luma0``         U0    MY           north row, 5th
+L1     ``u_mem.u_luma1``         U0    MY           north row, 6th
 L2     ``u_mem.u_luma2``         U1    MY           south row, 1st
-L3     ``u_mem.u_luma3``         U1    R0           south row, 2nd
+L3     ``u_mem.u_luma3``         U1    MY           south row, 2nd
 C1     ``u_mem.u_chroma1``       U1    MY           south row, 3rd
 E      ``u_mem.u_edge_store``    -     R0           south-east corner
-=====  ========================  ====  ===========  =====================
+=====  ========================  ====  ===========  ==========================
 
-The north row holds U0 and U2 from the west edge, and the south row holds U1 from the
-west edge. Each unit's three macros are addressed together, so they stand side by side
-and share their capture logic. The edge store stands upright in the south-east
-corner with its pins facing west into the logic. It stood first under C2, east of
-C1, but there it formed one wall with C2 across the core that east-west wires could
-cross only on M6, and global routing overflowed on 7,105 gcell edges (run r04). In
-the corner it leaves the band between the rows open from the west edge to the east
-edge, and the overflow fell to 1,938 edges, all with free tracks (run r05).
-Because C0 (U0) and C2 (U2) share one pin channel, the capture logic of both
-units gathers at its mouth; global placement holds the cell density down in a
-box 45 um deep under that mouth, which halves the overflow again (run r06).
+The rows follow the passes that own the units. U2 holds the vertical contexts, so it
+stands at the west end of the north row above the vertical pass. U0 and U1 hold the
+horizontal contexts, so U0 stands east of U2 above the horizontal pass, and U1 at the
+east end of the south row, below it. L4 and L5 share one channel, and so do C2 and C0,
+whose logic lies on opposite sides of their channel. L0, L1, L2 and L3 each face a
+channel of their own, and C1 shares the channel of the edge store. The edge store
+stands upright in the south-east corner with its pins facing west, so that the band
+between the rows stays open from the west edge to the east edge.
+
+Three earlier floorplans overflowed in global routing (runs r04 to r07). With U0 at the
+west end of the north row and U2 east of it, the data of each unit crossed the other's
+under the row, where M6 is the only horizontal layer, and 900 gcell edges overflowed.
+In the order above, with a placement density of 0.45 and the cells held to about 20%
+in a box 45 um deep under the C2 and C0 channel, 367 edges were left at the platform's
+routing reserve, and 22 at the reserve of 0.15 that the route stage uses (run r07).
 
 The input stage, the inverse mapping and the chroma lanes are placed in the band
-between the two rows, next to the input pins. The vertical and horizontal passes, the
-output stage and the AXI registers are placed in the east half, which the placer fills
-from the data flow without fences.
+between the two rows, next to the input pins. The passes, the output stage and the
+AXI registers are placed by the placer from the data flow, without fences.
 
 Pins
 ~~~~
@@ -651,12 +653,12 @@ Pins
 =======  ==========================================  ========================================
 Edge     Ports                                       Span
 =======  ==========================================  ========================================
-West     ``rec_*``, ``edge_*``, ``rst_n``,            between the north and south macro rows
+West     ``rec_*``, ``edge_*``, ``rst_n``,            between the heights of the two macro rows
          ``scan_en``, ``scan_in``
 East     ``out_*``, ``scan_out``                      between the edge store and the clock
                                                       corner
-South    ``axi_*`` but ``axi_clk``                    between the south row and the edge
-                                                      store
+South    ``axi_*`` but ``axi_clk``                    between the south-west corner and the
+                                                      south row
 North    ``clk``, ``axi_clk``                         the last 12 um before the north-east
                                                       corner
 =======  ==========================================  ========================================
@@ -693,8 +695,8 @@ Clock entry
 ~~~~~~~~~~~
 
 Both clocks enter on the north edge within 12 um of the north-east corner, far from the
-input stage on the west edge. The north row of macros ends 47 um short of the east edge,
-so the clock reaches the logic without crossing a macro.
+input stage on the west edge. The north row of macros ends 47 um short of the east edge
+(33 um with the channel of L1), so the clock reaches the logic without crossing a macro.
 
 The tree is built from the clock ports through every clock gate, so that the 170 gated
 nets and the ungated registers are balanced by one tree. A tree built on the gated nets

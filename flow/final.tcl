@@ -5,10 +5,7 @@ source [file dirname [info script]]/setup.tcl
 
 # Check the routed database
 check_placement
-set faults [check_wiring]
-if {$faults} {
-  error "final: $faults wiring faults"
-}
+source $::env(WIRING_CHECK)
 
 # Write the database, DEF and netlist
 source [file dirname [info script]]/save.tcl

@@ -33,32 +33,6 @@ foreach role [dict keys $macro_roles] {
   }
 }
 
-# Place a row of macros from the west edge. Even places face their pins east (MY) and odd
-# places face them west (R0), so each pair shares one channel and backs abut.
-set macro_box [dict create]
-foreach {row_name roles} [list north $north_row south $south_row] {
-  set x $core_lx
-  set index 0
-  foreach role $roles {
-    set inst [dict get $macro_by_role $role]
-    set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
-    set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-    set x [expr {$core_lx + ceil(($x - $core_lx) / $macro_x_grid - 1e-6) * $macro_x_grid}]
-    if {$row_name eq "north"} {
-      set y [expr {$core_ly + floor(($core_uy - $height - $core_ly) / $macro_y_grid) * $macro_y_grid}]
-    } else {
-      set y $core_ly
-    }
-    set orientation [expr {$index % 2 == 0 ? "MY" : "R0"}]
-    place_macro -macro_name [$inst getName] -location "$x $y" -orientation $orientation -exact
-    dict set macro_box $role [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
-    puts [format "floorplan: %-3s %-18s %-3s at %8.3f %8.3f" $role [[$inst getMaster] getName] $orientation $x $y]
-    set x [expr {$x + $width + ($index % 2 == 0 ? $pin_channel : 0)}]
-    incr index
-  }
-  set row_end($row_name) $x
-}
-
 # Stand the edge store in the south-east corner, pins west. In the middle of the core it
 # formed a wall with the macro above it that east-west wires could cross only on M6.
 set inst [dict get $macro_by_role $edge_store]
@@ -66,16 +40,67 @@ set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
 set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
 set x [expr {$core_lx + floor(($core_ux - $width - $core_lx) / $macro_x_grid + 1e-6) * $macro_x_grid}]
 place_macro -macro_name [$inst getName] -location "$x $core_ly" -orientation R0 -exact
-dict set macro_box $edge_store [list $x $core_ly [expr {$x + $width}] [expr {$core_ly + $height}]]
+set macro_box [dict create $edge_store [list $x $core_ly [expr {$x + $width}] [expr {$core_ly + $height}]]]
 puts [format "floorplan: %-3s %-18s %-3s at %8.3f %8.3f" $edge_store [[$inst getMaster] getName] R0 $x $core_ly]
+
+# Return the places of a row of macros from its west end, as role, orientation and offset
+# A macro whose pins face east (MY) gets a pin channel after it, and one whose pins face west
+# (R0) gets one before it unless it shares the channel of the macro before it.
+proc row_places {row} {
+  global macro_by_role dbu pin_channel macro_x_grid
+  set places {}
+  set x 0.0
+  set channel_open 0
+  foreach {role orientation} $row {
+    if {$orientation eq "R0" && !$channel_open} {
+      set x [expr {$x + $pin_channel}]
+    }
+    set x [expr {ceil($x / $macro_x_grid - 1e-6) * $macro_x_grid}]
+    lappend places $role $orientation $x
+    set x [expr {$x + double([[[dict get $macro_by_role $role] getMaster] getWidth]) / $dbu}]
+    set channel_open 0
+    if {$orientation eq "MY"} {
+      set x [expr {$x + $pin_channel}]
+      set channel_open 1
+    }
+  }
+  return [list $places $x]
+}
+
+# Place the rows of macros
+# The north row starts at the west edge. The south row ends at the edge store, whose pins face
+# the channel of its last macro.
+lassign [row_places $north_row] north_places north_width
+lassign [row_places $south_row] south_places south_width
+set store_lx [lindex [dict get $macro_box $edge_store] 0]
+set row_start(north) $core_lx
+set row_start(south) [expr {$core_lx + floor(($store_lx - $south_width - $core_lx) / $macro_x_grid + 1e-6) * $macro_x_grid}]
+foreach {row_name places} [list north $north_places south $south_places] {
+  foreach {role orientation offset} $places {
+    set inst [dict get $macro_by_role $role]
+    set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+    set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+    set x [expr {$row_start($row_name) + $offset}]
+    if {$row_name eq "north"} {
+      set y [expr {$core_ly + floor(($core_uy - $height - $core_ly) / $macro_y_grid) * $macro_y_grid}]
+    } else {
+      set y $core_ly
+    }
+    place_macro -macro_name [$inst getName] -location "$x $y" -orientation $orientation -exact
+    dict set macro_box $role [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    puts [format "floorplan: %-3s %-18s %-3s at %8.3f %8.3f" $role [[$inst getMaster] getName] $orientation $x $y]
+  }
+}
+set north_roles [dict keys $north_row]
+set south_roles [dict keys $south_row]
 
 # Check that the edge store leaves a pin channel to the south row and a clear band above it
 lassign [dict get $macro_box $edge_store] store_lx store_ly store_ux store_uy
-set south_ux [lindex [dict get $macro_box [lindex $south_row end]] 2]
+set south_ux [lindex [dict get $macro_box [lindex $south_roles end]] 2]
 if {$store_lx - $south_ux < $pin_channel - 1e-6} {
   error [format "floorplan: %s stands %.2f um from the south row, less than %.2f" $edge_store [expr {$store_lx - $south_ux}] $pin_channel]
 }
-set north_ly [lindex [dict get $macro_box [lindex $north_row end]] 1]
+set north_ly [lindex [dict get $macro_box [lindex $north_roles end]] 1]
 if {$store_uy > $north_ly - $pin_channel + 1e-6} {
   error [format "floorplan: %s reaches %.2f um, into the north row's channel" $edge_store $store_uy]
 }
@@ -104,11 +129,12 @@ proc ports_matching {patterns} {
   return $names
 }
 
-# Put inputs west between the macro rows, outputs east, AXI south and the clocks at the north-east corner
-set west_low [expr {[lindex [dict get $macro_box [lindex $south_row 0]] 3] + $macro_halo}]
-set west_high [expr {[lindex [dict get $macro_box [lindex $north_row 0]] 1] - $macro_halo}]
-set south_low [expr {$south_ux + $macro_halo}]
-set south_high [expr {$store_lx - $macro_halo}]
+# Put inputs west above the height of the south row, outputs east, AXI south-west of the south row
+# and the clocks at the north-east corner
+set west_low [expr {[lindex [dict get $macro_box [lindex $south_roles 0]] 3] + $macro_halo}]
+set west_high [expr {[lindex [dict get $macro_box [lindex $north_roles 0]] 1] - $macro_halo}]
+set south_low [expr {$core_lx + $macro_halo}]
+set south_high [expr {[lindex [dict get $macro_box [lindex $south_roles 0]] 0] - $macro_halo}]
 set east_low [expr {$store_uy + $macro_halo}]
 set clock_low [expr {$core_ux - $clock_pin_span}]
 set_io_pin_constraint -pin_names [ports_matching $pins_west] -region "left:$west_low-$west_high"

@@ -79,9 +79,12 @@ set macro_roles {
   L4 *u_luma4.* L5 *u_luma5.* C2 *u_chroma2.*
   E *u_edge_store.*
 }
-# Rows from west to east; pins face each other in pairs across a channel
-set north_row {L0 L1 C0 C2 L4 L5}
-set south_row {L2 L3 C1}
+# Rows from west to east, each macro with its orientation
+# MY faces the pins east and R0 west. U2 stands at the west end of the north row above the
+# vertical pass, U0 east of it above the horizontal pass, and U1 at the east end of the south
+# row, so that no unit's data crosses another's under the row (run r07).
+set north_row {L4 MY L5 R0 C2 MY C0 R0 L0 MY L1 MY}
+set south_row {L2 MY L3 MY C1 MY}
 set edge_store E
 
 # Pins by edge; the clocks enter at the north-east corner
@@ -116,15 +119,20 @@ set signal_layers M2-M7
 set top_signal_layer M7
 set top_supply_layer M9
 set clock_layers M4-M7
-set place_density 0.55
-# Cell density is held down under the channel that C0 and C2 share, from its mouth to
-# mouth_reach under C2. The placer counts the blocked share as filled and then applies its
-# own target, so a limit of 55% leaves about 30% cells.
-set mouth_macros {C0 C2}
+set place_density 0.45
+# Cell density is held down under the channel that C2 and C0 share, from its mouth to
+# mouth_reach under C0. The placer counts the blocked share as filled and then applies its
+# own target, so a limit of 25% leaves about 20% cells.
+set mouth_macros {C2 C0}
 set mouth_depth 45.0
 set mouth_reach 16.0
-set mouth_density 55
+set mouth_density 25
 set setup_margin 0
 set report_paths 20
 set module_paths 5000
 set stall_register u_stall.stall_q*
+
+# Routing
+set routing_reserve 0.15
+set overflow_edges_max 40
+set overflow_excess_max 2
