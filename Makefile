@@ -71,6 +71,21 @@ $(BUILD)/equivalence/passed: $(BUILD)/equivalence/inputs.sha
 check-floorplan: $(BUILD)/place/$(TOP).odb
 	@$(call layout_check,scripts/floorplan_check.tcl,$(BUILD)/place/$(TOP).odb)
 
+# Whole sign-off: layout to GDS, the hand-off views, the sign-off command and the project's own checks
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff check-final
+check-final: $(BUILD)/final/$(TOP).odb
+	@$(call layout_check,scripts/floorplan_check.tcl,$(BUILD)/final/$(TOP).odb)
+
+signoff: $(BUILD)/final/$(TOP).gds views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DATABASE=$(BUILD)/final/$(TOP).odb || status=1; \
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
+	exit $$status
+
 flow-clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/equivalence \
 		$(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/views

@@ -72,6 +72,9 @@ if {abs($start - $utilization_target) > $utilization_tolerance} {
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set placed [expr {$used / ($width * $height)}]

@@ -1,6 +1,9 @@
 include = "signoff/loop_filter_front.limits.toml"
 design = "design.json"
 
+# about 120,000 cells and their fill: give every tool three times its usual time
+patience = 3
+
 # axi_clk is clk divided by two outside the block, rising edges aligned
 related_clocks = [["clk", "axi_clk"]]
 
