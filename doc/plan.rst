@@ -610,7 +610,9 @@ Every macro has all its pins on one long edge (the left edge in the LEF, on M4).
 pin edge faces a 14 um channel, in which the read-capture registers and hold buffers
 are placed. Only R0 (pins west) and MY (pins east) are used, because these keep the M4
 pins on the routing tracks. Every macro is placed on a 0.432 um grid in x and a 2.16 um
-grid in y, counted from the core corner, and carries a 2 um halo in which no rows remain.
+grid in y, counted from the core corner, and carries a 2 um halo in which no rows remain. Macros
+that stand back to back keep at least 0.2 um apart, because their obstructions cover M1
+to M4 and a smaller gap breaks the spacing rule.
 
 =====  ========================  ====  ===========  ==========================
 Macro  Instance                  Unit  Orientation  Place

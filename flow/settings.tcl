@@ -69,6 +69,7 @@ set pin_channel 14.0
 set pin_channel_min 10.0
 set macro_orientations {R0 MY}
 set macro_x_grid 0.432
+set macro_back_gap 0.2
 set macro_y_grid 2.16
 set tap_distance 25
 

@@ -7,10 +7,14 @@ patience = 3
 # axi_clk is clk divided by two outside the block, rising edges aligned
 related_clocks = [["clk", "axi_clk"]]
 
+# the flow's build folder; -D build=FOLDER judges another build
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/loop_filter_front.v"
-def = "build/flow/final/loop_filter_front.def"
-gds = "build/flow/final/loop_filter_front.gds"
+synth = "$build/synth/loop_filter_front.v"
+def = "$build/final/loop_filter_front.def"
+gds = "$build/final/loop_filter_front.gds"
 
 # modes
 [[mode]]
