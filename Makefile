@@ -72,6 +72,7 @@ check-floorplan: $(BUILD)/place/$(TOP).odb
 	@$(call layout_check,scripts/floorplan_check.tcl,$(BUILD)/place/$(TOP).odb)
 
 # Whole sign-off: layout to GDS, the hand-off views, the sign-off command and the project's own checks
+# The scan flush runs on the routed netlist of the views, which leaves out fill and tap cells.
 SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff check-final
@@ -83,7 +84,7 @@ signoff: $(BUILD)/final/$(TOP).gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DATABASE=$(BUILD)/final/$(TOP).odb || status=1; \
-	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(BUILD)/views/$(TOP).v || status=1; \
 	exit $$status
 
 flow-clean:

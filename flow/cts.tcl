@@ -39,7 +39,9 @@ puts "cts: $swapped clock gates swapped to [$strong_gate getName]"
 detailed_placement
 
 # Build the trees
-set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# BUFx8 is left out: on the routed wires its stages were slower than estimated, and the last
+# register came 380 ps after the port (run r08).
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root BUFx24_ASAP7_75t_SL
 set tree_skew 60
 set tree_slew 60
@@ -104,10 +106,13 @@ proc mean_arrival {clock} {
 # Give each SRAM a clock buffer beside its pin
 # The registers next to the macros sit behind clock gates, so the free-running leaves there are
 # few and far. Each macro gets its own buffer, fed from the free-running net that brings its pin
-# closest to 30 ps before the mean register. The macro inputs need about 50 ps of hold, and the
-# read paths have more setup slack than the paths into the macros.
+# closest to macro_clock_lead before the mean register. The macro inputs need about 50 ps of
+# hold, and the read paths have more setup slack than the paths into the macros. On the extracted
+# routes the macros came 2 to 30 ps earlier than aimed, and a lead of 30 ps put the edge store
+# 61 ps before the mean and the skew over 80 ps (run r08).
+set macro_clock_lead 15.0
 set register_mean [mean_arrival clk]
-set macro_target [expr {$register_mean - 30.0}]
+set macro_target [expr {$register_mean - $macro_clock_lead}]
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffer [$db findMaster BUFx6f_ASAP7_75t_SL]
 set tries_per_macro 12
@@ -190,10 +195,10 @@ for {set stage 0} {1} {incr stage} {
     error "cts: axi_clk is still [format %.1f [expr {$core_mean - $axi_mean}]] ps early after $stage buffers"
   }
   set root [$port getNet]
-  set buffer [odb::dbInst_create $block $balance_buffer axi_clk_delay_$stage]
+  set buffer [odb::dbInst_create $block $balance_buffer axi_clk_balance_$stage]
   $buffer setLocation $port_x $port_y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block axi_clk_delay_$stage]
+  set net [odb::dbNet_create $block axi_clk_balanced_$stage]
   $net setSigType CLOCK
   foreach load [$root getITerms] {
     $load disconnect

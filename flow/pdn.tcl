@@ -23,11 +23,13 @@ add_pdn_stripe -grid core -layer M8 -width $top_width -pitch $top_pitch -spacing
 add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $top_pitch -spacing [expr {$top_pitch / 2 - $top_width}] -offset $m9_offset
 
 # Vias between the layers. The cut pitch above M6 keeps V6 to V8 at the spacing that the
-# DRC deck asks for, which is wider than that of the default via arrays.
+# DRC deck asks for, which is wider than that of the default via arrays. The stacks from M6
+# to M9 are kept to stack_columns columns, because their M7 landing took the width of the M9
+# strap and broke the deck's 0.64 um limit on the horizontal width of M7 (run r08).
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 # Join the macro supply pins on M4 to the M5 straps

@@ -108,6 +108,7 @@ set top_width 1.6
 set top_pitch 10.8
 set m9_offset 2.0
 set stack_cut_pitch {0.34 0.114}
+set stack_columns 2
 set bump_pitch 50.0
 set bump_pad 16.0
 
