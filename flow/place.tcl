@@ -33,6 +33,11 @@ odb::dbBlockage_destroy $mouth_blockage
 # Stitch scan chains by location
 source [file dirname [info script]]/chains.tcl
 
+# Buffer the ports
+# Sign-off wants a buffer between every port and the logic. Fourteen AXI and handshake ports met
+# gates directly (run r08).
+buffer_ports
+
 # Repair slew, load and setup at the real clock; scan_en gets its buffer tree here
 estimate_parasitics -placement
 repair_design

@@ -79,6 +79,26 @@ before routing, so those columns stay empty until a routed run exists.
      - not routed
      - 106,937 / 118,487
      - not measured
+   * - r07
+     - netlist of commit 5154571 with trial floorplans
+     - global route
+     - -0.2 (global route)
+     - not measured
+     - -6.9 (global route)
+     - 367 edges at the platform's reserve, 22 at 0.15
+     - not routed
+     - 106,947 / 119,255
+     - not measured
+   * - r08
+     - commits 813a036 and 99e84b7
+     - detailed route, GDS, whole sign-off on the first
+     - +21.6 and +27.2 (flow's extraction)
+     - 0.0
+     - +2.6 and +3.0 (flow's extraction)
+     - 22 and 11 edges at 0.15
+     - 8 and 0 router markers; 319 DRC markers (M7 width)
+     - 106,947 / 120,133
+     - not measured
 
 Each run's record is the document of the same name in this folder ("r01: first
 placement of the full design" and so on).
