@@ -705,8 +705,11 @@ nets and the ungated registers are balanced by one tree. A tree built on the gat
 alone gave each gated net a tree of its own, 190 ps shorter than the rest (run r04).
 The clock wires are estimated on M5, and the tree builder works to a skew of 60 ps. The
 SRAM clock pins are taken off the net before the tree and each is then driven by a
-buffer of its own from the ungated part of the clk tree, aimed about 30 ps before the
-mean register, because the macros' inputs need about 50 ps of hold. The clock gates are
+buffer of its own from the ungated part of the clk tree, aimed 15 ps before the mean
+register on estimated wires, because the macros' inputs need about 50 ps of hold. On the
+routed wires the macros come 10 to 25 ps before the mean (run r08). The tree is built
+from BUFx12f and BUFx16f, since BUFx8 stages were slower on the routed wires than
+estimated and took the last register to 380 ps. The clock gates are
 ICGx2 so that the deepest register stays under the 350 ps limit. ``axi_clk`` is padded
 at its port until its mean latency equals that of clk, so that crossing paths see no
 skew between the two. After the tree the SDC is read again with the tree built, and

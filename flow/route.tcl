@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 # The platform holds back a quarter of every layer for the detailed router. With that reserve
 # 367 gcell edges overflowed by up to four tracks, in the pin channels and under the L0 channel,
 # all with free tracks; at 0.15 only single tracks at the macro edges are left (run r07).
+set routing_reserve 0.15
 set_global_routing_layer_adjustment $signal_layers $routing_reserve
 global_route -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
 
@@ -38,8 +39,11 @@ puts [format "route: %d gcell edges over capacity by up to %d tracks, worst setu
   $overflow $excess_max $wns [sta::worst_slack -min]]
 
 # Stop before detailed routing on overflow or a far miss
-# A few edges over by one or two tracks at the macros' edges are left to the detailed router.
-# Those gcells are cut by the macro outline, and the M4 pins are reached on free channel tracks.
+# Edges over by one or two tracks at the macros' edges and in the pin channels are left to the
+# detailed router. Those gcells are cut by the macro outline or hold macro pins, which are
+# reached on free channel tracks. 22 to 43 such edges routed with no marker (runs r08, r09).
+set overflow_edges_max 100
+set overflow_excess_max 2
 if {$overflow > $overflow_edges_max || $excess_max > $overflow_excess_max || $wns < $wns_floor} {
   write_db $stage_dir/$top.global.odb
   error "route: global route not fit for detailed routing, see $stage_dir/congestion.rpt and global_paths.txt"

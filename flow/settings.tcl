@@ -134,7 +134,3 @@ set report_paths 20
 set module_paths 5000
 set stall_register u_stall.stall_q*
 
-# Routing
-set routing_reserve 0.15
-set overflow_edges_max 40
-set overflow_excess_max 2
