@@ -79,10 +79,16 @@ SIGNOFF_JOBS ?= 4
 check-final: $(BUILD)/final/$(TOP).odb
 	@$(call layout_check,scripts/floorplan_check.tcl,$(BUILD)/final/$(TOP).odb)
 
+# Equivalence of the routed netlist, clock gates as the tree left them, with the RTL
+.PHONY: equivalence-final
+equivalence-final: views
+	@$(call equivalence,$(BUILD)/views/$(TOP).v,$(BUILD)/equivalence-final)
+
 signoff: $(BUILD)/final/$(TOP).gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DATABASE=$(BUILD)/final/$(TOP).odb || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(BUILD)/views/$(TOP).v || status=1; \
 	exit $$status

@@ -96,6 +96,43 @@ if {[llength $macro_lines]} {
     puts $report [format "%-40s %10.1f %14.1f" $name $arrival [expr {$arrival - [dict get $means $clock]}]]
   }
 }
+# Return the clock pin of the register or macro that holds a pin
+proc clock_pin_of {pin} {
+  foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+    if {[get_property $other direction] eq "input" && [get_name $other] in {CLK clk}} {
+      return $other
+    }
+  }
+  return {}
+}
+
+# Compare the two clocks at the cells that launch and capture the crossing paths
+# Capture cells include clock gates, whose clock pin is upstream of their registers.
+puts $report ""
+puts $report [format "%-18s %7s %12s %12s %12s" "crossing" paths "min (ps)" "mean (ps)" "max (ps)"]
+foreach {launch_clock capture_clock} {clk axi_clk axi_clk clk} {
+  set skews {}
+  foreach path [find_timing_paths -from [get_clocks $launch_clock] -to [get_clocks $capture_clock] \
+      -path_delay max -group_path_count 2000 -endpoint_path_count 1] {
+    set launch [clock_pin_of [get_property $path startpoint]]
+    set capture [clock_pin_of [get_property $path endpoint]]
+    if {$launch eq "" || $capture eq ""} {
+      lappend faults "$launch_clock to $capture_clock: no clock pin on the path to [get_full_name [get_property $path endpoint]]"
+      continue
+    }
+    lappend skews [expr {[get_property $capture arrival_max_rise] - [get_property $launch arrival_max_rise]}]
+  }
+  if {![llength $skews]} {
+    lappend faults "$launch_clock to $capture_clock: no crossing paths found"
+    continue
+  }
+  set skews [lsort -real $skews]
+  set mean [expr {[tcl::mathop::+ {*}$skews] / [llength $skews]}]
+  puts $report [format "%-18s %7d %12.1f %12.1f %12.1f" "$launch_clock to $capture_clock" [llength $skews] \
+    [lindex $skews 0] $mean [lindex $skews end]]
+  puts [format "clock_report: %s to %s, %d crossing paths, capture minus launch latency %.1f to %.1f ps, mean %.1f" \
+    $launch_clock $capture_clock [llength $skews] [lindex $skews 0] [lindex $skews end] $mean]
+}
 close $report
 puts "clock_report: wrote $report_file"
 

@@ -89,6 +89,9 @@ set faults {}
 set counted 0
 set slvt 0
 foreach inst $cells {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
   set master [[$inst getMaster] getName]
   if {[regexp {_(R|L|SL)$} $master -> flavour]} {
     incr counted

@@ -48,3 +48,14 @@ reason = "scan flops are swapped in after the floorplan and chained after the fi
 mode = "func"
 sources.VDD = [["M9", 47.360, 46.745], ["M9", 47.360, 146.745], ["M9", 47.360, 246.745], ["M9", 101.360, 96.745], ["M9", 90.560, 96.745], ["M9", 101.360, 196.745], ["M9", 90.560, 196.745], ["M9", 155.360, 46.745], ["M9", 144.560, 46.745], ["M9", 155.360, 146.745], ["M9", 144.560, 146.745], ["M9", 155.360, 246.745], ["M9", 144.560, 246.745], ["M9", 198.560, 96.745], ["M9", 198.560, 196.745], ["M9", 252.560, 46.745], ["M9", 241.760, 46.745], ["M9", 252.560, 146.745], ["M9", 241.760, 146.745], ["M9", 252.560, 246.745], ["M9", 241.760, 246.745]]
 sources.VSS = [["M9", 52.760, 96.745], ["M9", 41.960, 96.745], ["M9", 52.760, 196.745], ["M9", 41.960, 196.745], ["M9", 95.960, 46.745], ["M9", 95.960, 146.745], ["M9", 95.960, 246.745], ["M9", 149.960, 96.745], ["M9", 139.160, 96.745], ["M9", 149.960, 196.745], ["M9", 139.160, 196.745], ["M9", 203.960, 46.745], ["M9", 193.160, 46.745], ["M9", 203.960, 146.745], ["M9", 193.160, 146.745], ["M9", 203.960, 246.745], ["M9", 193.160, 246.745], ["M9", 247.160, 96.745], ["M9", 247.160, 196.745]]
+
+# reserved fields of the interface
+[[allow]]
+what = "unread_input"
+names = ["rec_data[383]", "rec_data[382]", "rec_data[381]", "rec_data[380]", "rec_data[379]", "rec_data[378]", "rec_data[377]", "rec_data[376]", "rec_data[375]", "rec_data[374]", "rec_data[373]", "rec_data[372]", "edge_data[63]", "axi_wdata[31]", "axi_wdata[30]"]
+reason = "reserved bits of the reconstruction and edge beats, and register data bits that no register field holds, which the Interface document defines as ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["out_data[255]", "out_data[254]", "out_data[253]", "out_data[252]", "out_data[251]", "out_data[250]", "out_data[249]", "out_data[248]", "out_data[247]", "out_data[246]", "out_data[245]", "out_data[244]", "out_data[243]", "out_data[242]", "axi_rresp[1]", "axi_rresp[0]"]
+reason = "reserved flag bits of the output beat are driven low, and every read is answered OKAY, as the Interface document defines"
