@@ -156,6 +156,12 @@ $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(corner)/inputs.sha): $(BUILD)/
 $(BUILD)/views/$(TOP)_%.lib: $(BUILD)/views/%/inputs.sha
 	@set -o pipefail; VIEW_CORNER=$* $(call layout,flow/views.tcl,$(BUILD)/final/$(TOP).odb,$(BUILD)/views) 2>&1 | tee $(BUILD)/views/$*/log.txt
 
+# Picture of the routed layout for the README
+.PHONY: picture
+picture: $(BUILD)/final/$(TOP).def
+	QT_QPA_PLATFORM=offscreen PICTURE_WIRES=1 PICTURE_DEF=$< PICTURE_PNG=doc/figures/layout.png \
+		openroad -no_splash -threads 2 scripts/layout_picture.tcl
+
 # Insertion delay and skew of both clocks, from the routed database if there is one
 CLOCK_DATABASE ?= $(firstword $(wildcard $(BUILD)/route/$(TOP).odb) $(BUILD)/cts/$(TOP).odb)
 

@@ -133,6 +133,20 @@ foreach {launch_clock capture_clock} {clk axi_clk axi_clk clk} {
   puts [format "clock_report: %s to %s, %d crossing paths, capture minus launch latency %.1f to %.1f ps, mean %.1f" \
     $launch_clock $capture_clock [llength $skews] [lindex $skews 0] [lindex $skews end] $mean]
 }
+# Time the stall register's paths at SS with the derates and uncertainty of the constraints
+read_sdc [file dirname [info script]]/../constraints/func.sdc
+set stall [find_timing_paths -from [get_cells $stall_register] -path_delay max -group_path_count 1]
+if {![llength $stall]} {
+  lappend faults "no timed path from $stall_register"
+} else {
+  set stall_slack [sta::time_sta_ui [[lindex $stall 0] slack]]
+  puts $report ""
+  puts $report [format "Worst setup slack from %s at SS: %.1f ps" $stall_register $stall_slack]
+  puts [format "clock_report: worst setup slack from %s at SS %.1f ps" $stall_register $stall_slack]
+  if {$stall_slack < 0} {
+    lappend faults [format "stall path misses setup by %.1f ps" [expr {-$stall_slack}]]
+  }
+}
 close $report
 puts "clock_report: wrote $report_file"
 
