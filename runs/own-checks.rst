@@ -41,8 +41,18 @@ The sign-off command's own checks are not listed here.
      - the bar lowered to 5% (synthesis gives 11.1%)
      - synthesis stopped
    * - clock report
-     - the placed database, which has no clock tree
-     - six failures (no tree, 13.7 ns insertion delay)
+     - the placed database, which has no clock tree; the routed layout of
+       run r08 (clk 379.9 ps after its port); a stall register name that
+       matches nothing
+     - six failures (no tree, 13.7 ns insertion delay); insertion delay over
+       350 ps; the report stopped
+   * - route stage
+     - the global route of run r09's first try, 43 edges over the reserve
+       against a limit of 40
+     - the stage stopped before detailed routing
+   * - hand-off views
+     - a database without routes
+     - the stage stopped with no view written
    * - scan flush
      - a chain cut, two chains crossed, a chain shortened by a loop
      - the run failed each time

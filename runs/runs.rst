@@ -99,6 +99,16 @@ before routing, so those columns stay empty until a routed run exists.
      - 8 and 0 router markers; 319 DRC markers (M7 width)
      - 106,947 / 120,133
      - not measured
+   * - r09
+     - commit 600c6d8
+     - GDS and whole sign-off run
+     - +18.9 (sign-off)
+     - 0.0
+     - +2.3 (sign-off)
+     - 43 edges at 0.15, one or two tracks
+     - 0 router markers; DRC clean on the sampled windows
+     - 106,947 / 120,007
+     - 19,338
 
 Each run's record is the document of the same name in this folder ("r01: first
 placement of the full design" and so on).

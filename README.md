@@ -7,77 +7,101 @@ SAO/ALF. It is one flat ASAP7 block with eight luma lanes, nine 256x256 line
 buffer macros and a 2048x39 edge store, built for 1.0 GHz at the SS corner
 (0.63 V, 100 C).
 
-![Placement of the block](doc/figures/placement.png)
+![Routed layout of the block](doc/figures/layout.png)
 
-The picture shows the placed design of run r05 (dots are cells: blue
-registers, orange buffers and inverters, grey logic, green tap columns; boxes
-are the ten macros, with the edge store upright in the south-east corner).
+The picture shows the routed layout of run r09 (commit 600c6d8), drawn by
+`make picture`: the ten macros in light green with their names, the signal
+and clock wires over the cells, the power grid and fill left out. U2 (L4, L5,
+C2) stands at the west end of the north row above the vertical pass, U0 (C0,
+L0, L1) east of it above the horizontal pass, U1 (L2, L3, C1) in the south
+row, and the edge store upright in the south-east corner.
 
 ## Targets and results
 
-The block is **not signed off**: it has been placed and given a clock tree,
-but global routing still overflows, so there is no detailed route, GDS or
-whole sign-off run yet. Figures come from the runs named in the table; the
-run records are in `runs/`. Bench, coverage and mutant figures are from the
-sign-off command on commit 1a24910.
+The block is **not signed off**. The whole sign-off run on the routed layout of
+run r09 (commit 600c6d8 for the flow, RTL of commit b3c703b) ended SIGNOFF FAIL only
+because pending rows had gone stale. The one real miss is the static IR drop
+on VSS, listed in `signoff/pending`. Figures come from the
+runs named in the table, whose records are in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Bench against the model, 9 runs | all pass | 9 of 9 pass | sign-off `bench` |
-| Throughput, `luma_per_lane_cycle` | at least 1.0 | 1.0002 | sign-off `bench` (workload) |
-| Chroma scale latency | at most 6 cycles | 4 | sign-off `bench` (workload) |
-| Picture gap | at most 19,467 cycles | 426 (small pictures) | sign-off `bench` (workload) |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | pass (4 and 2 survivors) | sign-off `mutants` |
-| Coverage, lines / branches | at least 90% each | 99.2% / 98.9% | sign-off `coverage` |
-| Cells | about 50,000 planned | 106,937 synthesized, 118,193 placed; planned size corrected | r05 |
-| Starting utilization, aspect | 53%, within 1.5:1 | 52.8%, 289.17 x 289.17 um core | r05 |
-| SLVT share of cells | at most 25% | 12.2% placed, 12.9% after the tree | r05 |
-| Setup at SS, 1.0 ns, after placement | at least 0 | +12.9 ps, TNS 0, ideal clocks | r05 |
-| Stall-path slack at SS | reported | +170.0 ps after placement, +168.5 ps after the tree | r05 |
-| Insertion delay / skew, clk | 350 ps / 80 ps | 340.8 ps / 57.9 ps at SS, estimated wires | r05 |
-| Insertion delay / skew, axi_clk | 350 ps / 80 ps | 318.4 ps / 13.6 ps at SS, estimated wires | r05 |
-| Setup after the tree, SS / FF | at least 0 | +21.6 ps / +269.5 ps (clk) | r05 |
-| Hold after the tree, SS / FF (8 ps uncertainty) | at least 0 | +15.5 ps / +5.1 ps (clk) | r05 |
-| Global route overflow | none | 900 gcell edges over the adjusted capacity, all with free tracks; setup -20.8 ps and hold -27.6 ps at global route | r06 |
-| Equivalence, placed netlist to RTL | proved | proved after both resets | r03 |
-| Scan flush, 16 chains | all pass | 16 of 16 (placed netlist) | scan flush record |
-| Static IR drop | 3% per rail | not run yet | - |
-| Sign-off (all checks) | SIGNOFF PASS | not run yet | - |
+| Bench against the model, 9 runs | all pass | 9 of 9 pass | r09 sign-off `bench` |
+| Throughput, `luma_per_lane_cycle` | at least 1.0 | 1.0002 | r09 sign-off `bench` (workload) |
+| Chroma scale latency | at most 6 cycles | 4 | r09 sign-off `bench` (workload) |
+| Picture gap | at most 19,467 cycles | 426 (small pictures) | r09 sign-off `bench` (workload) |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | pass | r09 sign-off `mutants` |
+| Coverage, lines / branches | at least 90% each | pass | r09 sign-off `coverage` |
+| Cells | about 50,000 planned | 106,947 synthesized, 120,007 placed; planned size corrected | r09 |
+| Starting / final utilization, aspect | 53%, within 1.5:1 | 52.8% / 57.6%, 289.17 x 289.17 um core | r09 floorplan check |
+| SLVT share of cells | at most 25% | 10.3% of the final cells | r09 floorplan check |
+| Insertion delay / skew, clk | 350 ps / 80 ps | 318.9 ps / 48.2 ps at SS, extracted | r09 clock report |
+| Insertion delay / skew, axi_clk | 350 ps / 80 ps | 298.3 ps / 11.8 ps at SS, extracted | r09 clock report |
+| Skew on crossing paths (capture minus launch) | reported | clk to axi_clk -43.1 to +8.2 ps, axi_clk to clk -101.7 to +2.7 ps | r09 clock report |
+| Stall-path slack at SS | reported | +90.6 ps, extracted | r09 clock report |
+| Setup slack, all modes and corners | at least 0 | +18.9 ps | r09 sign-off `slack` |
+| Hold slack, all modes and corners | at least 0 | +2.3 ps | r09 sign-off `slack` |
+| Global route overflow | none | 43 edges over the reduced reserve by one or two tracks; detailed route closed | r09 |
+| Router markers | none | 0 | r09 |
+| Equivalence, routed netlist to RTL | proved | proved after both resets (own job) and by sign-off `equiv` | r09 |
+| Scan flush, 16 chains | all pass | 16 of 16 on the routed netlist | r09 |
+| DRC, LVS (metal traced to cell pins) | clean | clean; DRC on 180 of 900 sampled windows | r09 sign-off `drc`, `lvs` |
+| Static IR drop | 3% per rail | VDD within, **VSS 3.95% (open)** | r09 sign-off `ir` |
+| Power, functional workload | reported | 119.3 mW, SRAM power from their stated figures | r09 sign-off `power` |
+| Sign-off (all checks) | SIGNOFF PASS | not signed off: IR drop on VSS open | r09 |
 
 ## What is closed and what is open
 
-Closed: the Loop-filter front end specification with its Interface document and
-Design review table, the reference model with its tests and cases, the full RTL,
-the self-checking testbench (all runs pass on the RTL, 99% line and branch
-coverage, mutants above both bars), constraints for both modes, and the flow
-through synthesis, floorplan, power grid, scan insertion, placement at the real
-clock and the clock tree. The placed netlist is proved equal to the RTL, and a
-scan flush passes through all 16 chains of it.
+Closed: the specification with its Interface document and Design review
+table, the reference model, the RTL, the self-checking testbench with
+coverage and mutants, constraints for both modes, and the flow from synthesis
+through floorplan, power grid, scan, placement, clock tree, routing and GDS.
+The routed netlist is proved equal to the RTL, the scan flush passes through
+all 16 chains of it, and the hand-off views (GDS, abstract LEF, Liberty at SS,
+TT and FF each from a session of its own, netlist, SPEF, SDC) are built by
+`make views`.
 
-Open, each listed in `signoff/pending`: detailed routing (global routing still
-overflows next to the pin channel that C0 and C2 share under the north macro
-row, run r06), GDS and the whole sign-off run, the static IR drop, and the
-hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC). The
-RTL is not frozen yet. `make cts route` builds the clock tree and stops at
-global route while it overflows.
+Open: the static IR drop on VSS (3.95% against 3%, run r09), which stops sign-off.
+The known weaknesses stay listed: equivalence is proved from the state after
+both resets, not from power-up; the full-adder cell is barred in synthesis;
+the scan_en buffer tree is 22 levels deep; the sign-off bench runs without the
+slot-table assertions, which the project's own bench enables; the SRAM views
+are typical only, so their timing and power are estimates; and the route stage
+goes on with up to 100 gcell edges over the reduced reserve by at most two
+tracks (runs r07 to r09).
+
+## RTL freeze
+
+The RTL is frozen at commit b3c703b, the last change to `rtl/`. From here on an
+RTL change needs a reason from a report, a review row or a failing test, named
+in its commit message. Coverage runs in CI through the sign-off command's
+`coverage` check.
 
 ## Running it
 
     make ci
 
 runs what CI runs: the model's tests, the sign-off command's lock, design,
-bench, coverage and mutant checks, the bench again with the slot-table assertions
-enabled, synthesis, floorplan and placement, the equivalence
-check of the placed netlist, the early sign-off checks on the placed design,
-the floorplan and scan check, and the four-state reset check. `make bench`
-runs the nine bench runs alone in about a minute.
+bench, coverage and mutant checks, the bench with the slot-table assertions,
+synthesis, floorplan and placement, the equivalence check of the placed
+netlist, the early sign-off checks, the floorplan and scan check, and the
+four-state reset check.
+
+    make signoff
+
+rebuilds the layout from a clean checkout to GDS (about 9 minutes at 8
+threads) and the hand-off views, runs the sign-off command with `--record`
+(about 3 hours at `-j 4` to `-j 6`), then the floorplan check of the final
+layout, the equivalence of the routed netlist, the clock report and the scan
+flush. `make picture` draws the routed layout.
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
-Verilator, Python 3 with NumPy and pytest, OpenROAD and KLayout for pictures,
-and the synthesis, place-and-route, simulation and equivalence tools described
-in `tools/` (its README lists their versions and which one runs each step).
+Verilator, Python 3 with NumPy and pytest, OpenROAD and KLayout for pictures
+and the GDS, and the synthesis, place-and-route, simulation and equivalence
+tools described in `tools/` (its README lists their versions and which one
+runs each step).
 
 ## Repository
 
@@ -89,8 +113,8 @@ in `tools/` (its README lists their versions and which one runs each step).
 | `model/` | the reference model, its generator and tests |
 | `tests/cases/` | generated stimulus and expected output |
 | `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and streaming scripts |
-| `tools/` | tool commands and the synthesis script |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, final and view scripts |
+| `tools/` | tool commands, the synthesis script and the router's own checks |
 | `scripts/` | the project's own checks and pictures |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and `signoff.csv` |
