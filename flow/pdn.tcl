@@ -57,29 +57,38 @@ foreach net {VDD VSS} {
   }
 }
 
-# Feed each supply at the bumps above it: a checkerboard of VDD and VSS bumps centred on
-# the core, with a source point on every M9 strap of the bump's net under its pad.
-set core [$block getCoreArea]
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
-set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
-set reach [expr {int(floor((min([$core dx], [$core dy]) / 2.0 / $dbu - $bump_pad / 2) / $bump_pitch))}]
+# Feed each supply at the bumps above it. The bumps stand in rows bump_pitch apart and
+# alternate between VDD and VSS every half pitch along a row and from row to row, so that each
+# supply has its own lattice, bump_pitch along a row, and the outer bumps sit within a pad of
+# the die's edges. A source point lies on every M9 strap of the bump's supply under its pad,
+# along the whole pad, because M9 is thin and a single point per strap read a 4% drop (run r09).
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+set column_pitch [expr {$bump_pitch / 2}]
+set columns [expr {int(floor(([$die dx] / double($dbu) - $bump_pad) / $column_pitch)) + 1}]
+set rows [expr {int(floor(([$die dy] / double($dbu) - $bump_pad) / $bump_pitch)) + 1}]
 set sources [dict create VDD {} VSS {}]
-for {set column -$reach} {$column <= $reach} {incr column} {
-  for {set row -$reach} {$row <= $reach} {incr row} {
+set bumps [dict create VDD 0 VSS 0]
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
     set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
-    set x [expr {$centre_x + $column * $bump_pitch}]
-    set y [expr {$centre_y + $row * $bump_pitch}]
+    set x [expr {$centre_x + ($column - ($columns - 1) / 2.0) * $column_pitch}]
+    set y [expr {$centre_y + ($row - ($rows - 1) / 2.0) * $bump_pitch}]
     set points 0
-    foreach strap [dict get $straps $net] {
+    foreach strap [lsort -unique [dict get $straps $net]] {
       lassign $strap strap_lx strap_ux
-      if {$strap_ux > $x - $bump_pad / 2 && $strap_lx < $x + $bump_pad / 2} {
-        dict lappend sources $net [format {["%s", %.3f, %.3f]} $top_supply_layer [expr {($strap_lx + $strap_ux) / 2}] $y]
-        incr points
+      if {$strap_lx >= $x - $bump_pad / 2 && $strap_ux <= $x + $bump_pad / 2} {
+        for {set point_y [expr {$y - $bump_pad / 2 + $top_width / 2}]} {$point_y < $y + $bump_pad / 2} {set point_y [expr {$point_y + $top_width}]} {
+          dict lappend sources $net [format {["%s", %.3f, %.3f]} $top_supply_layer [expr {($strap_lx + $strap_ux) / 2}] $point_y]
+          incr points
+        }
       }
     }
     if {!$points} {
       error [format "pdn: the %s bump at %.1f %.1f reaches no M9 strap" $net $x $y]
     }
+    dict incr bumps $net
   }
 }
 set file [open $stage_dir/power_sources.toml w]
@@ -88,6 +97,8 @@ foreach net {VDD VSS} {
   puts $file "sources.$net = \[[join [dict get $sources $net] {, }]\]"
 }
 close $file
-puts "pdn: [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS source points"
+foreach net {VDD VSS} {
+  puts "pdn: $net [dict get $bumps $net] bumps, [llength [dict get $sources $net]] source points"
+}
 
 source [file dirname [info script]]/save.tcl
