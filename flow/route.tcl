@@ -2,32 +2,39 @@
 
 set clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/hold_classes.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # Route globally
 # The platform holds back a quarter of every layer for the detailed router. With that reserve
 # 367 gcell edges overflowed by up to four tracks, in the pin channels and under the L0 channel,
-# all with free tracks; at 0.15 only single tracks at the macro edges are left (run r07).
-set routing_reserve 0.15
-set_global_routing_layer_adjustment $signal_layers $routing_reserve
+# all with free tracks (run r07). At 0.15 on every layer 43 edges were left, at the mouths of
+# the macro pin channels and in the dense logic south of C0, while the detailed router used
+# little of the reserve (run r09). M2 keeps more, for pin access, and M4 to M7 keep 0.10.
+set routing_reserve {M2 0.20 M3 0.15 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
+foreach {layer reserve} $routing_reserve {
+  set_global_routing_layer_adjustment $layer $reserve
+}
+file delete -force $stage_dir/congestion.rpt
 global_route -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
 
 # Count the gcell edges over capacity and the worst excess
-# The router accepts edges that are over the adjusted capacity while raw tracks are left, but
-# nets then detour around them and detailed routing slows down.
+# The router writes the report only when an edge is over capacity.
 set overflow 0
 set excess_max 0
-set file [open $stage_dir/congestion.rpt]
-foreach line [split [read $file] \n] {
-  if {[string match "violation type*" $line]} {
-    incr overflow
+if {[file exists $stage_dir/congestion.rpt]} {
+  set file [open $stage_dir/congestion.rpt]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type*" $line]} {
+      incr overflow
+    }
+    if {[regexp {congestion:(\d+)} $line -> excess]} {
+      set excess_max [expr {max($excess_max, $excess)}]
+    }
   }
-  if {[regexp {congestion:(\d+)} $line -> excess]} {
-    set excess_max [expr {max($excess_max, $excess)}]
-  }
+  close $file
 }
-close $file
 
 # Time the global routes
 set wns_floor -50.0
@@ -39,11 +46,8 @@ puts [format "route: %d gcell edges over capacity by up to %d tracks, worst setu
   $overflow $excess_max $wns [sta::worst_slack -min]]
 
 # Stop before detailed routing on overflow or a far miss
-# Edges over by one or two tracks at the macros' edges and in the pin channels are left to the
-# detailed router. Those gcells are cut by the macro outline or hold macro pins, which are
-# reached on free channel tracks. 22 to 43 such edges routed with no marker (runs r08, r09).
-set overflow_edges_max 100
-set overflow_excess_max 2
+set overflow_edges_max 0
+set overflow_excess_max 0
 if {$overflow > $overflow_edges_max || $excess_max > $overflow_excess_max || $wns < $wns_floor} {
   write_db $stage_dir/$top.global.odb
   error "route: global route not fit for detailed routing, see $stage_dir/congestion.rpt and global_paths.txt"
@@ -53,7 +57,9 @@ if {$overflow > $overflow_edges_max || $excess_max > $overflow_excess_max || $wn
 set hold_margin_route 5
 repair_design
 repair_timing -setup
+report_hold_endpoints $stage_dir/hold_endpoints.txt $hold_margin_route
 repair_timing -hold -hold_margin $hold_margin_route
+report_hold_buffers $stage_dir/hold_buffers.txt
 detailed_placement
 check_placement
 global_route -start_incremental
