@@ -156,10 +156,16 @@ $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(corner)/inputs.sha): $(BUILD)/
 $(BUILD)/views/$(TOP)_%.lib: $(BUILD)/views/%/inputs.sha
 	@set -o pipefail; VIEW_CORNER=$* $(call layout,flow/views.tcl,$(BUILD)/final/$(TOP).odb,$(BUILD)/views) 2>&1 | tee $(BUILD)/views/$*/log.txt
 
-# Picture of the routed layout for the README
+# Pictures of the final layout: cells by unit for the README, routed wires for the run record
+UNIT_PICTURE ?= doc/figures/layout.png
+WIRE_PICTURE ?= runs/$(PICTURE_RUN)-layout.png
+
 .PHONY: picture
 picture: $(BUILD)/final/$(TOP).def
-	QT_QPA_PLATFORM=offscreen PICTURE_WIRES=1 PICTURE_DEF=$< PICTURE_PNG=doc/figures/layout.png \
+	@test -n "$(PICTURE_RUN)" || { echo "picture: name the run that built $(BUILD), e.g. PICTURE_RUN=r10"; exit 1; }
+	@mkdir -p $(dir $(UNIT_PICTURE)) $(dir $(WIRE_PICTURE))
+	$(PYTHON) scripts/unit_picture.py $< $(UNIT_PICTURE) --settings flow/settings.tcl --title "$(TOP), run $(PICTURE_RUN)"
+	QT_QPA_PLATFORM=offscreen PICTURE_WIRES=1 PICTURE_DEF=$< PICTURE_PNG=$(WIRE_PICTURE) \
 		openroad -no_splash -threads 2 scripts/layout_picture.tcl
 
 # Insertion delay and skew of both clocks, from the routed database if there is one

@@ -7,14 +7,25 @@ SAO/ALF. It is one flat ASAP7 block with eight luma lanes, nine 256x256 line
 buffer macros and a 2048x39 edge store, built for 1.0 GHz at the SS corner
 (0.63 V, 100 C).
 
-![Routed layout of the block](doc/figures/layout.png)
+![Final layout of the block, cells coloured by unit](doc/figures/layout.png)
 
-The picture shows the routed layout of run r09 (commit 600c6d8), drawn by
-`make picture`: the ten macros in light green with their names, the signal
-and clock wires over the cells, the power grid and fill left out. U2 (L4, L5,
-C2) stands at the west end of the north row above the vertical pass, U0 (C0,
-L0, L1) east of it above the horizontal pass, U1 (L2, L3, C1) in the south
-row, and the edge store upright in the south-east corner.
+The picture shows the final layout of run r09 (commit 600c6d8), drawn by
+`make picture`. The standard cells are coloured by the top-level unit they
+belong to, the ten macros are outlined and named by role, and the pins are
+marked on their edges, with the clock entry at the north-east corner. Fill,
+tap and edge cells and all wires are left out. U2 (L4, L5, C2) stands at the
+west end of the north row above the vertical pass, U0 (C0, L0, L1) east of it
+above the horizontal pass, U1 (L2, L3, C1) in the south row, and the edge
+store upright in the south-east corner. The input, LMCS, chroma, tables and
+AXI units share the south-west corner. The routed wires of the same layout
+are drawn in `runs/r09-layout.png`.
+
+Synthesis flattens the design, so only registers, clock gates and macros keep
+their unit in the instance name. Every other cell is given the unit that most
+of its neighbours belong to, with scan, clock and high-fanout nets left out.
+In a trial on this layout, 1,857 of 2,000 registers (93%) whose names were
+hidden got their own unit back. The 1,804 cells shown as not attributed are
+mostly buffers and inverters that connect only through such nets.
 
 ## Targets and results
 
@@ -93,7 +104,13 @@ rebuilds the layout from a clean checkout to GDS (about 9 minutes at 8
 threads) and the hand-off views, runs the sign-off command with `--record`
 (about 3 hours at `-j 4` to `-j 6`), then the floorplan check of the final
 layout, the equivalence of the routed netlist, the clock report and the scan
-flush. `make picture` draws the routed layout.
+flush.
+
+    make picture PICTURE_RUN=r10
+
+draws the final layout in `$(BUILD)/final` twice: the cells by unit into
+`doc/figures/layout.png` and the routed wires into `runs/r10-layout.png`.
+`UNIT_PICTURE` and `WIRE_PICTURE` set other paths.
 
 ## Tools
 
