@@ -42,7 +42,7 @@ EOF
 cp -r "$STAGES" "$inputs/stages"
 
 # Write the job: compared after both resets, with scan held off and both clocks listed.
-# The reference has x where the RTL reads past the end of a word, so x may take any value.
+# An x of the reference is free, so the netlist must agree whatever value it takes.
 lib_list=$(printf "'%s', " $libs)
 cat > "$work/job.yaml" <<EOF
 input_paths:
@@ -54,7 +54,7 @@ liberty_files: [${lib_list%, }]
 mode: reset
 reset: {rst_n: 0, axi_rst_n: 0}
 reset_cycles: 4
-golden_x: dont_care
+golden_x: free
 coarse_cells: true
 clock: ['clk', 'axi_clk']
 control_rule: off
