@@ -17,7 +17,7 @@ EOF
 lib_flags=$(for file in $libs; do printf -- '--lib %s ' "$file"; done)
 
 # Write the reference without the scan outputs, which the RTL ties low
-echo "eqcheck: writing the reference of $TOP"
+echo "equivalence check: writing the reference of $TOP"
 # shellcheck disable=SC2086
 gatesyn ref --top "$TOP" $lib_flags --remove-port scan_out -o "$inputs/ref.v" \
   --findings "$inputs/findings.txt" $SYNTH_RTL > "$work/ref.log" 2>&1 || {
@@ -26,7 +26,7 @@ gatesyn ref --top "$TOP" $lib_flags --remove-port scan_out -o "$inputs/ref.v" \
 }
 
 # Copy the netlist with scan_out turned into an inner wire
-echo "eqcheck: copying $netlist without scan_out"
+echo "equivalence check: copying $netlist without scan_out"
 "${PYTHON:-python3}" - "$netlist" "$inputs/net.v" <<'EOF'
 import re
 import sys
@@ -34,7 +34,7 @@ text = open(sys.argv[1]).read()
 text, header = re.subn(r',\s*scan_out\s*\)', ')', text, count=1)
 text, declaration = re.subn(r'\boutput\s+(\[15:0\]\s+)?scan_out\s*;', r'wire \1scan_out;', text, count=1)
 if header != 1 or declaration != 1:
-    sys.exit('eqcheck: scan_out not found in the netlist header')
+    sys.exit('equivalence check: scan_out not found in the netlist header')
 open(sys.argv[2], 'w').write(text)
 EOF
 
@@ -67,13 +67,13 @@ log_file: 'eqcheck.log'
 EOF
 
 # Prove; only exit 0 is a pass
-echo "eqcheck: proving $netlist equal to the RTL"
+echo "equivalence check: proving $netlist equal to the RTL"
 cd "$work"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 tail -5 run.log
 if [ "$status" -ne 0 ]; then
-  echo "eqcheck: FAIL (exit $status)"
+  echo "equivalence check: FAIL (exit $status)"
   exit 1
 fi
-echo "eqcheck: PASS"
+echo "equivalence check: PASS"
