@@ -36,7 +36,7 @@ The project's own checks on this layout:
     clock_report: worst setup slack from u_stall.stall_q* at SS 90.6 ps
     scan: the chains hold all 21924 scan flops of the netlist
     16 passed, 0 failed
-    eqcheck: PASS
+    equivalence check: PASS
 
 The scan flush ran on the routed netlist without fill and taps, and the
 equivalence proof on the same netlist, with the ICGx2 gates that the clock tree
