@@ -43,7 +43,7 @@ runs named in the table, whose records are in `runs/`.
 | Hold slack, all modes and corners | at least 0 | +2.3 ps | r09 sign-off `slack` |
 | Global route overflow | none | 43 edges over the reduced reserve by one or two tracks; detailed route closed | r09 |
 | Router markers | none | 0 | r09 |
-| Equivalence, routed netlist to RTL | proved | proved after both resets (own job) and by sign-off `equiv` | r09 |
+| Equivalence, routed netlist to RTL | proved | proved after both resets (own job, every x of the reference free) and by sign-off `equiv` | r09, r10 |
 | Scan flush, 16 chains | all pass | 16 of 16 on the routed netlist | r09 |
 | DRC, LVS (metal traced to cell pins) | clean | clean; DRC on 180 of 900 sampled windows | r09 sign-off `drc`, `lvs` |
 | Static IR drop | 3% per rail | VDD within, **VSS 3.95% (open)** | r09 sign-off `ir` |
