@@ -16,7 +16,7 @@ INPUTS_synth = $(SYNTH_RTL) tools/synth.tcl flow/settings.tcl $(FUNC_SDC)
 INPUTS_floorplan = $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(FLOW_COMMON)
 INPUTS_pdn = $(BUILD)/floorplan/$(TOP).odb flow/pdn.tcl $(FLOW_COMMON)
 INPUTS_scan = $(BUILD)/pdn/$(TOP).odb flow/scan.tcl $(FLOW_COMMON)
-INPUTS_place = $(BUILD)/scan/$(TOP).odb flow/place.tcl flow/chains.tcl flow/checks.tcl flow/report.tcl $(FLOW_COMMON)
+INPUTS_place = $(BUILD)/scan/$(TOP).odb flow/place.tcl flow/chains.tcl flow/scan_tree.tcl flow/checks.tcl flow/report.tcl $(FLOW_COMMON)
 INPUTS_equivalence = $(BUILD)/place/$(TOP).v $(SYNTH_RTL) tools/equivalence.sh
 
 .PHONY: synth floorplan place early equivalence check-floorplan flow-clean FORCE
@@ -113,8 +113,8 @@ ci: model-test signoff-function bench place check-floorplan equivalence early xc
 	@echo "ci: all steps passed"
 
 # Clock tree, routing and final layout
-INPUTS_cts = $(BUILD)/place/$(TOP).odb flow/cts.tcl $(FLOW_COMMON)
-INPUTS_route = $(BUILD)/cts/$(TOP).odb flow/route.tcl $(FLOW_COMMON)
+INPUTS_cts = $(BUILD)/place/$(TOP).odb flow/cts.tcl flow/restitch.tcl flow/hold_classes.tcl $(FLOW_COMMON)
+INPUTS_route = $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/hold_classes.tcl $(FLOW_COMMON)
 INPUTS_final = $(BUILD)/route/$(TOP).odb flow/final.tcl scripts/stream_gds.py $(FLOW_COMMON)
 KLAYOUT ?= klayout
 

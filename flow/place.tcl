@@ -38,7 +38,10 @@ source [file dirname [info script]]/chains.tcl
 # gates directly (run r08).
 buffer_ports
 
-# Repair slew, load and setup at the real clock; scan_en gets its buffer tree here
+# Build the scan enable tree
+source [file dirname [info script]]/scan_tree.tcl
+
+# Repair slew, load and setup at the real clock
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
