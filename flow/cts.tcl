@@ -1,6 +1,7 @@
 # Clock tree
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/hold_classes.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -216,12 +217,18 @@ report_clock_skew
 repair_clock_tree -max_skew $tree_skew
 report_clock_skew
 
+# Order the scan chains by clock leaf
+source [file dirname [info script]]/restitch.tcl
+estimate_parasitics -placement
+
 # Repair setup and hold at both corners
 set setup_margin_cts 0
 set hold_margin_cts 5
 repair_design
 repair_timing -setup -setup_margin $setup_margin_cts
+report_hold_endpoints $stage_dir/hold_endpoints.txt $hold_margin_cts
 repair_timing -hold -hold_margin $hold_margin_cts
+report_hold_buffers $stage_dir/hold_buffers.txt
 detailed_placement
 check_placement
 

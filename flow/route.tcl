@@ -11,8 +11,9 @@ set block [ord::get_db_block]
 # 367 gcell edges overflowed by up to four tracks, in the pin channels and under the L0 channel,
 # all with free tracks (run r07). At 0.15 on every layer 43 edges were left, at the mouths of
 # the macro pin channels and in the dense logic south of C0, while the detailed router used
-# little of the reserve (run r09). M2 keeps more, for pin access, and M4 to M7 keep 0.10.
-set routing_reserve {M2 0.20 M3 0.15 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
+# little of the reserve (run r09). M2 keeps more, for pin access, and M3 to M7 keep 0.10;
+# with M3 at 0.15 one to three edges were left (run r11).
+set routing_reserve {M2 0.20 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
 foreach {layer reserve} $routing_reserve {
   set_global_routing_layer_adjustment $layer $reserve
 }
