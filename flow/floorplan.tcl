@@ -33,12 +33,16 @@ foreach role [dict keys $macro_roles] {
   }
 }
 
-# Stand the edge store in the south-east corner, pins west. In the middle of the core it
-# formed a wall with the macro above it that east-west wires could cross only on M6.
+# Stand the edge store in the south-east corner, pins west, with the gcell of its pin edge
+# mostly outside it (see the rows below). In the middle of the core it formed a wall with the
+# macro above it that east-west wires could cross only on M6.
 set inst [dict get $macro_by_role $edge_store]
 set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
 set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
 set x [expr {$core_lx + floor(($core_ux - $width - $core_lx) / $macro_x_grid + 1e-6) * $macro_x_grid}]
+while {$gcell_size - fmod($x, $gcell_size) > $gcell_size / 2} {
+  set x [expr {$x - $macro_x_grid}]
+}
 place_macro -macro_name [$inst getName] -location "$x $core_ly" -orientation R0 -exact
 set macro_box [dict create $edge_store [list $x $core_ly [expr {$x + $width}] [expr {$core_ly + $height}]]]
 puts [format "floorplan: %-3s %-18s %-3s at %8.3f %8.3f" $edge_store [[$inst getMaster] getName] R0 $x $core_ly]
@@ -79,17 +83,39 @@ lassign [row_places $south_row] south_places south_width
 set store_lx [lindex [dict get $macro_box $edge_store] 0]
 set row_start(north) $core_lx
 set row_start(south) [expr {$core_lx + floor(($store_lx - $south_width - $core_lx) / $macro_x_grid + 1e-6) * $macro_x_grid}]
-foreach {row_name places} [list north $north_places south $south_places] {
+# The south row is placed from its east end, so that any move keeps it clear of the edge store.
+set south_reversed {}
+foreach {role orientation offset} $south_places {
+  set south_reversed [linsert $south_reversed 0 $role $orientation $offset]
+}
+foreach {row_name places step} [list north $north_places 1 south $south_reversed -1] {
+  set shift 0.0
   foreach {role orientation offset} $places {
     set inst [dict get $macro_by_role $role]
     set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
     set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-    set x [expr {$row_start($row_name) + $offset}]
     if {$row_name eq "north"} {
       set y [expr {$core_ly + floor(($core_uy - $height - $core_ly) / $macro_y_grid) * $macro_y_grid}]
     } else {
       set y $core_ly
     }
+
+    # Move the macro along its row until the gcell of its pin edge lies mostly outside it
+    # A pin gcell that the macro nearly fills has almost no routing capacity. With 0.09 um of
+    # the gcell outside L5's pin edge, the last overflowing edges sat in that column (run r11).
+    while {1} {
+      set x [expr {$row_start($row_name) + $offset + $shift}]
+      set edge [expr {$orientation eq "R0" ? $x : $x + $width}]
+      set into [expr {fmod($edge, $gcell_size)}]
+      if {$orientation eq "R0" && $into > 1e-6} {
+        set into [expr {$gcell_size - $into}]
+      }
+      if {$into <= $gcell_size / 2} {
+        break
+      }
+      set shift [expr {$shift + $step * $macro_x_grid}]
+    }
+
     place_macro -macro_name [$inst getName] -location "$x $y" -orientation $orientation -exact
     dict set macro_box $role [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
     puts [format "floorplan: %-3s %-18s %-3s at %8.3f %8.3f" $role [[$inst getMaster] getName] $orientation $x $y]

@@ -71,6 +71,8 @@ set macro_orientations {R0 MY}
 set macro_x_grid 0.432
 set macro_back_gap 0.2
 set macro_y_grid 2.16
+# Global routing cells are 0.57 um squares from the die origin on this platform
+set gcell_size 0.57
 set tap_distance 25
 
 # Macros by role, found by instance name
