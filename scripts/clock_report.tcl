@@ -147,6 +147,43 @@ if {![llength $stall]} {
     lappend faults [format "stall path misses setup by %.1f ps" [expr {-$stall_slack}]]
   }
 }
+# Count the buffer and inverter levels from scan_en to its deepest load
+set depth 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach term [$net getITerms] {
+      set master [[[$term getInst] getMaster] getName]
+      if {[$term isInputSignal] && ([string match BUF* $master] || [string match INV* $master])} {
+        lappend next [[[$term getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  if {[llength $next]} {
+    incr depth
+  }
+  set nets $next
+}
+
+# Time scan_en in shift mode as a switching input, with the tester budget of the constraints
+read_sdc [file dirname [info script]]/../constraints/shift.sdc
+unset_case_analysis [get_ports scan_en]
+set enable [find_timing_paths -from [get_ports scan_en] -path_delay max -group_path_count 1]
+puts $report ""
+puts $report "scan_en: $depth buffer and inverter levels to the deepest load"
+puts "clock_report: scan_en has $depth buffer and inverter levels"
+if {![llength $enable]} {
+  lappend faults "no timed path from scan_en in shift mode"
+} else {
+  set enable_arrival [sta::time_sta_ui [[lindex $enable 0] data_arrival_time]]
+  set enable_slack [sta::time_sta_ui [[lindex $enable 0] slack]]
+  puts $report [format "scan_en latest arrival in shift mode at SS: %.1f ps, setup slack %.1f ps" $enable_arrival $enable_slack]
+  puts [format "clock_report: scan_en arrives at %.1f ps in shift mode, setup slack %.1f ps" $enable_arrival $enable_slack]
+  if {$enable_slack < 0} {
+    lappend faults [format "scan_en misses setup in shift mode by %.1f ps" [expr {-$enable_slack}]]
+  }
+}
 close $report
 puts "clock_report: wrote $report_file"
 
