@@ -688,10 +688,34 @@ net. The vias above M6 use a cut pitch of 0.34 x 0.114 um, which keeps V6 to V8 
 spacing that the DRC deck asks for. The macros' M4 supply stripes are joined to the M5
 straps that cross them. Signals use M2 to M7, so nothing but the grid lies on M8 and M9.
 
-The block is fed at bump positions: a checkerboard of VDD and VSS bumps at a 50 um
-pitch, centred on the core, with 16 um pads. Every M9 strap of the bump's net under a
-pad is a source point. The power grid step writes the points as a ``[power]`` table
-(``build/flow/pdn/power_sources.toml``) for the sign-off configuration.
+The block is fed from bumps above it. The bumps stand in rows 50 um apart with 16 um
+pads, and along each row VDD and VSS alternate every 25 um, starting with the other rail
+on the next row. Each rail therefore has its own lattice of one bump in 2,500 um2, and the
+two lattices are offset by 25 um. The rows and columns are centred on the die and reach to
+within 7 um (columns) and 20 um (rows) of the core edges, so that no band of the core is
+left without a feed. A source point lies on every M9 strap of the rail under a pad, one
+every 1.6 um along the whole pad, because a single point on the thin M9 strap sets most of
+the drop. The power grid step writes the 480 points of each rail as a ``[power]`` table
+(``build/flow/pdn/power_sources.toml``) for the sign-off configuration, and the integration
+notes give the same plan to the decoder's top-level grid.
+
+The drop follows from the power density and the mesh. At 119 mW on 0.0836 mm2 the core
+draws 2.0 uA per um2 at 0.7 V. One rail's mesh has a sheet resistance of about 2.2 ohm per
+square: M9 and M8 give 0.401 x 10.8 / 1.6 = 2.7 ohm per square each in their direction, in
+parallel with M5 (21 ohm) and M6 (7.1 ohm). Each bump feeds 2,500 um2, that is 5.1 mA, and
+for a feed of radius r0 on a lattice cell of radius R the worst drop of a sheet is
+
+.. math::
+
+   V = \frac{I R_s}{2 \pi} \left( \ln \frac{R}{r_0} - \frac{1}{2} \right)
+
+which gives 2.6 mV (0.37%) for R = 28 um and r0 = 4 um. The checkerboard that run r09
+used fed one bump in 5,000 um2 from single 1.6 um points (r0 = 0.8 um) and left a 42 um
+band without feed, for 12 mV (1.7%) inside the lattice. Sign-off measured 3.95% there and
+1.09% with the present plan (run r11): about three times the sheet estimate, because the
+estimate leaves out the stacked vias, the rails and the uneven power of the cells. The
+specification's 3% is shared with the decoder's top-level grid, and the block aims at
+2.5% at most on each rail, since the SRAMs' power is a stated figure and not a measured one.
 
 Clock entry
 ~~~~~~~~~~~
@@ -740,6 +764,8 @@ Test
 
 Full scan with 16 chains: 15 on ``clk`` and one on ``axi_clk``, so that no
 chain mixes clocks. Chains are stitched by placement after the first global
-placement. Every clock gate takes ``scan_en`` on its test enable. The scan
+placement. Every clock gate takes ``scan_en`` on its test enable. ``scan_en`` is a
+mode input: the tester changes it no sooner than half a clock period after a rising edge
+of ``clk`` at the port, and it settles within the same period. The scan
 ports stand in the RTL top with ``scan_out`` tied low, and the flow connects
 them.
