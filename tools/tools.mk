@@ -18,3 +18,6 @@ layout_check = TOP=$(TOP) CHECK_INPUT=$(2) BUILD=$(BUILD) $(LAYOUT_TOOL) -exit $
 # Prove a netlist equal to the RTL: $(call equivalence,netlist,folder)
 equivalence = TOP=$(TOP) THREADS=$(THREADS) SYNTH_RTL="$(SYNTH_RTL)" FLOW_SETTINGS=flow/settings.tcl \
 	STAGES=$(BUILD)/synth/stages tools/equivalence.sh $(1) $(2)
+
+# Read the hand-off views back in one session: $(call view_check,script)
+view_check = TOP=$(TOP) BUILD=$(BUILD) $(LAYOUT_TOOL) -threads $(THREADS) -exit $(1)
