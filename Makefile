@@ -143,18 +143,24 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb scripts/stream_gds.py
 
 # Hand-off views, one layout session a corner
 VIEW_CORNERS := ss tt ff
-INPUTS_views = $(BUILD)/final/$(TOP).odb flow/views.tcl flow/settings.tcl $(FUNC_SDC)
+INPUTS_views = $(BUILD)/final/$(TOP).odb flow/views.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
 INPUTS_views/ss = $(INPUTS_views)
 INPUTS_views/tt = $(INPUTS_views)
 INPUTS_views/ff = $(INPUTS_views)
 
 .PHONY: views
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib)
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib) $(BUILD)/views/$(TOP).gds
 
 $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(corner)/inputs.sha): $(BUILD)/final/$(TOP).odb
 
 $(BUILD)/views/$(TOP)_%.lib: $(BUILD)/views/%/inputs.sha
-	@set -o pipefail; VIEW_CORNER=$* $(call layout,flow/views.tcl,$(BUILD)/final/$(TOP).odb,$(BUILD)/views) 2>&1 | tee $(BUILD)/views/$*/log.txt
+	@set -o pipefail; VIEW_CORNER=$* VIEW_SHIFT_SDC=$(SHIFT_SDC) \
+		$(call layout,flow/views.tcl,$(BUILD)/final/$(TOP).odb,$(BUILD)/views) 2>&1 | tee $(BUILD)/views/$*/log.txt
+
+$(BUILD)/views/$(TOP).gds: $(BUILD)/final/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
 
 # Picture of the routed layout for the README
 .PHONY: picture
