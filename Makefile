@@ -88,6 +88,7 @@ signoff: $(BUILD)/final/$(TOP).gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DATABASE=$(BUILD)/final/$(TOP).odb || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(BUILD)/views/$(TOP).v || status=1; \
@@ -161,6 +162,31 @@ $(BUILD)/views/$(TOP).gds: $(BUILD)/final/$(TOP).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Read every view back as the integration would, and compare the model with the block
+# Each session runs even when one before it failed, so that one run lists every fault.
+VIEWS_DIR ?= $(BUILD)/views
+CHECK_VIEWS_DIR ?= $(BUILD)/check-views
+CHECK_VIEWS_SESSIONS := model:ss model:tt model:ff block:ss block:ff \
+	sdc:ss:func sdc:tt:func sdc:ff:func sdc:ss:shift sdc:tt:shift sdc:ff:shift
+PYTHON_EXE ?= python3
+
+.PHONY: check-views
+check-views:
+	@rm -rf $(CHECK_VIEWS_DIR)
+	@mkdir -p $(CHECK_VIEWS_DIR)
+	@status=0; \
+	for session in $(CHECK_VIEWS_SESSIONS); do \
+		set -- $$(echo $$session | tr : ' '); step=$$1; corner=$$2; mode=$$3; \
+		log=$(CHECK_VIEWS_DIR)/$${step}_$${corner}$${mode:+_$$mode}.log; \
+		echo "check-views: $$step $$corner $$mode"; \
+		CHECK_STEP=$$step VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(CHECK_VIEWS_DIR) \
+			$(call view_check,scripts/check_views.tcl) > $$log 2>&1 \
+			|| { status=1; echo "check-views: $$step $$corner $$mode failed, see $$log"; tail -n 3 $$log; }; \
+	done; \
+	TOP=$(TOP) VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(CHECK_VIEWS_DIR) $(PYTHON_EXE) scripts/check_views.py \
+		> $(CHECK_VIEWS_DIR)/summary.txt 2>&1 || status=1; \
+	cat $(CHECK_VIEWS_DIR)/summary.txt; \
+	exit $$status
 
 # Picture of the routed layout for the README
 .PHONY: picture

@@ -1,0 +1,78 @@
+// One-instance top for reading the views
+
+module views_top (
+  input          clk,
+  input          rst_n,
+  input          axi_clk,
+  input          axi_rst_n,
+
+  input          rec_valid,
+  output         rec_ready,
+  input  [383:0] rec_data,
+  input          edge_valid,
+  output         edge_ready,
+  input  [63:0]  edge_data,
+  output         out_valid,
+  input          out_ready,
+  output [255:0] out_data,
+
+  input          axi_awvalid,
+  output         axi_awready,
+  input  [11:0]  axi_awaddr,
+  input          axi_wvalid,
+  output         axi_wready,
+  input  [31:0]  axi_wdata,
+  input  [3:0]   axi_wstrb,
+  output         axi_bvalid,
+  input          axi_bready,
+  output [1:0]   axi_bresp,
+  input          axi_arvalid,
+  output         axi_arready,
+  input  [11:0]  axi_araddr,
+  output         axi_rvalid,
+  input          axi_rready,
+  output [31:0]  axi_rdata,
+  output [1:0]   axi_rresp,
+
+  input          scan_en,
+  input  [15:0]  scan_in,
+  output [15:0]  scan_out
+);
+
+  loop_filter_front u_block (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .axi_clk     (axi_clk),
+    .axi_rst_n   (axi_rst_n),
+    .rec_valid   (rec_valid),
+    .rec_ready   (rec_ready),
+    .rec_data    (rec_data),
+    .edge_valid  (edge_valid),
+    .edge_ready  (edge_ready),
+    .edge_data   (edge_data),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready),
+    .out_data    (out_data),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+endmodule
