@@ -26,7 +26,11 @@ proc view_file {name} {
 
 # Read a design's whole netlist at one corner of the kit
 proc read_block {with_parasitics} {
-  global corner layout_flavours top tag
+  global corner layout_flavours top tag tech_lef
+  read_lef $tech_lef
+  foreach file [cell_lefs $layout_flavours] {
+    read_lef $file
+  }
   foreach file [corner_libs $corner $layout_flavours] {
     read_liberty $file
   }
