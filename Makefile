@@ -195,6 +195,7 @@ picture: $(BUILD)/final/$(TOP).def
 		openroad -no_splash -threads 2 scripts/layout_picture.tcl
 
 # Insertion delay and skew of both clocks, from the routed database if there is one
+# CLOCK_CORNER=TT or FF on the command line reports that corner instead of SS.
 CLOCK_DATABASE ?= $(firstword $(wildcard $(BUILD)/route/$(TOP).odb) $(BUILD)/cts/$(TOP).odb)
 
 clock-report:

@@ -3,13 +3,20 @@
 source [file dirname [info script]]/../flow/settings.tcl
 set top $::env(TOP)
 set database $::env(CHECK_INPUT)
+set corner SS
+if {[info exists ::env(CLOCK_CORNER)]} {
+  set corner [string toupper $::env(CLOCK_CORNER)]
+}
 set report_file [file rootname $database].clocks.txt
+if {$corner ne "SS"} {
+  set report_file [file rootname $database].clocks_[string tolower $corner].txt
+}
 set latency_limit 350.0
 set skew_limit 80.0
 set root_fanout_max 64
 
-# Read the slow corner alone
-foreach file [corner_libs SS $layout_flavours] {
+# Read one corner alone, the slow one unless another is asked for
+foreach file [corner_libs $corner $layout_flavours] {
   read_liberty $file
 }
 read_db $database
@@ -41,7 +48,7 @@ if {$routed} {
 # Measure each clock at its registers and macro clock pins
 set faults {}
 set report [open $report_file w]
-puts $report "Clock latency at SS, rising edge, without derates ([expr {$routed ? "extracted" : "estimated"}] wires)"
+puts $report "Clock latency at $corner, rising edge, without derates ([expr {$routed ? "extracted" : "estimated"}] wires)"
 puts $report ""
 puts $report [format "%-8s %7s %7s %9s %9s %9s %9s" clock sinks macros "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
 set macro_lines {}
@@ -76,8 +83,8 @@ foreach clock {clk axi_clk} {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set skew [expr {$high - $low}]
   puts $report [format "%-8s %7d %7d %9.1f %9.1f %9.1f %9.1f" $clock [llength $arrivals] $macros $low $mean $high $skew]
-  puts [format "clock_report: %s insertion delay %.1f ps (limit %.0f), skew %.1f ps (limit %.0f), %d sinks" \
-    $clock $high $latency_limit $skew $skew_limit [llength $arrivals]]
+  puts [format "clock_report: %s at %s insertion delay %.1f ps (limit %.0f), mean %.1f ps, skew %.1f ps (limit %.0f), %d sinks" \
+    $clock $corner $high $latency_limit $mean $skew $skew_limit [llength $arrivals]]
   if {$high > $latency_limit} {
     lappend faults [format "%s: insertion delay %.1f ps is over %.0f ps" $clock $high $latency_limit]
   }
@@ -133,7 +140,7 @@ foreach {launch_clock capture_clock} {clk axi_clk axi_clk clk} {
   puts [format "clock_report: %s to %s, %d crossing paths, capture minus launch latency %.1f to %.1f ps, mean %.1f" \
     $launch_clock $capture_clock [llength $skews] [lindex $skews 0] [lindex $skews end] $mean]
 }
-# Time the stall register's paths at SS with the derates and uncertainty of the constraints
+# Time the stall register's paths at the same corner with the derates and uncertainty of the constraints
 read_sdc [file dirname [info script]]/../constraints/func.sdc
 set stall [find_timing_paths -from [get_cells $stall_register] -path_delay max -group_path_count 1]
 if {![llength $stall]} {
@@ -141,8 +148,8 @@ if {![llength $stall]} {
 } else {
   set stall_slack [sta::time_sta_ui [[lindex $stall 0] slack]]
   puts $report ""
-  puts $report [format "Worst setup slack from %s at SS: %.1f ps" $stall_register $stall_slack]
-  puts [format "clock_report: worst setup slack from %s at SS %.1f ps" $stall_register $stall_slack]
+  puts $report [format "Worst setup slack from %s at %s: %.1f ps" $stall_register $corner $stall_slack]
+  puts [format "clock_report: worst setup slack from %s at %s %.1f ps" $stall_register $corner $stall_slack]
   if {$stall_slack < 0} {
     lappend faults [format "stall path misses setup by %.1f ps" [expr {-$stall_slack}]]
   }
