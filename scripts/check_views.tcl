@@ -189,6 +189,16 @@ if {$step eq "sdc"} {
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
     write_port_slacks $result_file.tmp
+
+    # Report the margin that the crossings leave for skew between the clock pins
+    foreach {launch capture} {clk axi_clk axi_clk clk} {
+      set slacks {}
+      foreach side {max min} {
+        set path [lindex [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $side] 0]
+        lappend slacks [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+      }
+      puts "check_views: $launch to $capture at $corner, worst setup slack [lindex $slacks 0] ps, hold [lindex $slacks 1] ps"
+    }
   } else {
     close [open $result_file.tmp w]
   }
