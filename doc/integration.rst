@@ -1,47 +1,121 @@
 Integration notes
 =================
 
-This note is for the team that places ``loop_filter_front`` in the decoder. The
-ports, beats and registers are specified in the Interface document, and the
-function in the Loop-filter front end specification. The block is not signed
-off yet: the views below that come from a routed layout do not exist at this
-stage.
+``loop_filter_front`` is a flat ASAP7 block of 293.49 x 293.49 um with nine
+fakeram7_256x256 macros and one fakeram7_2048x39 inside. It runs ``clk`` at
+1.0 GHz and ``axi_clk`` at 500 MHz, and it is fed on its own M9 straps from the
+decoder's bumps. The ports, beats and registers are specified in the Interface
+document and the function in the Loop-filter front end specification. Figures
+below come from the routed layout of run r09 and its views as rebuilt and read
+back in run r10.
 
-Block at a glance
------------------
+Views
+-----
 
-====================  ========================================================
-Item                  Value
-====================  ========================================================
-Outline               293.49 x 293.49 um die, 289.17 um square core
-Macros                nine fakeram7_256x256, one fakeram7_2048x39, inside
-Supplies              VDD and VSS on M9 straps, 1.6 um wide, 10.8 um pitch
-Routing               signals on M1 to M7; M8 and M9 carry only the grid
-Clock pins            ``clk`` and ``axi_clk`` on the north edge, within 12 um
-                      of the north-east corner
-Other pins            inputs west between the heights of the macro rows,
-                      ``out_*`` and ``scan_out`` east above the edge store,
-                      AXI south, west of the south macro row
-====================  ========================================================
+You take every view from the one build that passes sign-off, which is the
+commit named in the README's release section. The views are written to
+``build/flow/views/``:
 
-Clocks and resets
------------------
+============  ===================================  ==============================================
+View          File                                 Notes
+============  ===================================  ==============================================
+Layout        ``loop_filter_front.gds``            the final stage's GDS; the SRAM cells are
+                                                   empty, because the kit has no layout of them
+Abstract      ``loop_filter_front.lef``            pins on M4 and M5, supply straps on M9,
+                                                   obstructions on M1 to M9
+Timing model  ``loop_filter_front_ss.lib``,        one session a corner, written without a
+              ``_tt.lib``, ``_ff.lib``             driving cell on the ports
+Netlist       ``loop_filter_front.v``              routed, with the clock tree and hold
+                                                   buffers; fill and tap cells are left out,
+                                                   and the layout has no decap cells
+Parasitics    ``loop_filter_front_ss.spef``,       the kit has one rule set, so the three files
+              ``_tt.spef``, ``_ff.spef``           hold the same parasitics
+Constraints   ``loop_filter_front_func_ss.sdc``    ``func`` and ``shift`` at each corner, as
+              and five more                        plain numbers, with no file sourced
+============  ===================================  ==============================================
 
-``axi_clk`` must be ``clk`` divided by two with rising edges aligned, because
-the block times every path between the two clocks as synchronous and has no
-synchronizer. Both resets are synchronous and active low; hold ``rst_n`` low
-for at least 4 ``clk`` cycles and ``axi_rst_n`` for at least 2 ``axi_clk``
-cycles. A reset of one domain leaves the other running.
+You build and check them with three targets:
 
-The clock tree is not built yet. Its targets are an insertion delay of at most
-350 ps and a skew of at most 80 ps at SS, so that the decoder can balance the
-block's clock with its neighbours.
+====================  ==============================================================
+Target                Does
+====================  ==============================================================
+``make signoff``      builds the layout from a clean checkout, the views, and runs
+                      the sign-off command and the project's own checks, among them
+                      ``check-views``
+``make views``        writes the views from the final database, one session a corner
+``make check-views``  reads every view back and compares the model with the block
+====================  ==============================================================
+
+``make check-views`` reads the LEF and each Liberty in a session of its own
+under a one-instance top (``scripts/views_top.v``), the netlist with its SPEF at
+SS and FF, each SDC in a session that cannot source a file, and the GDS in
+KLayout. It fails when a view is missing or does not read, when the model and
+the block differ by more than 2 ps in any port's setup, hold or clock-to-output,
+or when the stand-alone constraints and the flow's own give port slacks more
+than 0.5 ps apart. Run r10 passed with at most 0.88 ps and 0.08 ps.
+
+Note that the model's input setup and hold include the block's own derates (5%
+on cells and nets, 10% on the SRAMs), and its clock-to-output arcs do not. Apply
+your derate to the model's delay arcs and not to its checks.
+
+Pins
+----
+
+Pins are placed on the die's edges. Positions are pin centres in um from the
+die's south-west corner.
+
+=======  ============================================  =====  =====  ======================
+Edge     Ports                                         Pins   Layer  Span
+=======  ============================================  =====  =====  ======================
+West     ``rec_*``, ``edge_*``, ``rst_n``,              470    M4     y 88.24 to 203.15
+         ``scan_en``, ``scan_in``
+East     ``out_*``, ``scan_out``                        274    M4     y 170.80 to 205.74
+South    ``axi_*`` but ``axi_clk``                      107    M5     x 4.24 to 124.24
+North    ``axi_clk``, ``clk``                           2      M5     x 279.37 and 279.47
+=======  ============================================  =====  =====  ======================
+
+Both clocks enter at the north-east corner, 14.0 um from the die's east edge,
+so your clock trunks must reach that corner. VDD and VSS are the block's M9
+straps, 1.6 um wide at a 10.8 um pitch, with the two nets half a pitch apart.
+
+Clocks
+------
+
+``axi_clk`` must be made from ``clk`` outside the block, divided by two with
+rising edges aligned. The block has no synchronizer and times every path
+between the two clocks as synchronous. Inside the block ``axi_clk`` is padded
+until its mean latency equals that of ``clk``.
+
+Balance the block's clocks with their neighbours by these insertion delays,
+from each clock pin to the register clock pins, without derates:
+
+=======  =======  ===========  ============  ===========  ==========
+Clock    Corner   Min (ps)     Mean (ps)     Max (ps)     Skew (ps)
+=======  =======  ===========  ============  ===========  ==========
+clk      SS       270.8        296.9         318.9        48.2
+clk      TT       218.3        238.0         257.7        39.4
+clk      FF       191.2        208.2         226.8        35.6
+axi_clk  SS       286.5        293.6         298.3        11.8
+axi_clk  TT       229.0        235.0         239.6        10.6
+axi_clk  FF       198.6        204.3         208.9        10.3
+=======  =======  ===========  ============  ===========  ==========
+
+These come from the clock report of run r09 (``make clock-report`` with
+``CLOCK_CORNER`` set to each corner, one session a corner, extracted wires).
+
+The block's constraints give both clocks 30 ps of setup and 8 ps of hold
+uncertainty and no skew between their pins. Beyond that, the crossing paths of
+run r09 leave room for ``axi_clk`` to reach its pin at most 20 ps before ``clk``
+(hold from ``axi_clk`` to ``clk``, 20.7 ps at FF) and at most 48 ps after it
+(setup from ``axi_clk`` to ``clk``, 48.4 ps at SS). ``make check-views`` prints
+these slacks.
 
 Port budgets
 ------------
 
-The block meets these external delays, counted from the mean clock arrival at
-its registers, with a BUFx4 driver and 10 fF on every port:
+The block meets these external delays with 10 fF on every output. Each budget
+counts from the mean clock arrival at the block's registers, so the delay at
+the pin is the budget plus that arrival.
 
 =============================  ========  ========
 Ports                          Input     Output
@@ -50,33 +124,131 @@ Ports                          Input     Output
 ``edge_*``                     450 ps    400 ps
 ``out_*``                      400 ps    400 ps
 ``axi_*`` (against axi_clk)    1,100 ps  1,100 ps
+``scan_in[15]``,               400 ps    400 ps
+``scan_out[15]`` (axi_clk)
 others                         400 ps    400 ps
 scan shift mode, every port    2,000 ps  2,000 ps
 =============================  ========  ========
 
+Input ``-min`` and output ``-min`` budgets are 0. In the view SDC each budget
+is written as a number against its clock port. The flow counts it from the
+register whose clock arrival is nearest the mean (named in the file), and the
+number is derived from that register's arrival at the file's corner:
+
+* an input's ``-max`` adds the late arrival, and its ``-min`` the early one;
+* an output's ``-max`` takes off the early arrival and the clock path that the
+  launching register shares with the reference register, and its ``-min``
+  takes off the late arrival less that shared path.
+
+The shared path is the pessimism that the timer takes back on an output check
+against a reference register. It is measured on each output's worst path and
+stated beside each line, and ports whose launching registers share a different
+length get a line of their own. At SS the arrivals are 260.1 ps early and
+300.8 ps late for ``clk``, and the shared path is 14.0 ps. Every port slack
+under these files equals the flow's own to within 0.08 ps (run r10).
+
+Resets
+------
+
+Both resets are synchronous and active low, and each is registered before it
+fans out. A reset takes effect in the cycle after its pin is first sampled low,
+and a transfer accepted in that first cycle is discarded.
+
+=============  ==============  ====================================================
+Reset          Minimum         At the ports while it is low, and after
+=============  ==============  ====================================================
+``rst_n``      4 ``clk``       ``rec_ready``, ``edge_ready`` and ``out_valid`` are
+               cycles          0. The AXI port keeps working and a pending commit
+                               is carried out at the next picture start. After the
+                               reset the input drops beats until one with the
+                               picture-start bit, and a picture in flight is lost.
+``axi_rst_n``  2 ``axi_clk``   ``axi_awready``, ``axi_wready``, ``axi_arready``,
+               cycles          ``axi_bvalid`` and ``axi_rvalid`` are 0. The shadow
+                               registers and a pending commit are cleared. The
+                               core keeps its active tables and keeps streaming.
+=============  ==============  ====================================================
+
+Power feed
+----------
+
+The top-level grid must supply the block at bumps above it. Each bump is a
+16 um pad, and the block's source points are every M9 strap of the pad's rail
+under the pad, along the pad's whole length. The bumps stand in rows 50 um
+apart, and in each row they alternate VDD and VSS every 25 um, so each rail has
+a 50 um by 50 um lattice of its own, offset from the other rail by 25 um in x.
+The rows and columns are centred on the core (289.17 um square):
+
+==================  ===========================================================
+Item                Value
+==================  ===========================================================
+Columns             12, 25 um apart, spanning 275 um, about 7 um from the core's
+                    west and east edges
+Rows                6, 50 um apart, spanning 250 um, about 20 um from the core's
+                    south and north edges
+Bumps per rail      36, six in each row
+Pad                 16 um, with one or two M9 straps of its rail under it
+==================  ===========================================================
+
+The specification's limit is a static drop of 3% in total for the block and
+the top. The block's and the top's drop figures are those of the sign-off run
+of the release build. This plan replaces the checkerboard of run r09, which
+left a VSS drop of 3.95% at the north edge above the channel of L4 and L5,
+92 um from the nearest VSS feed.
+
+Scan
+----
+
+The block has full scan in 16 chains, and a chain never mixes clocks:
+
+=======  ===========  =====  ============================  ============================
+Chain    Clock        Flops  ``scan_in`` pin (west, y)     ``scan_out`` pin (east, y)
+=======  ===========  =====  ============================  ============================
+0 - 14   ``clk``      1,404  201.71 to 203.05 um, in       191.24 to 192.58 um, in
+                      each   index order                   index order
+15       ``axi_clk``  864    203.15 um                     192.68 um
+=======  ===========  =====  ============================  ============================
+
+The lengths are those of the placement log of run r09. Every scan flop has only
+an inverted output, so a chain inverts once at each flop, and with these even
+lengths a pattern leaves a chain as it entered. ``scan_en`` drives every scan
+flop and every clock gate's test enable.
+
+In shift mode (``shift``) ``scan_en`` is held at 1 and both clocks run at
+5.0 ns. Every port has a budget of 2,000 ps in and out from the mean clock
+arrival. The AXI ports, ``scan_in[15]`` and ``scan_out[15]`` count against
+``axi_clk``, and the rest against ``clk``. The constraints are ``loop_filter_front_shift_<corner>.sdc``.
+
 Power
 -----
 
-Count 4 mW for each 256x256 macro and 2 mW for the edge store in the decoder's
-power budget; the block's own figure comes with the first routed run. The
-block's grid is fed at bump positions on a 50 um checkerboard (see the
-specification's power grid section), and its static drop limit is 3% per
-rail, which the decoder shares with its own grid.
+The block takes 119.3 mW in the sustained workload of the bench, from the
+workload's own activity (r09 sign-off power check): 67.8 mW in the macros,
+22.8 mW in combinational cells, 19.1 mW in registers, 9.6 mW in the clock tree,
+and 1.5 mW of it leakage.
 
-Test
-----
+SRAM views
+----------
 
-Scan has 16 chains: chains 0 to 14 on ``clk`` and chain 15 on ``axi_clk``.
-``scan_in[n]`` and ``scan_out[n]`` stand at the same height on the west and
-east edges. Each chain inverts at every flop (the scan flops have only an
-inverted output), so a pattern shifted through chain ``n`` comes out inverted
-once for each of its flops. ``scan_en`` goes to every scan flop and every clock
-gate's test enable.
+The fakeram macros have a typical view only, for both timing and power. Every
+figure that rests on them is an estimate: paths into and out of the macros at
+SS and FF (which carry a 10% derate instead of 5%), the macro power above, and
+the drop figures.
 
-Views
------
+Open items
+----------
 
-``make`` builds the synthesized and placed netlists and the placed DEF today.
-GDS, LEF, Liberty at SS, TT and FF, SPEF and the final netlist and SDC are
-built from the routed layout, which is the next stage of the work, and are
-handed over only when one build passes sign-off.
+=====================================  ==========================================================
+Item                                   Figure
+=====================================  ==========================================================
+Sign-off                               not passed on run r09: VSS drop 3.95% against 3%; the
+                                       power feed plan above is being built
+SRAM layout                            the GDS holds empty SRAM cells; merge their layouts
+                                       at the top
+``scan_in`` and ``scan_out`` heights   chain *n* starts about 10.5 um higher on the west edge
+                                       than it ends on the east edge, against the
+                                       specification's same height
+Model derates                          input checks include the block's derates, clock-to-output
+                                       arcs do not
+OpenROAD and the layout tool           port slacks up to 15.4 ps apart under the same view SDC;
+                                       the read-back compares within the layout tool only
+=====================================  ==========================================================
