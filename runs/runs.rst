@@ -109,6 +109,16 @@ before routing, so those columns stay empty until a routed run exists.
      - 0 router markers; DRC clean on the sampled windows
      - 106,947 / 120,007
      - 19,338
+   * - r10
+     - commit 600c6d8 (the layout of r09), views of commits 4401be8 to 62a4b26
+     - hand-off views and their read-back
+     - +15.2 (view SDC at SS, layout tool)
+     - not measured
+     - +2.2 (view SDC at FF, layout tool)
+     - not measured
+     - not measured
+     - 106,947 / 120,007
+     - not measured
 
 Each run's record is the document of the same name in this folder ("r01: first
 placement of the full design" and so on).
