@@ -175,6 +175,7 @@ proc write_view_sdc {source_file view_file arrivals credits} {
   set delays [port_delays $source_file]
   set out [open $view_file w]
   puts $out [lindex $lines 0]
+  puts $out "# Written by flow/views.tcl from [file tail $source_file] for the routed layout at $corner"
   puts $out "set clock_tree_built 1"
   set clock_of {}
   set dropping 0
