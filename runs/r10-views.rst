@@ -5,7 +5,7 @@ The hand-off views were rebuilt from the routed layout of run r09 and read back
 by ``make check-views``. The run used a copy of the r09 build
 (``build/views-dev``, every stage's inputs unchanged, so only the views were
 redone) with ``make views check-views BUILD=build/views-dev THREADS=4`` on
-commits 4401be8 to 62a4b26. The views take about 40 s a corner and the
+commits 4401be8 to 423e6b0. The views take about 40 s a corner and the
 read-back about 40 s.
 
 Stand-alone constraints
