@@ -88,6 +88,7 @@ signoff: $(BUILD)/final/$(TOP).gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DATABASE=$(BUILD)/final/$(TOP).odb || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(BUILD)/views/$(TOP).v || status=1; \
@@ -143,18 +144,49 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb scripts/stream_gds.py
 
 # Hand-off views, one layout session a corner
 VIEW_CORNERS := ss tt ff
-INPUTS_views = $(BUILD)/final/$(TOP).odb flow/views.tcl flow/settings.tcl $(FUNC_SDC)
+INPUTS_views = $(BUILD)/final/$(TOP).odb flow/views.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
 INPUTS_views/ss = $(INPUTS_views)
 INPUTS_views/tt = $(INPUTS_views)
 INPUTS_views/ff = $(INPUTS_views)
 
 .PHONY: views
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib)
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib) $(BUILD)/views/$(TOP).gds
 
 $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(corner)/inputs.sha): $(BUILD)/final/$(TOP).odb
 
 $(BUILD)/views/$(TOP)_%.lib: $(BUILD)/views/%/inputs.sha
-	@set -o pipefail; VIEW_CORNER=$* $(call layout,flow/views.tcl,$(BUILD)/final/$(TOP).odb,$(BUILD)/views) 2>&1 | tee $(BUILD)/views/$*/log.txt
+	@set -o pipefail; VIEW_CORNER=$* VIEW_SHIFT_SDC=$(SHIFT_SDC) \
+		$(call layout,flow/views.tcl,$(BUILD)/final/$(TOP).odb,$(BUILD)/views) 2>&1 | tee $(BUILD)/views/$*/log.txt
+
+$(BUILD)/views/$(TOP).gds: $(BUILD)/final/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Read every view back as the integration would, and compare the model with the block
+# Each session runs even when one before it failed, so that one run lists every fault.
+VIEWS_DIR ?= $(BUILD)/views
+CHECK_VIEWS_DIR ?= $(BUILD)/check-views
+CHECK_VIEWS_SESSIONS := model:ss model:tt model:ff block:ss block:ff \
+	sdc:ss:func sdc:tt:func sdc:ff:func sdc:ss:shift sdc:tt:shift sdc:ff:shift
+PYTHON_EXE ?= python3
+
+.PHONY: check-views
+check-views:
+	@rm -rf $(CHECK_VIEWS_DIR)
+	@mkdir -p $(CHECK_VIEWS_DIR)
+	@status=0; \
+	for session in $(CHECK_VIEWS_SESSIONS); do \
+		set -- $$(echo $$session | tr : ' '); step=$$1; corner=$$2; mode=$$3; \
+		log=$(CHECK_VIEWS_DIR)/$${step}_$${corner}$${mode:+_$$mode}.log; \
+		echo "check-views: $$step $$corner $$mode"; \
+		CHECK_STEP=$$step VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(CHECK_VIEWS_DIR) \
+			$(call view_check,scripts/check_views.tcl) > $$log 2>&1 \
+			|| { status=1; echo "check-views: $$step $$corner $$mode failed, see $$log"; tail -n 3 $$log; }; \
+	done; \
+	TOP=$(TOP) VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(CHECK_VIEWS_DIR) $(PYTHON_EXE) scripts/check_views.py \
+		> $(CHECK_VIEWS_DIR)/summary.txt 2>&1 || status=1; \
+	cat $(CHECK_VIEWS_DIR)/summary.txt; \
+	exit $$status
 
 # Pictures of the final layout: cells by unit for the README, routed wires for the run record
 UNIT_PICTURE ?= doc/figures/layout.png
@@ -169,6 +201,7 @@ picture: $(BUILD)/final/$(TOP).def
 		openroad -no_splash -threads 2 scripts/layout_picture.tcl
 
 # Insertion delay and skew of both clocks, from the routed database if there is one
+# CLOCK_CORNER=TT or FF on the command line reports that corner instead of SS.
 CLOCK_DATABASE ?= $(firstword $(wildcard $(BUILD)/route/$(TOP).odb) $(BUILD)/cts/$(TOP).odb)
 
 clock-report:
