@@ -7,7 +7,7 @@ fakeram7_256x256 macros and one fakeram7_2048x39 inside. It runs ``clk`` at
 decoder's bumps. The ports, beats and registers are specified in the Interface
 document and the function in the Loop-filter front end specification. Figures
 below come from the routed layout of run r09 and its views as rebuilt and read
-back in run r10.
+back in run r12.
 
 Views
 -----
@@ -52,7 +52,7 @@ SS and FF, each SDC in a session that cannot source a file, and the GDS in
 KLayout. It fails when a view is missing or does not read, when the model and
 the block differ by more than 2 ps in any port's setup, hold or clock-to-output,
 or when the stand-alone constraints and the flow's own give port slacks more
-than 0.5 ps apart. Run r10 passed with at most 0.88 ps and 0.08 ps.
+than 0.5 ps apart. Run r12 passed with at most 0.88 ps and 0.08 ps.
 
 Note that the model's input setup and hold include the block's own derates (5%
 on cells and nets, 10% on the SRAMs), and its clock-to-output arcs do not. Apply
@@ -145,7 +145,7 @@ against a reference register. It is measured on each output's worst path and
 stated beside each line, and ports whose launching registers share a different
 length get a line of their own. At SS the arrivals are 260.1 ps early and
 300.8 ps late for ``clk``, and the shared path is 14.0 ps. Every port slack
-under these files equals the flow's own to within 0.08 ps (run r10).
+under these files equals the flow's own to within 0.08 ps (run r12).
 
 Resets
 ------

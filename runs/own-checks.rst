@@ -55,7 +55,7 @@ The sign-off command's own checks are not listed here.
      - the stage stopped with no view written
    * - views read-back
      - a views folder with the FF Liberty under the SS name, a functional SDC
-       that sources the sign-off helper, and one SDC removed (run r10)
+       that sources the sign-off helper, and one SDC removed (run r12)
      - 11 faults, among them each of the three
    * - scan flush
      - a chain cut, two chains crossed, a chain shortened by a loop

@@ -109,7 +109,7 @@ before routing, so those columns stay empty until a routed run exists.
      - 0 router markers; DRC clean on the sampled windows
      - 106,947 / 120,007
      - 19,338
-   * - r10
+   * - r12
      - commit 600c6d8 (the layout of r09), views of commits 4401be8 to 423e6b0
      - hand-off views and their read-back
      - +15.2 (view SDC at SS, layout tool)

@@ -1,5 +1,5 @@
-r10: stand-alone views of run r09 and their read-back
-======================================================
+r12: stand-alone views of run r09 and their read-back
+=======================================================
 
 The hand-off views were rebuilt from the routed layout of run r09 and read back
 by ``make check-views``. The run used a copy of the r09 build
@@ -35,7 +35,7 @@ launching register: at FF ``out_valid``, ``rec_ready`` and ``edge_ready`` share
 their own. Inputs get no such credit.
 
 =====================================  ==================================  ==================================
-Item                                   r09 views                           r10 views
+Item                                   r09 views                           r12 views
 =====================================  ==================================  ==================================
 Budgets                                sourced from the sign-off helper    numbers against the clock ports
 Modes                                  ``func`` only                       ``func`` and ``shift``

@@ -59,8 +59,8 @@ runs named in the table, whose records are in `runs/`.
 | DRC, LVS (metal traced to cell pins) | clean | clean; DRC on 180 of 900 sampled windows | r09 sign-off `drc`, `lvs` |
 | Static IR drop | 3% per rail | VDD within, **VSS 3.95% (open)** | r09 sign-off `ir` |
 | Power, functional workload | reported | 119.3 mW, SRAM power from their stated figures | r09 sign-off `power` |
-| Views read back, model against block | 2 ps | all 15 views read; at most 0.88 ps | r10 (views of r09) |
-| Stand-alone view SDC against the flow's | 0.5 ps | at most 0.08 ps | r10 (views of r09) |
+| Views read back, model against block | 2 ps | all 15 views read; at most 0.88 ps | r12 (views of r09) |
+| Stand-alone view SDC against the flow's | 0.5 ps | at most 0.08 ps | r12 (views of r09) |
 | Sign-off (all checks) | SIGNOFF PASS | not signed off: IR drop on VSS open | r09 |
 
 ## What is closed and what is open
@@ -73,7 +73,7 @@ The routed netlist is proved equal to the RTL, the scan flush passes through
 all 16 chains of it, and the hand-off views (GDS, abstract LEF, Liberty at SS,
 TT and FF each from a session of its own, netlist, SPEF, and SDC of both modes
 that source no file) are built by `make views` and read back by
-`make check-views` (run r10). The integration notes describe them.
+`make check-views` (run r12). The integration notes describe them.
 
 Open: the static IR drop on VSS (3.95% against 3%, run r09), which stops sign-off.
 The known weaknesses stay listed: equivalence is proved from the state after
@@ -109,10 +109,10 @@ threads) and the hand-off views, runs the sign-off command with `--record`
 layout, the views read-back, the equivalence of the routed netlist, the clock
 report and the scan flush.
 
-    make picture PICTURE_RUN=r10
+    make picture PICTURE_RUN=r13
 
 draws the final layout in `$(BUILD)/final` twice: the cells by unit into
-`doc/figures/layout.png` and the routed wires into `runs/r10-layout.png`.
+`doc/figures/layout.png` and the routed wires into `runs/r13-layout.png`.
 `UNIT_PICTURE` and `WIRE_PICTURE` set other paths.
 
 ## Tools
