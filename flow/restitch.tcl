@@ -1,6 +1,6 @@
 # Scan chain order by clock leaf
 
-# Return the scan flop whose SI a net reaches, through buffers, or empty
+# Return the scan flop whose SI a net reaches, through buffers and inverter pairs, or empty
 proc si_load {net} {
   set nets [list $net]
   while {[llength $nets]} {
@@ -13,7 +13,7 @@ proc si_load {net} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         return $iterm
       }
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
@@ -21,7 +21,7 @@ proc si_load {net} {
   return ""
 }
 
-# Remove buffers that drive nothing, and the buffers before them that then drive nothing
+# Remove buffers and inverters that drive nothing, and those before them that then drive nothing
 proc remove_unloaded_buffers {net} {
   if {[llength [$net getBTerms]]} {
     return
@@ -33,7 +33,7 @@ proc remove_unloaded_buffers {net} {
     }
     set driver [$iterm getInst]
   }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+  if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
     return
   }
   set input [[$driver findITerm A] getNet]
