@@ -52,10 +52,10 @@ proc drive_parts {parts master level} {
 
 # Replace the scan_en net after the port buffer by a tree of a few levels
 # Left to repair_design, the net became a chain of buffers 22 deep (run r09). Loads are split by
-# place into parts of at most scan_leaf_loads, and the leaf buffers into parts of at most
-# scan_branch_loads; one root buffer drives the branches.
+# place into parts of at most scan_leaf_loads, and each level of buffers above into parts of at
+# most scan_branch_loads; one root buffer drives the trunks.
 set scan_leaf_loads 48
-set scan_branch_loads 16
+set scan_branch_loads 8
 set scan_tree_count 0
 set db [ord::get_db]
 set port_load [lindex [[[$block findBTerm scan_en] getNet] getITerms] 0]
@@ -112,9 +112,20 @@ if {[llength $inverted_loads]} {
 }
 set leaves [drive_parts [split_loads $loads $scan_leaf_loads] [$db findMaster BUFx6f_ASAP7_75t_R] leaf]
 set branches [drive_parts [split_loads $leaves $scan_branch_loads] [$db findMaster BUFx12f_ASAP7_75t_R] branch]
-set roots [drive_parts [list $branches] [$db findMaster BUFx16f_ASAP7_75t_R] root]
+set trunks [drive_parts [split_loads $branches $scan_branch_loads] [$db findMaster BUFx16f_ASAP7_75t_R] trunk]
+set roots [drive_parts [list $trunks] [$db findMaster BUFx16f_ASAP7_75t_R] root]
 lassign [lindex $roots 0] root_input
 $root_input disconnect
 $root_input connect $root_net
 global_connect
-puts "scan_tree: [llength $loads] loads, [llength $inverted_loads] inverted loads, [llength $leaves] leaf buffers, [llength $branches] branch buffers, one root"
+
+# Keep repair off the tree
+# Left open to repair_design, the root's fanout of 100 across the core was rebuilt into a
+# tree of buffers and inverters 18 levels deep again (run r11).
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_en_tree_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
+}
+puts "scan_tree: [llength $loads] loads, [llength $inverted_loads] inverted loads, [llength $leaves] leaves, [llength $branches] branches, [llength $trunks] trunks, one root"
