@@ -78,10 +78,17 @@ pictures for the drain described below. The drain of an 8K picture takes about
 4,100 cycles, most of them for the line-buffer readout at one block a slot.
 
 ``luma_per_lane_cycle`` is measured per picture as the luma samples accepted
-divided by ``LANES`` times the cycles from the picture's first accepted
-reconstruction beat to its last one, inclusive of both. The input never
-throttles inside a picture, so the figure is 1.0 whenever the source is always
-valid and the sink always ready.
+divided by ``LANES`` times the cycles of the picture's window. The window is
+counted in whole slots, from the slot in which the picture's first block enters
+stage 0 to the slot in which its last block enters, both included. A block
+enters at the end of the first slot after both its beats were taken, and at
+most one block enters a slot, so the figure cannot exceed 1.0. The core reset
+clears the slot phase, so the first cycle after it opens a slot, and the phase
+advances in every cycle in which ``stall_q`` is 0. The input never throttles
+inside a picture, so the figure is 1.0 whenever the source is always valid and
+the sink always ready. ``picture_gap_cycles`` counts the cycles between the last
+slot of one picture's window and the first slot of the next, so that a window
+and the gap after it add up to the picture period.
 
 Function
 --------
