@@ -18,7 +18,7 @@ define BENCH_RUNS
 +test=stalls +case=sizes +seed=2
 +test=wide +case=wide
 +test=scale +case=scale
-+test=resets +case=resets +seed=3
++test=resets +case=resets +seed=3 +verilator+rand+reset+2
 +test=axi +case=resets
 endef
 export BENCH_RUNS
