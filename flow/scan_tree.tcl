@@ -1,30 +1,17 @@
 # Scan enable tree
 
-# Return the loads of a box split into quarters until each part has at most limit loads
-# Each load is a list of object, x and y; each part is returned as a list of loads.
+# Return the loads halved at the median of their wider spread until each part has at most
+# limit loads. Each load is a list of object, x and y; each part is returned as a list of loads.
 proc split_loads {loads limit} {
   if {[llength $loads] <= $limit} {
     return [list $loads]
   }
   set xs [lsort -real [lmap load $loads {lindex $load 1}]]
   set ys [lsort -real [lmap load $loads {lindex $load 2}]]
-  set middle_x [lindex $xs [expr {[llength $xs] / 2}]]
-  set middle_y [lindex $ys [expr {[llength $ys] / 2}]]
-  set quarters [dict create 0 {} 1 {} 2 {} 3 {}]
-  foreach load $loads {
-    set quarter [expr {([lindex $load 1] >= $middle_x) + 2 * ([lindex $load 2] >= $middle_y)}]
-    dict lappend quarters $quarter $load
-  }
-  set parts {}
-  foreach quarter [dict values $quarters] {
-    if {[llength $quarter] == [llength $loads]} {
-      return [list $loads]
-    }
-    if {[llength $quarter]} {
-      lappend parts {*}[split_loads $quarter $limit]
-    }
-  }
-  return $parts
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_loads [lrange $sorted $half end] $limit]
 }
 
 # Drive each part from a new buffer at the centre of its loads, and return the buffers' inputs
@@ -119,13 +106,4 @@ $root_input disconnect
 $root_input connect $root_net
 global_connect
 
-# Keep repair off the tree
-# Left open to repair_design, the root's fanout of 100 across the core was rebuilt into a
-# tree of buffers and inverters 18 levels deep again (run r11).
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match scan_en_tree_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-    [[$inst findITerm Y] getNet] setDoNotTouch 1
-  }
-}
 puts "scan_tree: [llength $loads] loads, [llength $inverted_loads] inverted loads, [llength $leaves] leaves, [llength $branches] branches, [llength $trunks] trunks, one root"

@@ -61,8 +61,9 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_layout
 
 # Leave scan_en free in layout, so that the shift paths from QN to SI get hold repair.
-# scan_en itself changes no sooner than half a clock period after a clock edge, so its own
-# paths to the SE pins need no hold buffers. With a minimum of 0 they took about 2,000 (run r11).
+# Its own paths are left out of layout timing: both sign-off modes hold scan_en constant by
+# case analysis, so no signed-off path starts there, and the clock report times it against the
+# shift clock. Timed at the functional clock, repair rebuilt its tree into buffers and
+# inverters 18 levels deep, and hold repair padded it (run r11).
 unset_case_analysis [get_ports scan_en]
-set scan_enable_hold 500
-set_input_delay {*}[at_mean_arrival clk] -min $scan_enable_hold [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
