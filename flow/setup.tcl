@@ -61,9 +61,11 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_layout
 
 # Leave scan_en free in layout, so that the shift paths from QN to SI get hold repair.
-# Its own paths are left out of layout timing: both sign-off modes hold scan_en constant by
-# case analysis, so no signed-off path starts there, and the clock report times it against the
-# shift clock. Timed at the functional clock, repair rebuilt its tree into buffers and
-# inverters 18 levels deep, and hold repair padded it (run r11).
+# Its own paths get the five functional cycles of one shift period: both sign-off modes hold
+# scan_en constant by case analysis, so no signed-off path starts there, and the clock report
+# times it against the shift clock. Timed in one functional cycle, repair rebuilt its tree
+# into buffers and inverters 18 levels deep, and hold repair padded it (run r11).
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set shift_cycles 5
+set_multicycle_path -setup $shift_cycles -from [get_ports scan_en]
+set_multicycle_path -hold [expr {$shift_cycles - 1}] -from [get_ports scan_en]
