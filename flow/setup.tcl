@@ -68,4 +68,4 @@ set_dont_use $dont_use_layout
 unset_case_analysis [get_ports scan_en]
 set shift_cycles 5
 set_multicycle_path -setup $shift_cycles -from [get_ports scan_en]
-set_multicycle_path -hold [expr {$shift_cycles - 1}] -from [get_ports scan_en]
+set_multicycle_path -hold -end [expr {$shift_cycles - 1}] -from [get_ports scan_en]
