@@ -154,23 +154,40 @@ if {![llength $stall]} {
     lappend faults [format "stall path misses setup by %.1f ps" [expr {-$stall_slack}]]
   }
 }
-# Count the buffer and inverter levels from scan_en to its deepest load
+# Count the buffers and inverters between scan_en and each scan flop's SE pin
+# The walk goes back from each SE pin through single-input cells, so that logic that also
+# reads scan_en through an inverter is not counted.
 set depth 0
-set nets [list [[$block findBTerm scan_en] getNet]]
-while {[llength $nets]} {
-  set next {}
-  foreach net $nets {
+set enable_net [[$block findBTerm scan_en] getNet]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm SE] getNet]
+  set levels 0
+  while {$net ne $enable_net} {
+    set driver ""
     foreach term [$net getITerms] {
-      set master [[[$term getInst] getMaster] getName]
-      if {[$term isInputSignal] && ([string match BUF* $master] || [string match INV* $master])} {
-        lappend next [[[$term getInst] findITerm Y] getNet]
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
       }
     }
+    set inputs {}
+    if {$driver ne ""} {
+      foreach term [$driver getITerms] {
+        if {[$term isInputSignal]} {
+          lappend inputs $term
+        }
+      }
+    }
+    if {[llength $inputs] != 1} {
+      lappend faults "SE of [$inst getName] is not driven from scan_en through buffers and inverters"
+      break
+    }
+    incr levels
+    set net [[lindex $inputs 0] getNet]
   }
-  if {[llength $next]} {
-    incr depth
-  }
-  set nets $next
+  set depth [expr {max($depth, $levels)}]
 }
 
 # Time scan_en in shift mode as a switching input, with the tester budget of the constraints
@@ -178,8 +195,8 @@ read_sdc [file dirname [info script]]/../constraints/shift.sdc
 unset_case_analysis [get_ports scan_en]
 set enable [find_timing_paths -from [get_ports scan_en] -path_delay max -group_path_count 1]
 puts $report ""
-puts $report "scan_en: $depth buffer and inverter levels to the deepest load"
-puts "clock_report: scan_en has $depth buffer and inverter levels"
+puts $report "scan_en: $depth buffers and inverters to the deepest SE pin"
+puts "clock_report: scan_en reaches the deepest SE pin through $depth buffers and inverters"
 if {![llength $enable]} {
   lappend faults "no timed path from scan_en in shift mode"
 } else {
