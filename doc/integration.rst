@@ -174,8 +174,9 @@ Power feed
 The top-level grid must supply the block at bumps above it. Each bump is a
 16 um pad, and the block's source points are every M9 strap of the pad's rail
 under the pad, along the pad's whole length. The bumps stand in rows 50 um
-apart, and in each row they alternate VDD and VSS every 25 um, so each rail has
-a 50 um by 50 um lattice of its own, offset from the other rail by 25 um in x.
+apart. In each row they alternate VDD and VSS every 25 um, and each row starts
+with the other rail than the row below it, so each rail has one bump in every
+50 by 50 um, 50 um apart along a row and offset by 25 um from row to row.
 The rows and columns are centred on the core (289.17 um square):
 
 ==================  ===========================================================

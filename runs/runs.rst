@@ -109,6 +109,26 @@ before routing, so those columns stay empty until a routed run exists.
      - 0 router markers; DRC clean on the sampled windows
      - 106,947 / 120,007
      - 19,338
+   * - r10
+     - commit b3c703b
+     - equivalence of the placed and routed netlists, every x of the reference free
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 106,947 / 120,007
+     - not measured
+   * - r11
+     - commit b3c703b, flow of commits 2c0e3a5 to 717e2e8
+     - routed layout (flow's extraction); IR drop by sign-off on the r09 layout
+     - +19.3 (flow's extraction)
+     - 0.0
+     - +6.1 (flow's extraction)
+     - 0 edges at 0.10 (M2 at 0.20)
+     - 0 router markers
+     - 106,947 / 119,092
+     - not measured
    * - r12
      - commit 600c6d8 (the layout of r09), views of commits 4401be8 to 423e6b0
      - hand-off views and their read-back
