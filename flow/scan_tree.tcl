@@ -51,6 +51,12 @@ set root_net [[$source_buffer findITerm Y] getNet]
 
 # Collect the loads behind the buffers and inverters that timing-driven placement put on the
 # net, with the parity of the inverters before each, and remove those cells
+# Timing-driven placement also uses the clock inverters (CKINVDC) and the hold buffers (HB), so
+# every buffer and inverter family of the library is followed. In run r13 only BUF and INV were,
+# six CKINVDC cells stayed on the net as loads with about 1,470 scan flops behind them, and the
+# deepest SE pin sat 16 cells below the port.
+set repeater_masters {^(BUF|HB[0-9]|INV|CKINV)}
+set inverter_masters {^(INV|CKINV)}
 set loads {}
 set inverted_loads {}
 set removed {}
@@ -63,8 +69,8 @@ while {[llength $queue]} {
     }
     set inst [$term getInst]
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || [string match INV* $master]} {
-      lappend queue [[$inst findITerm Y] getNet] [expr {$parity ^ [string match INV* $master]}]
+    if {[regexp $repeater_masters $master]} {
+      lappend queue [[$inst findITerm Y] getNet] [expr {$parity ^ [regexp $inverter_masters $master]}]
       lappend removed $inst
       continue
     }
