@@ -84,9 +84,12 @@ check-final: $(BUILD)/final/$(TOP).odb
 equivalence-final: views
 	@$(call equivalence,$(BUILD)/views/$(TOP).v,$(BUILD)/equivalence-final)
 
+# SIGNOFF_OPTIONS=--release applies the release bars as well, under which no item may be open.
+SIGNOFF_OPTIONS ?=
+
 signoff: $(BUILD)/final/$(TOP).gds views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
