@@ -117,21 +117,38 @@ proc reference_arrival {clock} {
 # Return each output's clock path pessimism that the timer takes back, for setup and hold
 # An output check against a -reference_pin is credited with the pessimism of the clock path that
 # the reference register shares with the launching register. A plain number gets no credit, so
-# it is measured here on each output's worst path. It differs between launching registers.
-proc output_credits {} {
-  set credits {}
+# the credit is measured here as the port's slack with that credit less its slack without it.
+# Reading it off the worst path alone was not enough: at FF in run r14, out_valid's worst hold
+# path had 10.9 ps of credit, and a path from another register, with 17.0 ps, became the worst
+# once the credit was gone, so the plain number gave 5.3 ps less slack than the flow.
+proc output_slacks {} {
+  set slacks {}
   foreach port [all_outputs] {
-    set pair {}
-    foreach side {max min} {
-      with_output_to_variable text {
-        report_checks -to $port -path_delay $side -format full_clock_expanded -digits 3
+    dict set slacks [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
+  }
+  return $slacks
+}
+proc output_credits {} {
+  set credited [output_slacks]
+  sta::set_crpr_enabled 0
+  set plain [output_slacks]
+  sta::set_crpr_enabled 1
+  set credits {}
+  dict for {port pair} $credited {
+    set pair_plain [dict get $plain $port]
+    set credit {}
+    foreach with $pair without $pair_plain {
+      if {![string is double -strict $with] || ![string is double -strict $without] || abs($with) > 1e20} {
+        set credit {}
+        break
       }
-      set credit 0.0
-      regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit
-      lappend pair [expr {abs($credit)}]
+      if {$with < $without - 1e-3} {
+        error "views: $port has less slack with the clock path credit than without it"
+      }
+      lappend credit [expr {max(0.0, $with - $without)}]
     }
-    if {[regexp {slack} $text]} {
-      dict set credits [get_full_name $port] $pair
+    if {[llength $credit] == 2} {
+      dict set credits $port $credit
     }
   }
   return $credits
