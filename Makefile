@@ -84,18 +84,22 @@ check-final: $(BUILD)/final/$(TOP).odb
 equivalence-final: views
 	@$(call equivalence,$(BUILD)/views/$(TOP).v,$(BUILD)/equivalence-final)
 
-# SIGNOFF_OPTIONS=--release applies the release bars as well, under which no item may be open.
-SIGNOFF_OPTIONS ?=
-
 signoff: $(BUILD)/final/$(TOP).gds views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DATABASE=$(BUILD)/final/$(TOP).odb || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(BUILD)/views/$(TOP).v || status=1; \
 	exit $$status
+
+# The release run applies the release bars, under which no item may be open, and compares the
+# figures with runs/signoff.csv; the sign-off command refuses it together with --record, so it
+# follows a recorded make signoff of the same build, with that record committed.
+.PHONY: release
+release: $(BUILD)/final/$(TOP).gds views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release
 
 flow-clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/equivalence \
