@@ -41,9 +41,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after the first global placement"
 
-# Bump feed points on the M9 straps under a checkerboard of 16 um VDD and VSS pads
-# at a 50 um pitch, a usual flip-chip bump pitch; written by the power
-# grid step of the flow for the present 289.17 um core.
+# Bump feed points on the M9 straps under 16 um VDD and VSS pads in rows 50 um
+# apart, alternating rails every 25 um along a row and from row to row, so each
+# rail has a bump every 50 um; a point every 1.6 um along each strap of the
+# pad's rail under it. Written by the power grid step of the flow for the
+# present 289.17 um core.
 [power]
 mode = "func"
 sources.VDD = [["M9", 14.960, 14.545], ["M9", 14.960, 16.145], ["M9", 14.960, 17.745], ["M9", 14.960, 19.345], ["M9", 14.960, 20.945], ["M9", 14.960, 22.545], ["M9", 14.960, 24.145], ["M9", 14.960, 25.745], ["M9", 14.960, 27.345], ["M9", 14.960, 28.945], ["M9", 4.160, 14.545], ["M9", 4.160, 16.145], ["M9", 4.160, 17.745], ["M9", 4.160, 19.345], ["M9", 4.160, 20.945], ["M9", 4.160, 22.545], ["M9", 4.160, 24.145], ["M9", 4.160, 25.745], ["M9", 4.160, 27.345], ["M9", 4.160, 28.945], ["M9", 14.960, 114.545], ["M9", 14.960, 116.145], ["M9", 14.960, 117.745], ["M9", 14.960, 119.345], ["M9", 14.960, 120.945], ["M9", 14.960, 122.545], ["M9", 14.960, 124.145], ["M9", 14.960, 125.745], ["M9", 14.960, 127.345], ["M9", 14.960, 128.945], ["M9", 4.160, 114.545], ["M9", 4.160, 116.145], ["M9", 4.160, 117.745], ["M9", 4.160, 119.345], ["M9", 4.160, 120.945], ["M9", 4.160, 122.545], ["M9", 4.160, 124.145], ["M9", 4.160, 125.745], ["M9", 4.160, 127.345], ["M9", 4.160, 128.945], ["M9", 14.960, 214.545], ["M9", 14.960, 216.145], ["M9", 14.960, 217.745], ["M9", 14.960, 219.345], ["M9", 14.960, 220.945], ["M9", 14.960, 222.545], ["M9", 14.960, 224.145], ["M9", 14.960, 225.745], ["M9", 14.960, 227.345], ["M9", 14.960, 228.945], ["M9", 4.160, 214.545], ["M9", 4.160, 216.145], ["M9", 4.160, 217.745], ["M9", 4.160, 219.345], ["M9", 4.160, 220.945], ["M9", 4.160, 222.545], ["M9", 4.160, 224.145], ["M9", 4.160, 225.745], ["M9", 4.160, 227.345], ["M9", 4.160, 228.945], ["M9", 36.560, 64.545], ["M9", 36.560, 66.145], ["M9", 36.560, 67.745], ["M9", 36.560, 69.345], ["M9", 36.560, 70.945], ["M9", 36.560, 72.545], ["M9", 36.560, 74.145], ["M9", 36.560, 75.745], ["M9", 36.560, 77.345], ["M9", 36.560, 78.945], ["M9", 36.560, 164.545], ["M9", 36.560, 166.145], ["M9", 36.560, 167.745], ["M9", 36.560, 169.345], ["M9", 36.560, 170.945], ["M9", 36.560, 172.545], ["M9", 36.560, 174.145], ["M9", 36.560, 175.745], ["M9", 36.560, 177.345], ["M9", 36.560, 178.945], ["M9", 36.560, 264.545], ["M9", 36.560, 266.145], ["M9", 36.560, 267.745], ["M9", 36.560, 269.345], ["M9", 36.560, 270.945], ["M9", 36.560, 272.545], ["M9", 36.560, 274.145], ["M9", 36.560, 275.745], ["M9", 36.560, 277.345], ["M9", 36.560, 278.945], ["M9", 58.160, 14.545], ["M9", 58.160, 16.145], ["M9", 58.160, 17.745], ["M9", 58.160, 19.345], ["M9", 58.160, 20.945], ["M9", 58.160, 22.545], ["M9", 58.160, 24.145], ["M9", 58.160, 25.745], ["M9", 58.160, 27.345], ["M9", 58.160, 28.945], ["M9", 58.160, 114.545], ["M9", 58.160, 116.145], ["M9", 58.160, 117.745], ["M9", 58.160, 119.345], ["M9", 58.160, 120.945], ["M9", 58.160, 122.545], ["M9", 58.160, 124.145], ["M9", 58.160, 125.745], ["M9", 58.160, 127.345], ["M9", 58.160, 128.945], ["M9", 58.160, 214.545], ["M9", 58.160, 216.145], ["M9", 58.160, 217.745], ["M9", 58.160, 219.345], ["M9", 58.160, 220.945], ["M9", 58.160, 222.545], ["M9", 58.160, 224.145], ["M9", 58.160, 225.745], ["M9", 58.160, 227.345], ["M9", 58.160, 228.945], ["M9", 79.760, 64.545], ["M9", 79.760, 66.145], ["M9", 79.760, 67.745], ["M9", 79.760, 69.345], ["M9", 79.760, 70.945], ["M9", 79.760, 72.545], ["M9", 79.760, 74.145], ["M9", 79.760, 75.745], ["M9", 79.760, 77.345], ["M9", 79.760, 78.945], ["M9", 90.560, 64.545], ["M9", 90.560, 66.145], ["M9", 90.560, 67.745], ["M9", 90.560, 69.345], ["M9", 90.560, 70.945], ["M9", 90.560, 72.545], ["M9", 90.560, 74.145], ["M9", 90.560, 75.745], ["M9", 90.560, 77.345], ["M9", 90.560, 78.945], ["M9", 79.760, 164.545], ["M9", 79.760, 166.145], ["M9", 79.760, 167.745], ["M9", 79.760, 169.345], ["M9", 79.760, 170.945], ["M9", 79.760, 172.545], ["M9", 79.760, 174.145], ["M9", 79.760, 175.745], ["M9", 79.760, 177.345], ["M9", 79.760, 178.945], ["M9", 90.560, 164.545], ["M9", 90.560, 166.145], ["M9", 90.560, 167.745], ["M9", 90.560, 169.345], ["M9", 90.560, 170.945], ["M9", 90.560, 172.545], ["M9", 90.560, 174.145], ["M9", 90.560, 175.745], ["M9", 90.560, 177.345], ["M9", 90.560, 178.945], ["M9", 79.760, 264.545], ["M9", 79.760, 266.145], ["M9", 79.760, 267.745], ["M9", 79.760, 269.345], ["M9", 79.760, 270.945], ["M9", 79.760, 272.545], ["M9", 79.760, 274.145], ["M9", 79.760, 275.745], ["M9", 79.760, 277.345], ["M9", 79.760, 278.945], ["M9", 90.560, 264.545], ["M9", 90.560, 266.145], ["M9", 90.560, 267.745], ["M9", 90.560, 269.345], ["M9", 90.560, 270.945], ["M9", 90.560, 272.545], ["M9", 90.560, 274.145], ["M9", 90.560, 275.745], ["M9", 90.560, 277.345], ["M9", 90.560, 278.945], ["M9", 112.160, 14.545], ["M9", 112.160, 16.145], ["M9", 112.160, 17.745], ["M9", 112.160, 19.345], ["M9", 112.160, 20.945], ["M9", 112.160, 22.545], ["M9", 112.160, 24.145], ["M9", 112.160, 25.745], ["M9", 112.160, 27.345], ["M9", 112.160, 28.945], ["M9", 112.160, 114.545], ["M9", 112.160, 116.145], ["M9", 112.160, 117.745], ["M9", 112.160, 119.345], ["M9", 112.160, 120.945], ["M9", 112.160, 122.545], ["M9", 112.160, 124.145], ["M9", 112.160, 125.745], ["M9", 112.160, 127.345], ["M9", 112.160, 128.945], ["M9", 112.160, 214.545], ["M9", 112.160, 216.145], ["M9", 112.160, 217.745], ["M9", 112.160, 219.345], ["M9", 112.160, 220.945], ["M9", 112.160, 222.545], ["M9", 112.160, 224.145], ["M9", 112.160, 225.745], ["M9", 112.160, 227.345], ["M9", 112.160, 228.945], ["M9", 133.760, 64.545], ["M9", 133.760, 66.145], ["M9", 133.760, 67.745], ["M9", 133.760, 69.345], ["M9", 133.760, 70.945], ["M9", 133.760, 72.545], ["M9", 133.760, 74.145], ["M9", 133.760, 75.745], ["M9", 133.760, 77.345], ["M9", 133.760, 78.945], ["M9", 133.760, 164.545], ["M9", 133.760, 166.145], ["M9", 133.760, 167.745], ["M9", 133.760, 169.345], ["M9", 133.760, 170.945], ["M9", 133.760, 172.545], ["M9", 133.760, 174.145], ["M9", 133.760, 175.745], ["M9", 133.760, 177.345], ["M9", 133.760, 178.945], ["M9", 133.760, 264.545], ["M9", 133.760, 266.145], ["M9", 133.760, 267.745], ["M9", 133.760, 269.345], ["M9", 133.760, 270.945], ["M9", 133.760, 272.545], ["M9", 133.760, 274.145], ["M9", 133.760, 275.745], ["M9", 133.760, 277.345], ["M9", 133.760, 278.945], ["M9", 155.360, 14.545], ["M9", 155.360, 16.145], ["M9", 155.360, 17.745], ["M9", 155.360, 19.345], ["M9", 155.360, 20.945], ["M9", 155.360, 22.545], ["M9", 155.360, 24.145], ["M9", 155.360, 25.745], ["M9", 155.360, 27.345], ["M9", 155.360, 28.945], ["M9", 166.160, 14.545], ["M9", 166.160, 16.145], ["M9", 166.160, 17.745], ["M9", 166.160, 19.345], ["M9", 166.160, 20.945], ["M9", 166.160, 22.545], ["M9", 166.160, 24.145], ["M9", 166.160, 25.745], ["M9", 166.160, 27.345], ["M9", 166.160, 28.945], ["M9", 155.360, 114.545], ["M9", 155.360, 116.145], ["M9", 155.360, 117.745], ["M9", 155.360, 119.345], ["M9", 155.360, 120.945], ["M9", 155.360, 122.545], ["M9", 155.360, 124.145], ["M9", 155.360, 125.745], ["M9", 155.360, 127.345], ["M9", 155.360, 128.945], ["M9", 166.160, 114.545], ["M9", 166.160, 116.145], ["M9", 166.160, 117.745], ["M9", 166.160, 119.345], ["M9", 166.160, 120.945], ["M9", 166.160, 122.545], ["M9", 166.160, 124.145], ["M9", 166.160, 125.745], ["M9", 166.160, 127.345], ["M9", 166.160, 128.945], ["M9", 155.360, 214.545], ["M9", 155.360, 216.145], ["M9", 155.360, 217.745], ["M9", 155.360, 219.345], ["M9", 155.360, 220.945], ["M9", 155.360, 222.545], ["M9", 155.360, 224.145], ["M9", 155.360, 225.745], ["M9", 155.360, 227.345], ["M9", 155.360, 228.945], ["M9", 166.160, 214.545], ["M9", 166.160, 216.145], ["M9", 166.160, 217.745], ["M9", 166.160, 219.345], ["M9", 166.160, 220.945], ["M9", 166.160, 222.545], ["M9", 166.160, 224.145], ["M9", 166.160, 225.745], ["M9", 166.160, 227.345], ["M9", 166.160, 228.945], ["M9", 187.760, 64.545], ["M9", 187.760, 66.145], ["M9", 187.760, 67.745], ["M9", 187.760, 69.345], ["M9", 187.760, 70.945], ["M9", 187.760, 72.545], ["M9", 187.760, 74.145], ["M9", 187.760, 75.745], ["M9", 187.760, 77.345], ["M9", 187.760, 78.945], ["M9", 187.760, 164.545], ["M9", 187.760, 166.145], ["M9", 187.760, 167.745], ["M9", 187.760, 169.345], ["M9", 187.760, 170.945], ["M9", 187.760, 172.545], ["M9", 187.760, 174.145], ["M9", 187.760, 175.745], ["M9", 187.760, 177.345], ["M9", 187.760, 178.945], ["M9", 187.760, 264.545], ["M9", 187.760, 266.145], ["M9", 187.760, 267.745], ["M9", 187.760, 269.345], ["M9", 187.760, 270.945], ["M9", 187.760, 272.545], ["M9", 187.760, 274.145], ["M9", 187.760, 275.745], ["M9", 187.760, 277.345], ["M9", 187.760, 278.945], ["M9", 209.360, 14.545], ["M9", 209.360, 16.145], ["M9", 209.360, 17.745], ["M9", 209.360, 19.345], ["M9", 209.360, 20.945], ["M9", 209.360, 22.545], ["M9", 209.360, 24.145], ["M9", 209.360, 25.745], ["M9", 209.360, 27.345], ["M9", 209.360, 28.945], ["M9", 209.360, 114.545], ["M9", 209.360, 116.145], ["M9", 209.360, 117.745], ["M9", 209.360, 119.345], ["M9", 209.360, 120.945], ["M9", 209.360, 122.545], ["M9", 209.360, 124.145], ["M9", 209.360, 125.745], ["M9", 209.360, 127.345], ["M9", 209.360, 128.945], ["M9", 209.360, 214.545], ["M9", 209.360, 216.145], ["M9", 209.360, 217.745], ["M9", 209.360, 219.345], ["M9", 209.360, 220.945], ["M9", 209.360, 222.545], ["M9", 209.360, 224.145], ["M9", 209.360, 225.745], ["M9", 209.360, 227.345], ["M9", 209.360, 228.945], ["M9", 230.960, 64.545], ["M9", 230.960, 66.145], ["M9", 230.960, 67.745], ["M9", 230.960, 69.345], ["M9", 230.960, 70.945], ["M9", 230.960, 72.545], ["M9", 230.960, 74.145], ["M9", 230.960, 75.745], ["M9", 230.960, 77.345], ["M9", 230.960, 78.945], ["M9", 230.960, 164.545], ["M9", 230.960, 166.145], ["M9", 230.960, 167.745], ["M9", 230.960, 169.345], ["M9", 230.960, 170.945], ["M9", 230.960, 172.545], ["M9", 230.960, 174.145], ["M9", 230.960, 175.745], ["M9", 230.960, 177.345], ["M9", 230.960, 178.945], ["M9", 230.960, 264.545], ["M9", 230.960, 266.145], ["M9", 230.960, 267.745], ["M9", 230.960, 269.345], ["M9", 230.960, 270.945], ["M9", 230.960, 272.545], ["M9", 230.960, 274.145], ["M9", 230.960, 275.745], ["M9", 230.960, 277.345], ["M9", 230.960, 278.945], ["M9", 252.560, 14.545], ["M9", 252.560, 16.145], ["M9", 252.560, 17.745], ["M9", 252.560, 19.345], ["M9", 252.560, 20.945], ["M9", 252.560, 22.545], ["M9", 252.560, 24.145], ["M9", 252.560, 25.745], ["M9", 252.560, 27.345], ["M9", 252.560, 28.945], ["M9", 263.360, 14.545], ["M9", 263.360, 16.145], ["M9", 263.360, 17.745], ["M9", 263.360, 19.345], ["M9", 263.360, 20.945], ["M9", 263.360, 22.545], ["M9", 263.360, 24.145], ["M9", 263.360, 25.745], ["M9", 263.360, 27.345], ["M9", 263.360, 28.945], ["M9", 252.560, 114.545], ["M9", 252.560, 116.145], ["M9", 252.560, 117.745], ["M9", 252.560, 119.345], ["M9", 252.560, 120.945], ["M9", 252.560, 122.545], ["M9", 252.560, 124.145], ["M9", 252.560, 125.745], ["M9", 252.560, 127.345], ["M9", 252.560, 128.945], ["M9", 263.360, 114.545], ["M9", 263.360, 116.145], ["M9", 263.360, 117.745], ["M9", 263.360, 119.345], ["M9", 263.360, 120.945], ["M9", 263.360, 122.545], ["M9", 263.360, 124.145], ["M9", 263.360, 125.745], ["M9", 263.360, 127.345], ["M9", 263.360, 128.945], ["M9", 252.560, 214.545], ["M9", 252.560, 216.145], ["M9", 252.560, 217.745], ["M9", 252.560, 219.345], ["M9", 252.560, 220.945], ["M9", 252.560, 222.545], ["M9", 252.560, 224.145], ["M9", 252.560, 225.745], ["M9", 252.560, 227.345], ["M9", 252.560, 228.945], ["M9", 263.360, 214.545], ["M9", 263.360, 216.145], ["M9", 263.360, 217.745], ["M9", 263.360, 219.345], ["M9", 263.360, 220.945], ["M9", 263.360, 222.545], ["M9", 263.360, 224.145], ["M9", 263.360, 225.745], ["M9", 263.360, 227.345], ["M9", 263.360, 228.945], ["M9", 284.960, 64.545], ["M9", 284.960, 66.145], ["M9", 284.960, 67.745], ["M9", 284.960, 69.345], ["M9", 284.960, 70.945], ["M9", 284.960, 72.545], ["M9", 284.960, 74.145], ["M9", 284.960, 75.745], ["M9", 284.960, 77.345], ["M9", 284.960, 78.945], ["M9", 284.960, 164.545], ["M9", 284.960, 166.145], ["M9", 284.960, 167.745], ["M9", 284.960, 169.345], ["M9", 284.960, 170.945], ["M9", 284.960, 172.545], ["M9", 284.960, 174.145], ["M9", 284.960, 175.745], ["M9", 284.960, 177.345], ["M9", 284.960, 178.945], ["M9", 284.960, 264.545], ["M9", 284.960, 266.145], ["M9", 284.960, 267.745], ["M9", 284.960, 269.345], ["M9", 284.960, 270.945], ["M9", 284.960, 272.545], ["M9", 284.960, 274.145], ["M9", 284.960, 275.745], ["M9", 284.960, 277.345], ["M9", 284.960, 278.945]]
