@@ -55,8 +55,11 @@ The sign-off command's own checks are not listed here.
      - the stage stopped with no view written
    * - views read-back
      - a views folder with the FF Liberty under the SS name, a functional SDC
-       that sources the sign-off helper, and one SDC removed (run r12)
-     - 11 faults, among them each of the three
+       that sources the sign-off helper, and one SDC removed (run r12); the
+       first views of the r14 layout, whose constraints gave ``out_valid``
+       5.28 ps less hold slack at FF than the flow's
+     - 11 faults, among them each of the three; the r14 views failed at
+       ``out_valid``
    * - scan flush
      - a chain cut, two chains crossed, a chain shortened by a loop
      - the run failed each time

@@ -2,8 +2,10 @@ r11: IR drop, global-route overflow, hold repair and the scan enable tree
 =========================================================================
 
 These runs took the r09 layout's open items one at a time, each judged at the
-stage that it changes. The layout that came out of them is the one that run
-r13 signs off (commit 717e2e8).
+stage that it changes. The layout that came out of them is that of commit
+717e2e8. Its whole sign-off, run r13, was cut off by a machine stop before a
+verdict; run r14 signs off that layout with one more fix, to the scan enable
+tree.
 
 Static IR drop
 --------------
@@ -123,7 +125,9 @@ into its own deeper buffering. A first try that marked the tree do-not-touch
 was made while scan_en was still timed at the functional clock, and failed
 that timing by 242 ps. With scan_en now given a shift period, a do-not-touch tree
 sized to meet the slew limit is the next step. The arrival is well within the
-5 ns shift period.
+5 ns shift period. Run r14 found why repair had so much to rebuild: the tree
+script took six clock inverters on the net for loads, with about 1,470 flops
+behind them.
 
 What was not run
 ----------------

@@ -139,6 +139,27 @@ before routing, so those columns stay empty until a routed run exists.
      - not measured
      - 106,947 / 120,007
      - not measured
+   * - r13
+     - commit b3c703b, flow of commit 717e2e8
+     - whole sign-off started, cut off by a machine stop after 13 checks, no verdict
+     - +19.3 (flow's extraction)
+     - 0.0
+     - +6.1 (flow's extraction)
+     - 0 edges
+     - 0 router markers
+     - 106,937 / 119,092
+     - not measured
+   * - r14
+     - commit b3c703b, flow of commit ed99663
+     - whole sign-off, SIGNOFF PASS
+     - +32.9 (sign-off)
+     - 0.0
+     - +7.5 (sign-off)
+     - 0 edges at 0.10 (M2 at 0.20)
+     - 0 router markers; DRC clean on the sampled windows
+     - 106,937 / 119,154
+     - 18,951
 
 Each run's record is the document of the same name in this folder ("r01: first
-placement of the full design" and so on).
+placement of the full design" and so on); run r13, which gave no verdict, is
+described in the record of r14.
