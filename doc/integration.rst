@@ -6,14 +6,14 @@ fakeram7_256x256 macros and one fakeram7_2048x39 inside. It runs ``clk`` at
 1.0 GHz and ``axi_clk`` at 500 MHz, and it is fed on its own M9 straps from the
 decoder's bumps. The ports, beats and registers are specified in the Interface
 document and the function in the Loop-filter front end specification. Figures
-below come from the routed layout of run r09 and its views as rebuilt and read
-back in run r12.
+below come from the routed layout of run r14 and its views, which that run
+built, read back and signed off.
 
 Views
 -----
 
-You take every view from the one build that passes sign-off, which is the
-commit named in the README's release section. The views are written to
+You take every view from the one build that passes sign-off, release 1.0,
+which is commit 52d4106 (run r14). The views are written to
 ``build/flow/views/``:
 
 ============  ===================================  ==============================================
@@ -52,7 +52,7 @@ SS and FF, each SDC in a session that cannot source a file, and the GDS in
 KLayout. It fails when a view is missing or does not read, when the model and
 the block differ by more than 2 ps in any port's setup, hold or clock-to-output,
 or when the stand-alone constraints and the flow's own give port slacks more
-than 0.5 ps apart. Run r12 passed with at most 0.88 ps and 0.08 ps.
+than 0.5 ps apart. Run r14 passed with at most 0.88 ps and 0.08 ps.
 
 Note that the model's input setup and hold include the block's own derates (5%
 on cells and nets, 10% on the SRAMs), and its clock-to-output arcs do not. Apply
@@ -69,8 +69,8 @@ Edge     Ports                                         Pins   Layer  Span
 =======  ============================================  =====  =====  ======================
 West     ``rec_*``, ``edge_*``, ``rst_n``,              470    M4     y 88.24 to 203.15
          ``scan_en``, ``scan_in``
-East     ``out_*``, ``scan_out``                        274    M4     y 170.80 to 205.74
-South    ``axi_*`` but ``axi_clk``                      107    M5     x 4.24 to 124.24
+East     ``out_*``, ``scan_out``                        274    M4     y 170.80 to 206.70
+South    ``axi_*`` but ``axi_clk``                      107    M5     x 4.24 to 120.68
 North    ``axi_clk``, ``clk``                           2      M5     x 279.37 and 279.47
 =======  ============================================  =====  =====  ======================
 
@@ -92,23 +92,25 @@ from each clock pin to the register clock pins, without derates:
 =======  =======  ===========  ============  ===========  ==========
 Clock    Corner   Min (ps)     Mean (ps)     Max (ps)     Skew (ps)
 =======  =======  ===========  ============  ===========  ==========
-clk      SS       270.8        296.9         318.9        48.2
-clk      TT       218.3        238.0         257.7        39.4
-clk      FF       191.2        208.2         226.8        35.6
-axi_clk  SS       286.5        293.6         298.3        11.8
-axi_clk  TT       229.0        235.0         239.6        10.6
-axi_clk  FF       198.6        204.3         208.9        10.3
+clk      SS       277.3        303.8         327.5        50.2
+clk      TT       226.2        244.0         263.4        37.2
+clk      FF       199.6        213.8         231.4        31.8
+axi_clk  SS       284.6        298.4         301.6        17.0
+axi_clk  TT       231.6        242.4         245.0        13.4
+axi_clk  FF       204.0        213.4         216.2        12.2
 =======  =======  ===========  ============  ===========  ==========
 
-These come from the clock report of run r09 (``make clock-report`` with
+These come from the clock report of run r14 (``make clock-report`` with
 ``CLOCK_CORNER`` set to each corner, one session a corner, extracted wires).
+The minimum of ``clk`` is at an SRAM clock pin: the macros are clocked 11 to
+27 ps before the mean register at SS.
 
 The block's constraints give both clocks 30 ps of setup and 8 ps of hold
 uncertainty and no skew between their pins. Beyond that, the crossing paths of
-run r09 leave room for ``axi_clk`` to reach its pin at most 20 ps before ``clk``
-(hold from ``axi_clk`` to ``clk``, 20.7 ps at FF) and at most 48 ps after it
-(setup from ``axi_clk`` to ``clk``, 48.4 ps at SS). ``make check-views`` prints
-these slacks.
+run r14 leave room for ``axi_clk`` to reach its pin at most 18 ps before ``clk``
+(hold from ``axi_clk`` to ``clk``, 18.3 ps at FF) and at most 57 ps after it
+(hold from ``clk`` to ``axi_clk``, 57.5 ps at FF; setup from ``axi_clk`` to
+``clk`` leaves 88.4 ps at SS). ``make check-views`` prints these slacks.
 
 Port budgets
 ------------
@@ -141,11 +143,12 @@ number is derived from that register's arrival at the file's corner:
   takes off the late arrival less that shared path.
 
 The shared path is the pessimism that the timer takes back on an output check
-against a reference register. It is measured on each output's worst path and
-stated beside each line, and ports whose launching registers share a different
-length get a line of their own. At SS the arrivals are 260.1 ps early and
-300.8 ps late for ``clk``, and the shared path is 14.0 ps. Every port slack
-under these files equals the flow's own to within 0.08 ps (run r12).
+against a reference register. It is measured for each output as its slack
+with that credit less its slack without it, stated beside each line, and
+ports whose credits differ get a line of their own. At SS the arrivals are
+266.0 ps early and 308.3 ps late for ``clk``, and the shared path is 14.4 ps
+for most outputs. Every port slack under these files equals the flow's own to
+within 0.08 ps (run r14).
 
 Resets
 ------
@@ -191,10 +194,21 @@ Pad                 16 um, with one or two M9 straps of its rail under it
 ==================  ===========================================================
 
 The specification's limit is a static drop of 3% in total for the block and
-the top. The block's and the top's drop figures are those of the sign-off run
-of the release build. This plan replaces the checkerboard of run r09, which
-left a VSS drop of 3.95% at the north edge above the channel of L4 and L5,
-92 um from the nearest VSS feed.
+the top. With ideal bumps at these places, the block's own worst drop in run
+r14 is:
+
+====  ==================  =============================  =======================
+Rail  Block's drop        Place                          Left for the top of 3%
+====  ==================  =============================  =======================
+VDD   1.22%, 8.5 mV       (160.9, 85.6), L2's clock      1.78%, 12.5 mV
+                          buffer
+VSS   1.08%, 7.6 mV       (249.3, 220.9), beside L1's    1.92%, 13.4 mV
+                          east edge
+====  ==================  =============================  =======================
+
+The drop rests on the SRAMs' stated power, which is an estimate. This plan
+replaces the checkerboard of run r09, which left a VSS drop of 3.95% at the
+north edge above the channel of L4 and L5, 92 um from the nearest VSS feed.
 
 Scan
 ----
@@ -204,12 +218,12 @@ The block has full scan in 16 chains, and a chain never mixes clocks:
 =======  ===========  =====  ============================  ============================
 Chain    Clock        Flops  ``scan_in`` pin (west, y)     ``scan_out`` pin (east, y)
 =======  ===========  =====  ============================  ============================
-0 - 14   ``clk``      1,404  201.71 to 203.05 um, in       191.24 to 192.58 um, in
+0 - 14   ``clk``      1,404  201.71 to 203.05 um, in       191.34 to 192.68 um, in
                       each   index order                   index order
-15       ``axi_clk``  864    203.15 um                     192.68 um
+15       ``axi_clk``  864    203.15 um                     192.78 um
 =======  ===========  =====  ============================  ============================
 
-The lengths are those of the placement log of run r09. Every scan flop has only
+The lengths are those of the placement log of run r14. Every scan flop has only
 an inverted output, so a chain inverts once at each flop, and with these even
 lengths a pattern leaves a chain as it entered. ``scan_en`` drives every scan
 flop and every clock gate's test enable.
@@ -222,10 +236,10 @@ arrival. The AXI ports, ``scan_in[15]`` and ``scan_out[15]`` count against
 Power
 -----
 
-The block takes 119.3 mW in the sustained workload of the bench, from the
-workload's own activity (r09 sign-off power check): 67.8 mW in the macros,
-22.8 mW in combinational cells, 19.1 mW in registers, 9.6 mW in the clock tree,
-and 1.5 mW of it leakage.
+The block takes 118.6 mW in the sustained workload of the bench, from the
+workload's own activity (power check of the r14 release run, at TT): 67.8 mW in
+the macros, 22.5 mW in combinational cells, 19.1 mW in registers, 9.2 mW in
+the clock tree, and 1.5 mW of it leakage.
 
 SRAM views
 ----------
@@ -241,15 +255,15 @@ Open items
 =====================================  ==========================================================
 Item                                   Figure
 =====================================  ==========================================================
-Sign-off                               not passed on run r09: VSS drop 3.95% against 3%; the
-                                       power feed plan above is being built
 SRAM layout                            the GDS holds empty SRAM cells; merge their layouts
                                        at the top
-``scan_in`` and ``scan_out`` heights   chain *n* starts about 10.5 um higher on the west edge
+``scan_in`` and ``scan_out`` heights   chain *n* starts about 10.4 um higher on the west edge
                                        than it ends on the east edge, against the
                                        specification's same height
 Model derates                          input checks include the block's derates, clock-to-output
                                        arcs do not
 OpenROAD and the layout tool           port slacks up to 15.4 ps apart under the same view SDC;
                                        the read-back compares within the layout tool only
+``scan_en`` tree                       9 cells from the port to the deepest scan flop; arrival
+                                       3,021.2 ps in shift mode at SS, 2,119.5 ps of slack
 =====================================  ==========================================================
