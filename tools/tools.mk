@@ -10,7 +10,12 @@ synthesize = FLOW_SETTINGS=flow/settings.tcl TOP=$(TOP) SYNTH_DIR=$(1) THREADS=$
 
 # Run one layout stage: $(call layout,script,input,folder)
 layout = TOP=$(TOP) STAGE_INPUT=$(2) STAGE_DIR=$(3) SDC_FILE=$(FUNC_SDC) WIRING_CHECK=tools/wiring_check.tcl \
+	LAYOUT_OPTIONS=tools/layout_options.tcl \
 	$(LAYOUT_TOOL) -threads $(THREADS) -exit $(1)
+
+# Report a stage's database in another mode: $(call layout_mode,script,input,folder,constraints,mode,tag)
+layout_mode = TOP=$(TOP) STAGE_INPUT=$(2) STAGE_DIR=$(3) SDC_FILE=$(4) LAYOUT_MODE=$(5) REPORT_TAG=$(6) \
+	LAYOUT_OPTIONS=tools/layout_options.tcl $(LAYOUT_TOOL) -threads $(THREADS) -exit $(1)
 
 # Run a check script on a stage's database: $(call layout_check,script,database)
 layout_check = TOP=$(TOP) CHECK_INPUT=$(2) BUILD=$(BUILD) $(LAYOUT_TOOL) -exit $(1)
