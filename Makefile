@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 include tools/tools.mk
 -include tools/sim.mk
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/save.tcl $(FUNC_SDC)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/save.tcl tools/layout_options.tcl $(FUNC_SDC)
 INPUTS_synth = $(SYNTH_RTL) tools/synth.tcl flow/settings.tcl $(FUNC_SDC)
 INPUTS_floorplan = $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(FLOW_COMMON)
 INPUTS_pdn = $(BUILD)/floorplan/$(TOP).odb flow/pdn.tcl $(FLOW_COMMON)
@@ -123,18 +123,21 @@ ci: model-test signoff-function bench place check-floorplan equivalence early xc
 # Clock tree, routing and final layout
 INPUTS_cts = $(BUILD)/place/$(TOP).odb flow/cts.tcl flow/restitch.tcl flow/hold_classes.tcl $(FLOW_COMMON)
 INPUTS_route = $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/hold_classes.tcl $(FLOW_COMMON)
-INPUTS_final = $(BUILD)/route/$(TOP).odb flow/final.tcl scripts/stream_gds.py $(FLOW_COMMON)
+INPUTS_eco = $(BUILD)/route/$(TOP).odb flow/eco.tcl flow/hold_classes.tcl flow/mode_report.tcl $(SHIFT_SDC) $(FLOW_COMMON)
+INPUTS_final = $(BUILD)/eco/$(TOP).odb flow/final.tcl scripts/stream_gds.py $(FLOW_COMMON)
 KLAYOUT ?= klayout
 
-.PHONY: cts route final clock-report
+.PHONY: cts route eco final clock-report
 
 cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
+eco: $(BUILD)/eco/$(TOP).odb
 final: $(BUILD)/final/$(TOP).gds
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).odb
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(TOP).odb
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).odb
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(TOP).odb
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 	@set -o pipefail; $(call layout,flow/cts.tcl,$(BUILD)/place/$(TOP).odb,$(@D)) 2>&1 | tee $(@D)/log.txt
@@ -142,12 +145,36 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	@set -o pipefail; $(call layout,flow/route.tcl,$(BUILD)/cts/$(TOP).odb,$(@D)) 2>&1 | tee $(@D)/log.txt
 
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
+	@set -o pipefail; $(call layout,flow/eco.tcl,$(BUILD)/route/$(TOP).odb,$(@D)) 2>&1 | tee $(@D)/log.txt
+	@set -o pipefail; $(call layout_mode,flow/mode_report.tcl,$(BUILD)/route/$(TOP).odb,$(@D),$(SHIFT_SDC),shift,routed) \
+		2>&1 | tee $(@D)/shift_routed.log || { rm -f $@; exit 1; }
+	@set -o pipefail; $(call layout_mode,flow/mode_report.tcl,$@,$(@D),$(SHIFT_SDC),shift,eco) \
+		2>&1 | tee $(@D)/shift_eco.log || { rm -f $@; exit 1; }
+
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
-	@set -o pipefail; $(call layout,flow/final.tcl,$(BUILD)/route/$(TOP).odb,$(@D)) 2>&1 | tee $(@D)/log.txt
+	@set -o pipefail; $(call layout,flow/final.tcl,$(BUILD)/eco/$(TOP).odb,$(@D)) 2>&1 | tee $(@D)/log.txt
 
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb scripts/stream_gds.py
 	@set -o pipefail; $(KLAYOUT) -zz -rd files=$(@D)/stream.txt -rd def_file=$(@D)/$(TOP).def -rd top=$(TOP) \
 		-rd gds_file=$@ -r scripts/stream_gds.py 2>&1 | tee $(@D)/stream.log
+
+# The ECO stage on a copy of the routed layout with planted hold and setup faults
+ECO_FAULT_DIR ?= $(BUILD)/eco-fault
+
+.PHONY: eco-fault
+eco-fault: $(BUILD)/eco/$(TOP).odb
+	@rm -rf $(ECO_FAULT_DIR)
+	@mkdir -p $(ECO_FAULT_DIR)/idle $(ECO_FAULT_DIR)/planted $(ECO_FAULT_DIR)/eco
+	@set -o pipefail; $(call layout,flow/eco.tcl,$<,$(ECO_FAULT_DIR)/idle) 2>&1 | tee $(ECO_FAULT_DIR)/idle/log.txt
+	@grep -q "nothing violates" $(ECO_FAULT_DIR)/idle/eco_report.txt \
+		|| { echo "eco-fault: the ECO stage changed a layout that needed nothing"; exit 1; }
+	@set -o pipefail; $(call layout,scripts/eco_fault.tcl,$<,$(ECO_FAULT_DIR)/planted) 2>&1 | tee $(ECO_FAULT_DIR)/planted/log.txt
+	@set -o pipefail; $(call layout,flow/eco.tcl,$(ECO_FAULT_DIR)/planted/$(TOP).odb,$(ECO_FAULT_DIR)/eco) 2>&1 \
+		| tee $(ECO_FAULT_DIR)/eco/log.txt
+	@set -o pipefail; PLANTED=$(ECO_FAULT_DIR)/planted/planted.txt \
+		$(call layout,scripts/eco_fault_check.tcl,$(ECO_FAULT_DIR)/eco/$(TOP).odb,$(ECO_FAULT_DIR)/check) 2>&1 \
+		| tee $(ECO_FAULT_DIR)/check.log
 
 # Hand-off views, one layout session a corner
 VIEW_CORNERS := ss tt ff
@@ -209,7 +236,7 @@ picture: $(BUILD)/final/$(TOP).def
 
 # Insertion delay and skew of both clocks, from the routed database if there is one
 # CLOCK_CORNER=TT or FF on the command line reports that corner instead of SS.
-CLOCK_DATABASE ?= $(firstword $(wildcard $(BUILD)/route/$(TOP).odb) $(BUILD)/cts/$(TOP).odb)
+CLOCK_DATABASE ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).odb $(BUILD)/eco/$(TOP).odb $(BUILD)/route/$(TOP).odb) $(BUILD)/cts/$(TOP).odb)
 
 clock-report:
 	@$(call layout_check,scripts/clock_report.tcl,$(CLOCK_DATABASE))

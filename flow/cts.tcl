@@ -221,14 +221,11 @@ report_clock_skew
 source [file dirname [info script]]/restitch.tcl
 estimate_parasitics -placement
 
-# Repair setup and hold at both corners
+# Repair setup at both corners and count the hold misses left to the ECO stage
 set setup_margin_cts 0
-set hold_margin_cts 5
 repair_design
 repair_timing -setup -setup_margin $setup_margin_cts
-report_hold_endpoints $stage_dir/hold_endpoints.txt $hold_margin_cts
-repair_timing -hold -hold_margin $hold_margin_cts
-report_hold_buffers $stage_dir/hold_buffers.txt
+report_hold_endpoints $stage_dir/hold_endpoints.txt 0
 detailed_placement
 check_placement
 

@@ -54,13 +54,13 @@ if {$overflow > $overflow_edges_max || $excess_max > $overflow_excess_max || $wn
   error "route: global route not fit for detailed routing, see $stage_dir/congestion.rpt and global_paths.txt"
 }
 
-# Repair on the global routes and route the changes again
-set hold_margin_route 5
+# Repair setup on the global routes and route the changes again
+# Hold is left to the ECO stage, which repairs it on extracted wires. Repaired here on global-route
+# estimates with a 5 ps margin, it took 3,067 buffers for 126 endpoints, and the extracted
+# layout then read +7.6 ps (run r14).
 repair_design
 repair_timing -setup
-report_hold_endpoints $stage_dir/hold_endpoints.txt $hold_margin_route
-repair_timing -hold -hold_margin $hold_margin_route
-report_hold_buffers $stage_dir/hold_buffers.txt
+report_hold_endpoints $stage_dir/hold_endpoints.txt 0
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -55,6 +55,11 @@ set corners {slow fast}
 set corner_kit {slow SS fast FF}
 set dont_use_layout $dont_use_common
 
+# Delay cells for hold repair
+# The bar on weak cells also takes the HB delay cells, so hold repair padded with BUFx4 and
+# needed 5,276 cells (run r14). The ECO stage frees them for its hold repair alone.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # Floorplan
 set core_margin 2.16
 set core_width 289.17

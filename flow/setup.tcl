@@ -1,6 +1,7 @@
 # Design setup
 
 source [file dirname [info script]]/settings.tcl
+source $::env(LAYOUT_OPTIONS)
 set top $::env(TOP)
 set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir
@@ -43,6 +44,9 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
       }
     }
     foreach pattern $patterns {
+      if {$pattern eq $::top} {
+        continue
+      }
       if {![llength [sdc_COMMAND {*}$options $pattern]]} {
         error "COMMAND: $pattern matches nothing"
       }
@@ -65,7 +69,10 @@ set_dont_use $dont_use_layout
 # scan_en constant by case analysis, so no signed-off path starts there, and the clock report
 # times it against the shift clock. Timed in one functional cycle, repair rebuilt its tree
 # into buffers and inverters 18 levels deep, and hold repair padded it (run r11).
-unset_case_analysis [get_ports scan_en]
-set shift_cycles 5
-set_multicycle_path -setup $shift_cycles -from [get_ports scan_en]
-set_multicycle_path -hold -end [expr {$shift_cycles - 1}] -from [get_ports scan_en]
+# A report in shift mode keeps the mode's own constraints.
+if {![info exists ::env(LAYOUT_MODE)] || $::env(LAYOUT_MODE) eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+  set shift_cycles 5
+  set_multicycle_path -setup $shift_cycles -from [get_ports scan_en]
+  set_multicycle_path -hold -end [expr {$shift_cycles - 1}] -from [get_ports scan_en]
+}

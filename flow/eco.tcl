@@ -1,0 +1,508 @@
+# Engineering change on the routed layout
+
+set clock_tree_built 1
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/hold_classes.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Margins on extracted wires
+# The route stage's extracted hold slack read +7.6 ps where the sign-off read +7.5 ps (run r14),
+# so the flow's extraction is within 0.1 ps of the sign-off's. Repair aims at 2 ps, and another
+# round follows while any end is under 1 ps, ten times that offset. The setup margin is the
+# specification's +15 ps at sign-off, which reads higher than the flow (+32.9 against +17.2 ps
+# in run r14).
+set hold_margin_eco 2.0
+set hold_floor_eco 1.0
+set setup_margin_eco 15.0
+set rounds_max 3
+
+# Removing a buffer took up to 5 ps more from an end than its delay by the timer, since the nets
+# it joins are estimated until routed, so spare buffers go only while 3 ps more stays in hand.
+set recover_allowance 3.0
+
+# Sizing down starts from cells with 150 ps of setup slack and keeps 60 ps at their outputs.
+# From 80 ps with 25 kept, 7,745 cells were resized, and once their nets were routed again
+# setup read -63.4 ps where the timer had foretold at least +25 ps.
+set downsize_slack 150.0
+set downsize_margin 60.0
+set downsize_slew 80.0
+set clock_repeater BUFx12f_ASAP7_75t_SL
+
+# Report the worst slacks and the limit violations at each corner
+proc eco_timing {tag} {
+  global corner_kit report hold_floor_eco setup_margin_eco
+  set counts [dict create]
+  foreach corner [dict keys $corner_kit] {
+    set setup_ends [llength [find_timing_paths -path_delay max -corner $corner -slack_max $setup_margin_eco \
+      -group_path_count 1000000 -endpoint_path_count 1]]
+    set hold_ends [llength [find_timing_paths -path_delay min -corner $corner -slack_max $hold_floor_eco \
+      -group_path_count 1000000 -endpoint_path_count 1]]
+    set setup [sta::worst_slack -max -corner $corner]
+    set hold [sta::worst_slack -min -corner $corner]
+    set line [format "eco: %-7s %-5s setup %7.1f ps (%d ends below %.0f), hold %6.1f ps (%d ends below %.0f)" \
+      $tag $corner $setup $setup_ends $setup_margin_eco $hold $hold_ends $hold_floor_eco]
+    puts $line
+    puts $report $line
+    dict set counts $corner [list $setup $setup_ends $hold $hold_ends]
+  }
+  set limits [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+  set line [format "eco: %-7s limits: %d slew, %d capacitance, %d fanout violations" $tag {*}$limits]
+  puts $line
+  puts $report $line
+  dict set counts limits $limits
+  return $counts
+}
+
+# Return true when any setup, hold or limit check fails
+proc eco_violates {counts} {
+  global corner_kit
+  foreach corner [dict keys $corner_kit] {
+    lassign [dict get $counts $corner] setup setup_ends hold hold_ends
+    if {$setup_ends || $hold_ends} {
+      return 1
+    }
+  }
+  expr {[tcl::mathop::+ {*}[dict get $counts limits]] > 0}
+}
+
+# Record each cell's master and place, and each net's pins
+proc eco_snapshot {} {
+  set cells [dict create]
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  list $cells $nets
+}
+
+# Route again the nets whose pins changed or whose cells moved or changed master
+proc eco_route {before} {
+  global stage_dir report
+  lassign $before cells_before nets_before
+  lassign [eco_snapshot] cells_after nets_after
+  set added {}
+  set resized {}
+  set moved {}
+  dict for {name cell} $cells_after {
+    if {![dict exists $cells_before $name]} {
+      lappend added $name
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $cell 0]} {
+      lappend resized $name
+    } elseif {[dict get $cells_before $name] ne $cell} {
+      lappend moved $name
+    }
+  }
+  set removed [llength [lmap name [dict keys $cells_before] {
+    if {[dict exists $cells_after $name]} continue
+    set name
+  }]]
+  set touched [dict create]
+  foreach name [concat $added $resized $moved] {
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  set rerouted 0
+  foreach name [dict keys $touched] {
+    set net [[ord::get_db_block] findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  set line [format "eco: %d cells added, %d resized, %d moved, %d removed, %d nets routed again" \
+    [llength $added] [llength $resized] [llength $moved] $removed $rerouted]
+  puts $line
+  puts $report $line
+  global_route -end_incremental
+  detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+  list [llength $added] [llength $resized] [llength $moved] $removed $rerouted
+}
+
+# Keep every cell where it stands except those that a round added or changed
+proc eco_place {before} {
+  lassign $before cells_before
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# Return the chains of hold buffers, each from the one next to its driver
+proc hold_chains {} {
+  set chains {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match hold* [[$driver getInst] getName]]} {
+      continue
+    }
+    set chain [list $inst]
+    while {1} {
+      set net [[[lindex $chain end] findITerm Y] getNet]
+      set loads [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+      }]
+      if {[llength $loads] != 1 || [llength [$net getBTerms]] ||
+          ![string match hold* [[[lindex $loads 0] getInst] getName]]} {
+        break
+      }
+      lappend chain [[lindex $loads 0] getInst]
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+# Pick the hold buffers that extracted timing shows to be spare
+# A chain gives up buffers from its load end while the hold slack through it, less their delay
+# at each corner, stays above the margin, and the driver ahead of it keeps its setup margin.
+proc spare_hold_buffers {} {
+  global corner_kit hold_margin_eco setup_margin_eco recover_allowance
+  set spare {}
+  foreach chain [hold_chains] {
+    set first [get_pins [[lindex $chain 0] getName]/A]
+    set last [get_pins [[lindex $chain end] getName]/Y]
+    if {[get_property $first slack_max] < $setup_margin_eco} {
+      continue
+    }
+    set keep 0
+    foreach corner [dict keys $corner_kit] {
+      set path [lindex [find_timing_paths -path_delay min -through $last -corner $corner] 0]
+      if {$path eq ""} {
+        set keep [llength $chain]
+        break
+      }
+      set start_arrival ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_full_name $pin] eq [get_full_name $first]} {
+          set start_arrival [get_property $point arrival]
+        }
+        if {[get_full_name $pin] eq [get_full_name $last]} {
+          set end_arrival [get_property $point arrival]
+        }
+      }
+      if {$start_arrival eq ""} {
+        set keep [llength $chain]
+        break
+      }
+      set each [expr {($end_arrival - $start_arrival) / [llength $chain]}]
+      set room [expr {[get_property $path slack] - $hold_margin_eco - $recover_allowance}]
+      set removable [expr {$each > 0 ? int(floor($room / $each)) : 0}]
+      set keep [expr {max($keep, [llength $chain] - max(0, $removable))}]
+    }
+    if {$keep < [llength $chain]} {
+      lappend spare {*}[lrange $chain $keep end]
+    }
+  }
+  return $spare
+}
+
+# Count the hold buffers by class
+proc eco_hold_classes {tag} {
+  global stage_dir report
+  report_hold_buffers $stage_dir/hold_buffers_$tag.txt
+  set file [open $stage_dir/hold_buffers_$tag.txt]
+  puts $report "eco: hold buffers $tag: [join [lrange [split [string trim [read $file]] \n] 1 end] {, }]"
+  close $file
+}
+
+# Put a repeater halfway along each clock net that breaks the slew limit at a load
+# repair_design leaves clock nets alone. The SRAM clock buffers are fed from tree nets up to
+# 250 um away, whose far end reached 185 ps on extracted wires.
+proc repair_clock_slews {} {
+  global stage_dir
+  report_check_types -max_slew -violators > $stage_dir/slews.txt
+  set file [open $stage_dir/slews.txt]
+  set loads {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend loads $name
+    }
+  }
+  close $file
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set repeaters 0
+  foreach name [lsort -unique $loads] {
+    set load [[ord::get_db_block] findITerm $name]
+    if {$load eq "NULL" || ![$load isInputSignal] || [[$load getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [[$load getNet] getFirstOutput]
+    lassign [$load getAvgXY] found load_x load_y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set location [list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]]
+    set repeater [insert_buffer -buffer_cell $::clock_repeater -load_pins [get_pins $name] -location $location \
+      -buffer_name clock_repeater -net_name clock_repeater]
+    [[[[ord::get_db_block] findInst [get_full_name $repeater]] findITerm Y] getNet] setSigType CLOCK
+    puts [format "eco: repeater at %.1f %.1f um before %s" {*}$location $name]
+    incr repeaters
+  }
+  return $repeaters
+}
+
+# Return the worst setup slack at a cell's outputs
+proc output_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {[string is double -strict $slack]} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# Return the largest slew at a cell's outputs
+proc output_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# Give cells with setup slack to spare the next smaller drive of their function and threshold
+# A smaller cell fits where the larger one stood, so none moves. Cells whose outputs then fall
+# under the margin or pass the slew bound go back, until none does. Clock, hold and sequential cells keep their size.
+proc size_down {} {
+  global dont_use_layout downsize_slack downsize_margin downsize_slew
+  set pattern {^([A-Za-z0-9]+?)x([0-9]+)f?_ASAP7_75t_(R|L|SL)$}
+  set sizes [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {![regexp $pattern $name -> base size vt]} {
+        continue
+      }
+      set barred 0
+      foreach dont_use $dont_use_layout {
+        if {[string match $dont_use $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        dict lappend sizes $base/$vt [list $size $master]
+      }
+    }
+  }
+  set changes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch] ||
+        [string match hold* [$inst getName]] || ![regexp $pattern [$master getName] -> base size vt] ||
+        ![dict exists $sizes $base/$vt]} {
+      continue
+    }
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+    if {$clocked || [output_slack $inst] < $downsize_slack} {
+      continue
+    }
+    set smaller ""
+    set smaller_size 0
+    foreach candidate [dict get $sizes $base/$vt] {
+      lassign $candidate candidate_size candidate_master
+      if {$candidate_size < $size && $candidate_size > $smaller_size &&
+          [$candidate_master getWidth] <= [$master getWidth]} {
+        set smaller $candidate_master
+        set smaller_size $candidate_size
+      }
+    }
+    if {$smaller ne ""} {
+      lappend changes [list $inst [$master getName] [$smaller getName]]
+    }
+  }
+  foreach change $changes {
+    lassign $change inst larger smaller
+    replace_cell [get_cells [$inst getName]] [get_lib_cells $smaller]
+  }
+  set reverted_total 0
+  while {1} {
+    set kept {}
+    set reverted 0
+    foreach change $changes {
+      lassign $change inst larger smaller
+      if {[output_slack $inst] < $downsize_margin || [output_slew $inst] > $downsize_slew} {
+        replace_cell [get_cells [$inst getName]] [get_lib_cells $larger]
+        incr reverted
+      } else {
+        lappend kept $change
+      }
+    }
+    set changes $kept
+    incr reverted_total $reverted
+    if {!$reverted} {
+      break
+    }
+  }
+  return [list [llength $changes] $reverted_total]
+}
+
+# Repair hold with the delay cells freed
+proc repair_hold {} {
+  global hold_cells hold_margin_eco setup_margin_eco hold_repair_options
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $hold_margin_eco -setup_margin $setup_margin_eco {*}$hold_repair_options
+  set_dont_use [get_lib_cells $hold_cells]
+}
+
+# Run one round of changes: remove the given cells, size down or repair if asked, place, route,
+# extract
+proc eco_round {tag spare repair {downsize 0}} {
+  global extraction_rules setup_margin_eco eco_rounds
+  if {[incr eco_rounds] == 1} {
+    remove_fillers
+  }
+  set before [eco_snapshot]
+  global_route -start_incremental
+  if {[llength $spare]} {
+    remove_buffers {*}[lmap inst $spare {$inst getName}]
+  }
+  if {$downsize} {
+    set line [format "eco: %d cells sized down, %d of them taken back" {*}[size_down]]
+    puts $line
+    puts $::report $line
+  }
+  if {$repair} {
+    repair_clock_slews
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin_eco
+    repair_hold
+  }
+  eco_place $before
+  eco_route $before
+  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  eco_timing $tag
+}
+
+set report [open $stage_dir/eco_report.txt w]
+
+# Time the routed layout on extracted wires
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+set counts [eco_timing routed]
+report_checks -path_delay max -format full -fields {cap slew fanout net} -digits 1 > $stage_dir/paths_routed.txt
+report_checks -path_delay min -format full -fields {cap slew fanout net} -digits 1 >> $stage_dir/paths_routed.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits_routed.txt
+eco_hold_classes routed
+set area_before [sta::format_area [rsz::design_area] 1]
+set eco_rounds 0
+
+# Repair what violates
+set round 0
+while {[eco_violates $counts] && $round < $rounds_max} {
+  incr round
+  set counts [eco_round repair$round {} 1]
+}
+
+# Take out the hold buffers that the extracted wires show to be spare, size down cells with
+# setup slack to spare, and repair again
+# This is done once for a routed layout, and the database keeps a mark of it, so that a later ECO
+# on it repairs only what violates.
+if {[odb::dbBoolProperty_find $block eco_recovered] eq "NULL"} {
+  set spare [spare_hold_buffers]
+  set line [format "eco: %d hold buffers are spare on extracted wires" [llength $spare]]
+  puts $line
+  puts $report $line
+  set counts [eco_round recover $spare 0 1]
+  odb::dbBoolProperty_create $block eco_recovered 1
+  set round 0
+  while {[eco_violates $counts] && $round < $rounds_max} {
+    incr round
+    set counts [eco_round again$round {} 1]
+  }
+}
+
+# Say so when the routed layout needed nothing
+if {!$eco_rounds} {
+  puts $report "eco: nothing violates and no hold buffer is spare, so the routed layout is kept as it is"
+  puts "eco: nothing violates and no hold buffer is spare, so the routed layout is kept as it is"
+}
+
+# Fill the rows and count what the router left
+set markers 0
+if {$eco_rounds} {
+  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  check_placement
+  set file [open $stage_dir/drc.rpt]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $file
+}
+
+# Report and stop on anything left
+eco_hold_classes eco
+report_checks -path_delay max -format full -fields {cap slew fanout net} -digits 1 > $stage_dir/paths_eco.txt
+report_checks -path_delay min -format full -fields {cap slew fanout net} -digits 1 >> $stage_dir/paths_eco.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits_eco.txt
+set line [format "eco: cell area %s um2 before, %s um2 after, %d router markers" \
+  $area_before [sta::format_area [rsz::design_area] 1] $markers]
+puts $line
+puts $report $line
+close $report
+set figures [open $stage_dir/figures.txt w]
+puts $figures "router_markers $markers"
+puts $figures "wns [sta::worst_slack -max]"
+puts $figures "tns [sta::total_negative_slack -max]"
+puts $figures "worst_hold [sta::worst_slack -min]"
+close $figures
+if {[eco_violates $counts]} {
+  error "eco: violations remain after $rounds_max rounds, see $stage_dir/eco_report.txt"
+}
+if {$markers} {
+  error "eco: $markers router markers, see $stage_dir/drc.rpt"
+}
+source [file dirname [info script]]/save.tcl
