@@ -34,6 +34,15 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Design rules
+# Data slews stay within the range that the cell tables are characterized for (5 to 320 ps).
+# The trees are built to 60 ps at their sinks; on extracted wires at SS the sinks reach 51 ps
+# and the trunks and macro clock feeds 115 ps (run r14), so the clock network is held to 120 ps.
+# Synthesis and repair leave at most 64 loads on a net, as the tree builder does on a leaf.
+set_max_transition 320 [current_design]
+set_max_transition -clock_path 120 [all_clocks]
+set_max_fanout 64 [current_design]
+
 # Tester budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]

@@ -169,7 +169,7 @@ proc port_delays {source_file} {
   set child [interp create]
   foreach command {create_clock set_clock_uncertainty set_propagated_clock all_clocks get_clocks
                    set_case_analysis set_timing_derate set_driving_cell set_load all_inputs
-                   all_outputs get_lib_cells source} {
+                   all_outputs get_lib_cells source set_max_transition set_max_fanout current_design} {
     interp alias $child $command {} ignore_command
   }
   interp alias $child get_ports {} port_names
