@@ -167,12 +167,21 @@ set south_low [expr {$core_lx + $macro_halo}]
 set south_high [expr {[lindex [dict get $macro_box [lindex $south_roles 0]] 0] - $macro_halo}]
 set east_low [expr {$store_uy + $macro_halo}]
 set clock_low [expr {$core_ux - $clock_pin_span}]
-set_io_pin_constraint -pin_names [ports_matching $pins_west] -region "left:$west_low-$west_high"
-set_io_pin_constraint -pin_names [ports_matching $pins_east] -region "right:$east_low-[expr {$core_uy - $clock_pin_span}]"
+set scan_inputs [lmap chain $scan_chains {string cat scan_in\[$chain\]}]
+set scan_outputs [lmap chain $scan_chains {string cat scan_out\[$chain\]}]
+set west_ports [lmap name [ports_matching $pins_west] {if {$name in $scan_inputs} continue; set name}]
+set east_ports [lmap name [ports_matching $pins_east] {if {$name in $scan_outputs} continue; set name}]
+set_io_pin_constraint -pin_names $west_ports -region "left:$west_low-$west_high"
+set_io_pin_constraint -pin_names $east_ports -region "right:$east_low-[expr {$core_uy - $clock_pin_span}]"
 set_io_pin_constraint -pin_names [ports_matching $pins_south] -region "bottom:$south_low-$south_high"
 set_io_pin_constraint -pin_names [ports_matching $pins_clock] -region "top:$clock_low-$core_ux"
-set_io_pin_constraint -pin_names [lmap chain $scan_chains {string cat scan_in\[$chain\]}] -group -order
-set_io_pin_constraint -pin_names [lmap chain $scan_chains {string cat scan_out\[$chain\]}] -group -order
+
+# Put each chain's scan_in and scan_out at one height, where the west and east pin edges overlap
+set scan_low [expr {max($west_low, $east_low)}]
+set scan_high [expr {min($west_high, $core_uy - $clock_pin_span)}]
+set_io_pin_constraint -pin_names $scan_inputs -region "left:$scan_low-$scan_high"
+set_io_pin_constraint -pin_names $scan_inputs -group -order
+set_io_pin_constraint -mirrored_pins [concat {*}[lmap input $scan_inputs output $scan_outputs {list $input $output}]]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 # Record the starting utilization of cells and macros, taps left out

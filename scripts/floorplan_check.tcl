@@ -210,6 +210,25 @@ foreach bterm [$block getBTerms] {
 }
 verdict "pin sides" $faults
 
+# Scan pins: each chain's scan_in and scan_out at one height
+set faults {}
+foreach chain $scan_chains {
+  set heights {}
+  foreach name [list scan_in\[$chain\] scan_out\[$chain\]] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+      lappend faults "$name has no pin"
+      continue
+    }
+    lassign [microns [[lindex [$bterm getBPins] 0] getBBox]] lx ly ux uy
+    lappend heights [expr {($ly + $uy) / 2.0}]
+  }
+  if {[llength $heights] == 2 && abs([lindex $heights 0] - [lindex $heights 1]) > 0.001} {
+    lappend faults [format "chain %d: scan_in at y %.3f, scan_out at y %.3f" $chain {*}$heights]
+  }
+}
+verdict "scan pin heights" $faults
+
 # Return the clock port that reaches a pin, through clock gates and buffers
 proc clock_source {iterm} {
   for {set depth 0} {$depth < 64} {incr depth} {
