@@ -21,3 +21,6 @@ equivalence = TOP=$(TOP) THREADS=$(THREADS) SYNTH_RTL="$(SYNTH_RTL)" FLOW_SETTIN
 
 # Read the hand-off views back in one session: $(call view_check,script)
 view_check = TOP=$(TOP) BUILD=$(BUILD) $(LAYOUT_TOOL) -threads $(THREADS) -exit $(1)
+
+# Timer settings under which the layout tool times each input of a gate on its own
+LAYOUT_SINGLE_INPUTS := tools/single_inputs.tcl
