@@ -195,6 +195,35 @@ check-views:
 	cat $(CHECK_VIEWS_DIR)/summary.txt; \
 	exit $$status
 
+# Time the views under their functional constraints in the layout tool and in OpenROAD, port by port
+# The layout tool runs twice, the second time with each input of a gate timed on its own as OpenROAD
+# times it. Probes such as PORT_PROBES="no_crpr no_load" take one effect out of every session.
+PORT_SLACKS_DIR ?= $(BUILD)/port-slacks
+PORT_SLACK_CORNERS ?= ss ff
+OPENROAD ?= openroad
+port_slacks = VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(1) PORT_SLACKS=$(PORT_SLACKS_DIR)/$(2)_$(1).txt \
+	PORT_PROBES="$(PORT_PROBES)" TIMER_SETTINGS=$(3)
+
+.PHONY: port-slacks
+port-slacks:
+	@mkdir -p $(PORT_SLACKS_DIR)
+	@set -e; for corner in $(PORT_SLACK_CORNERS); do \
+		echo "port-slacks: $$corner in the layout tool"; \
+		$(call port_slacks,$$corner,layout,) $(call view_check,scripts/port_slacks.tcl) \
+			> $(PORT_SLACKS_DIR)/layout_$$corner.log 2>&1; \
+		echo "port-slacks: $$corner in the layout tool, single inputs"; \
+		$(call port_slacks,$$corner,single,$(LAYOUT_SINGLE_INPUTS)) $(call view_check,scripts/port_slacks.tcl) \
+			> $(PORT_SLACKS_DIR)/single_$$corner.log 2>&1; \
+		echo "port-slacks: $$corner in OpenROAD"; \
+		TOP=$(TOP) $(call port_slacks,$$corner,openroad,) $(OPENROAD) -threads $(THREADS) -exit scripts/port_slacks.tcl \
+			> $(PORT_SLACKS_DIR)/openroad_$$corner.log 2>&1; \
+		for timer in layout single; do \
+			$(PYTHON) scripts/compare_port_slacks.py $$timer $(PORT_SLACKS_DIR)/$${timer}_$$corner.txt \
+				openroad $(PORT_SLACKS_DIR)/openroad_$$corner.txt > $(PORT_SLACKS_DIR)/compare_$${timer}_$$corner.txt; \
+			tail -n 1 $(PORT_SLACKS_DIR)/compare_$${timer}_$$corner.txt; \
+		done; \
+	done
+
 # Pictures of the final layout: cells by unit for the README, routed wires for the run record
 UNIT_PICTURE ?= doc/figures/layout.png
 WIRE_PICTURE ?= runs/$(PICTURE_RUN)-layout.png
