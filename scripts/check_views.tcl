@@ -119,7 +119,15 @@ if {$step eq "model"} {
       lappend pin_lines [list pin [$mterm getName] [[$box getTechLayer] getName] $x $y]
     }
   }
-  set lib_pins [lmap pin [get_lib_pins */$top/*] { get_name $pin }]
+  # Compare bits only, because OpenROAD lists each bus of the model as a pin of its own too
+  set lib_pins {}
+  foreach pin [get_lib_pins */$top/*] {
+    set name [get_name $pin]
+    if {$name ni $lef_pins && [lsearch -glob $lef_pins "$name\\\[*"] >= 0} {
+      continue
+    }
+    lappend lib_pins $name
+  }
   set differing 0
   foreach name [concat $lef_pins $lib_pins] {
     if {$name ni $lef_pins || $name ni $lib_pins} {
