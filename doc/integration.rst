@@ -249,6 +249,57 @@ figure that rests on them is an estimate: paths into and out of the macros at
 SS and FF (which carry a 10% derate instead of 5%), the macro power above, and
 the drop figures.
 
+Timing in OpenROAD
+------------------
+
+The layout tool writes the timing models, and the sign-off command times the
+block in OpenROAD. Under the same view SDC, netlist and SPEF the two timers
+differ at the ports through one kind of gate only. Synthesis has tied two
+inputs of one gate to the same net in 15,992 cells, most of them ``AO32`` and
+``OA332`` with ``A2`` and ``A3`` joined. The layout tool times such inputs as
+switching together, and OpenROAD times each input alone, as the Liberty arc is
+written. Through these gates the layout tool's late arrivals are later and its
+early arrivals earlier, so it never gives a port more than 0.23 ps more slack
+than OpenROAD does. The largest differences in the functional mode (run r15):
+
+======  ============  ==================  ===========  =============  ============
+Corner  Check         Port                Layout tool  OpenROAD (ps)  Difference
+                                          (ps)                        (ps)
+======  ============  ==================  ===========  =============  ============
+SS      output hold   ``out_data[1]``     175.0        191.2          16.2
+SS      output setup  ``out_data[209]``   149.2        158.3          9.1
+SS      input setup   ``out_ready``       115.0        120.2          5.2
+FF      output hold   ``out_data[56]``    77.8         86.3           8.5
+FF      output setup  ``out_data[209]``   342.3        348.1          5.7
+FF      input setup   ``out_ready``       305.5        306.2          0.6
+======  ============  ==================  ===========  =============  ============
+
+With the layout tool set to time each input alone, no port differs by more
+than 0.23 ps. Turning off clock reconvergence pessimism removal, the derates or
+the output load, or leaving out the SPEF, does not remove the difference.
+
+The models carry the layout tool's figures, since it writes them from its own
+timing. OpenROAD reads the same figures from the Liberty as the layout tool
+does, because a table model has no gates left to time. Against OpenROAD's own
+timing of the netlist, the SS model's clock-to-output is up to 9.3 ps longer
+(``out_data[209]``) and 17.4 ps shorter (``out_data[1]``), and its input setup
+up to 5.2 ps longer (``out_ready``). No figure of the model is more than
+0.23 ps on the optimistic side, so you can close the top on the models. If you
+time the top flat instead, with this netlist and SPEF in OpenROAD, the block's
+outputs will show up to 17 ps more hold slack and 9 ps more setup slack at SS
+(9 and 6 ps at FF) than the models give.
+
+OpenROAD also gives a port slack to an input that starts no timed path, minus
+its input delay for setup and the input delay itself for hold. These inputs are
+``rec_data[383:372]``, ``edge_data[63]`` and ``axi_wdata[31:30]``, which no
+logic reads, and ``scan_en``, which the functional SDC holds at 0. Neither
+timer finds a path from them, the layout tool gives them no slack, and the
+models have no arc on them. ``out_data[255:242]`` and ``axi_rresp`` are driven
+by tie cells and have no slack in either timer.
+
+``make port-slacks`` repeats the comparison at SS and FF, and writes each
+timer's port slacks and the comparison to ``build/flow/port-slacks/``.
+
 Open items
 ----------
 
@@ -262,8 +313,6 @@ SRAM layout                            the GDS holds empty SRAM cells; merge the
                                        specification's same height
 Model derates                          input checks include the block's derates, clock-to-output
                                        arcs do not
-OpenROAD and the layout tool           port slacks up to 15.4 ps apart under the same view SDC;
-                                       the read-back compares within the layout tool only
 ``scan_en`` tree                       9 cells from the port to the deepest scan flop; arrival
                                        3,021.2 ps in shift mode at SS, 2,119.5 ps of slack
 =====================================  ==========================================================

@@ -159,6 +159,16 @@ before routing, so those columns stay empty until a routed run exists.
      - 0 router markers; DRC clean on the sampled windows
      - 106,937 / 119,154
      - 18,951
+   * - r15
+     - commit f96fad7 (the layout of r14), scripts of commit c7fbccf
+     - views timed in the layout tool and in OpenROAD, port by port
+     - +17.2 (view SDC at SS, layout tool), +26.8 (OpenROAD)
+     - not measured
+     - +7.6 (view SDC at FF, both timers)
+     - not measured
+     - not measured
+     - 106,937 / 119,154
+     - 18,951
 
 Each run's record is the document of the same name in this folder ("r01: first
 placement of the full design" and so on); run r13, which gave no verdict, is
