@@ -18,6 +18,11 @@ set hold_floor_eco 1.0
 set setup_margin_eco 15.0
 set rounds_max 3
 
+# Slews are repaired to 10% under their limits, since the sign-off read a scan input 5% slower
+# than the flow (330.7 against 314.4 ps), behind an input buffer that hold repair had made a
+# delay cell.
+set slew_margin_eco 10
+
 # Removing a buffer took up to 5 ps more from an end than its delay by the timer, since the nets
 # it joins are estimated until routed, so spare buffers go only while 3 ps more stays in hand.
 set recover_allowance 3.0
@@ -400,7 +405,7 @@ proc repair_hold {} {
 # Run one round of changes: remove the given cells, size down or repair if asked, place, route,
 # extract
 proc eco_round {tag spare repair {downsize 0}} {
-  global extraction_rules setup_margin_eco eco_rounds
+  global extraction_rules setup_margin_eco eco_rounds slew_margin_eco
   if {[incr eco_rounds] == 1} {
     remove_fillers
   }
@@ -416,9 +421,10 @@ proc eco_round {tag spare repair {downsize 0}} {
   }
   if {$repair} {
     repair_clock_slews
-    repair_design
+    repair_design -slew_margin $slew_margin_eco
     repair_timing -setup -setup_margin $setup_margin_eco
     repair_hold
+    repair_design -slew_margin $slew_margin_eco
   }
   eco_place $before
   eco_route $before
