@@ -92,6 +92,7 @@ signoff: $(BUILD)/final/$(TOP).gds views
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DATABASE=$(BUILD)/final/$(TOP).odb || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(BUILD)/views/$(TOP).v || status=1; \
+	$(MAKE) --no-print-directory eco-fault || status=1; \
 	exit $$status
 
 # The release run applies the release bars, under which no item may be open, and compares the
