@@ -6,14 +6,15 @@ fakeram7_256x256 macros and one fakeram7_2048x39 inside. It runs ``clk`` at
 1.0 GHz and ``axi_clk`` at 500 MHz, and it is fed on its own M9 straps from the
 decoder's bumps. The ports, beats and registers are specified in the Interface
 document and the function in the Loop-filter front end specification. Figures
-below come from the routed layout of run r14 and its views, which that run
-built, read back and signed off.
+below come from the routed layout of run r17 and its views, which that run
+built, read back and signed off, unless a figure names another run.
 
 Views
 -----
 
-You take every view from the one build that passes sign-off, release 1.0,
-which is commit 52d4106 (run r14). The views are written to
+You take every view from the one build that passes sign-off, release 1.1,
+which is commit 243f14d (run r17, layout and views of commit 6eacc3b). The
+views are written to
 ``build/flow/views/``:
 
 ============  ===================================  ==============================================
@@ -52,7 +53,7 @@ SS and FF, each SDC in a session that cannot source a file, and the GDS in
 KLayout. It fails when a view is missing or does not read, when the model and
 the block differ by more than 2 ps in any port's setup, hold or clock-to-output,
 or when the stand-alone constraints and the flow's own give port slacks more
-than 0.5 ps apart. Run r14 passed with at most 0.88 ps and 0.08 ps.
+than 0.5 ps apart. Run r17 passed with at most 1.11 ps and 0.08 ps.
 
 Note that the model's input setup and hold include the block's own derates (5%
 on cells and nets, 10% on the SRAMs), and its clock-to-output arcs do not. Apply
@@ -69,8 +70,8 @@ Edge     Ports                                         Pins   Layer  Span
 =======  ============================================  =====  =====  ======================
 West     ``rec_*``, ``edge_*``, ``rst_n``,              470    M4     y 88.24 to 203.15
          ``scan_en``, ``scan_in``
-East     ``out_*``, ``scan_out``                        274    M4     y 170.80 to 206.70
-South    ``axi_*`` but ``axi_clk``                      107    M5     x 4.24 to 120.68
+East     ``out_*``, ``scan_out``                        274    M4     y 170.80 to 215.05
+South    ``axi_*`` but ``axi_clk``                      107    M5     x 4.24 to 121.36
 North    ``axi_clk``, ``clk``                           2      M5     x 279.37 and 279.47
 =======  ============================================  =====  =====  ======================
 
@@ -92,25 +93,28 @@ from each clock pin to the register clock pins, without derates:
 =======  =======  ===========  ============  ===========  ==========
 Clock    Corner   Min (ps)     Mean (ps)     Max (ps)     Skew (ps)
 =======  =======  ===========  ============  ===========  ==========
-clk      SS       277.3        303.8         327.5        50.2
-clk      TT       226.2        244.0         263.4        37.2
-clk      FF       199.6        213.8         231.4        31.8
-axi_clk  SS       284.6        298.4         301.6        17.0
-axi_clk  TT       231.6        242.4         245.0        13.4
-axi_clk  FF       204.0        213.4         216.2        12.2
+clk      SS       286.0        310.5         346.6        60.7
+clk      TT       224.4        247.5         274.4        50.0
+clk      FF       193.5        216.2         238.9        45.4
+axi_clk  SS       287.3        294.0         299.7        12.4
+axi_clk  TT       229.8        234.7         238.0        8.3
+axi_clk  FF       199.5        203.5         205.8        6.3
 =======  =======  ===========  ============  ===========  ==========
 
-These come from the clock report of run r14 (``make clock-report`` with
+These come from the clock report of run r17 (``make clock-report`` with
 ``CLOCK_CORNER`` set to each corner, one session a corner, extracted wires).
-The minimum of ``clk`` is at an SRAM clock pin: the macros are clocked 11 to
-27 ps before the mean register at SS.
+The minimum of ``clk`` is at an SRAM clock pin: the macros are clocked from
+24.5 ps before to 5.8 ps after the mean register at SS.
 
 The block's constraints give both clocks 30 ps of setup and 8 ps of hold
 uncertainty and no skew between their pins. Beyond that, the crossing paths of
-run r14 leave room for ``axi_clk`` to reach its pin at most 18 ps before ``clk``
-(hold from ``axi_clk`` to ``clk``, 18.3 ps at FF) and at most 57 ps after it
-(hold from ``clk`` to ``axi_clk``, 57.5 ps at FF; setup from ``axi_clk`` to
-``clk`` leaves 88.4 ps at SS). ``make check-views`` prints these slacks.
+run r17 leave little room: ``axi_clk`` must reach its pin at most 2.1 ps before
+``clk`` (hold from ``axi_clk`` to ``clk``, 2.1 ps at FF) and at most 9.1 ps after
+it (hold from ``clk`` to ``axi_clk``, 9.1 ps at FF; setup from ``axi_clk`` to
+``clk`` leaves 38.0 ps at SS). These slacks are the flow's own, on the routed
+netlist with the functional constraints. Run r14 left 18.3 and 57.5 ps, because
+its hold repair padded paths that already met hold, which the ECO stage no
+longer does.
 
 Port budgets
 ------------
@@ -146,9 +150,9 @@ The shared path is the pessimism that the timer takes back on an output check
 against a reference register. It is measured for each output as its slack
 with that credit less its slack without it, stated beside each line, and
 ports whose credits differ get a line of their own. At SS the arrivals are
-266.0 ps early and 308.3 ps late for ``clk``, and the shared path is 14.4 ps
-for most outputs. Every port slack under these files equals the flow's own to
-within 0.08 ps (run r14).
+271.8 ps early and 315.2 ps late for ``clk``, and the shared path is 15.2 or
+21.7 ps for the outputs. Every port slack under these files equals the flow's
+own to within 0.08 ps (run r17).
 
 Resets
 ------
@@ -195,15 +199,14 @@ Pad                 16 um, with one or two M9 straps of its rail under it
 
 The specification's limit is a static drop of 3% in total for the block and
 the top. With ideal bumps at these places, the block's own worst drop in run
-r14 is:
+r17 is:
 
 ====  ==================  =============================  =======================
 Rail  Block's drop        Place                          Left for the top of 3%
 ====  ==================  =============================  =======================
-VDD   1.22%, 8.5 mV       (160.9, 85.6), L2's clock      1.78%, 12.5 mV
-                          buffer
-VSS   1.08%, 7.6 mV       (249.3, 220.9), beside L1's    1.92%, 13.4 mV
-                          east edge
+VDD   1.05%, 7.4 mV       (161.7, 86.1), above L2        1.95%, 13.6 mV
+VSS   1.02%, 7.2 mV       (201.4, 209.5), beside L0's    1.98%, 13.8 mV
+                          pin edge
 ====  ==================  =============================  =======================
 
 The drop rests on the SRAMs' stated power, which is an estimate. This plan
@@ -215,15 +218,16 @@ Scan
 
 The block has full scan in 16 chains, and a chain never mixes clocks:
 
-=======  ===========  =====  ============================  ============================
-Chain    Clock        Flops  ``scan_in`` pin (west, y)     ``scan_out`` pin (east, y)
-=======  ===========  =====  ============================  ============================
-0 - 14   ``clk``      1,404  201.71 to 203.05 um, in       191.34 to 192.68 um, in
-                      each   index order                   index order
-15       ``axi_clk``  864    203.15 um                     192.78 um
-=======  ===========  =====  ============================  ============================
+=======  ===========  =====  =============================================
+Chain    Clock        Flops  ``scan_in`` (west) and ``scan_out`` (east), y
+=======  ===========  =====  =============================================
+0 - 14   ``clk``      1,404  173.292 to 174.636 um, in index order, 0.096
+                      each   um apart
+15       ``axi_clk``  864    174.732 um
+=======  ===========  =====  =============================================
 
-The lengths are those of the placement log of run r14. Every scan flop has only
+Each chain's ``scan_in`` and ``scan_out`` stand at the same height. The lengths
+are those of the placement log of run r17. Every scan flop has only
 an inverted output, so a chain inverts once at each flop, and with these even
 lengths a pattern leaves a chain as it entered. ``scan_en`` drives every scan
 flop and every clock gate's test enable.
@@ -236,10 +240,10 @@ arrival. The AXI ports, ``scan_in[15]`` and ``scan_out[15]`` count against
 Power
 -----
 
-The block takes 118.6 mW in the sustained workload of the bench, from the
-workload's own activity (power check of the r14 release run, at TT): 67.8 mW in
-the macros, 22.5 mW in combinational cells, 19.1 mW in registers, 9.2 mW in
-the clock tree, and 1.5 mW of it leakage.
+The block takes 118.7 mW in the sustained workload of the bench, from the
+workload's own activity (power check of run r17, at TT): 67.8 mW in the
+macros, 22.2 mW in combinational cells, 19.1 mW in registers, 9.7 mW in the
+clock tree, and 1.5 mW of it leakage.
 
 SRAM views
 ----------
@@ -308,11 +312,12 @@ Item                                   Figure
 =====================================  ==========================================================
 SRAM layout                            the GDS holds empty SRAM cells; merge their layouts
                                        at the top
-``scan_in`` and ``scan_out`` heights   chain *n* starts about 10.4 um higher on the west edge
-                                       than it ends on the east edge, against the
-                                       specification's same height
 Model derates                          input checks include the block's derates, clock-to-output
                                        arcs do not
-``scan_en`` tree                       9 cells from the port to the deepest scan flop; arrival
-                                       3,021.2 ps in shift mode at SS, 2,119.5 ps of slack
+``scan_en`` tree                       11 cells from the port to the deepest scan flop; arrival
+                                       2,781.3 ps in shift mode at SS, 2,370.2 ps of slack
+Hold margin                            the block's worst hold slack is +0.1 ps at FF in the
+                                       sign-off; allow for it when you time the top flat
+Crossing room                          ``axi_clk`` within 2.1 ps before and 9.1 ps after
+                                       ``clk`` at the pins
 =====================================  ==========================================================

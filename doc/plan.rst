@@ -673,8 +673,10 @@ North    ``clk``, ``axi_clk``                         the last 12 um before the 
 =======  ==========================================  ========================================
 
 Pins are on M4 on the west and east edges and on M5 on the south and north edges. The
-16 ``scan_in`` pins and the 16 ``scan_out`` pins are each kept together in index order,
-so that chain *n* starts and ends at the same height.
+16 ``scan_in`` pins are kept together in index order in the band where the west and east
+spans overlap, and each ``scan_out`` pin mirrors its ``scan_in`` pin across the block, so
+that chain *n* starts and ends at the same height. ``make check-floorplan`` checks the
+heights to 1 nm.
 
 Power grid
 ~~~~~~~~~~
@@ -744,7 +746,7 @@ estimated and took the last register to 380 ps. The clock gates are
 ICGx2 so that the deepest register stays under the 350 ps limit. ``axi_clk`` is padded
 at its port until its mean latency equals that of clk, so that crossing paths see no
 skew between the two. After the tree the SDC is read again with the tree built, and
-setup and hold are repaired at SS and FF.
+setup is repaired at SS and FF. Hold is left to the ECO stage.
 
 =========  ======  =====================  =========  ==============================
 Clock      Sinks   Latency min / mean /   Skew       Run
@@ -754,6 +756,66 @@ clk        21,070  see run r05, max       57.9 ps    r05, estimated wires
                    340.8 ps
 axi_clk    864     max 318.4 ps           13.6 ps    r05, estimated wires
 =========  ======  =====================  =========  ==============================
+
+Design rules
+~~~~~~~~~~~~
+
+Both modes' constraints set the same limits, and the ECO stage repairs what breaks them.
+
+=============================  ========  ===================================================
+Limit                          Value     Reason
+=============================  ========  ===================================================
+Transition, data               320 ps    the top of the range that the cell tables cover
+Transition, clock network      120 ps    the trees are built to 60 ps at their sinks; on
+                                         extracted wires at SS the sinks reach 51 ps and the
+                                         trunks and SRAM clock feeds 115 ps (run r14)
+Fanout                         64        the largest leaf of the tree and the largest data
+                                         fanout that synthesis and repair leave
+=============================  ========  ===================================================
+
+The sign-off also holds every register's clock pin to 60 ps at TT.
+
+Routing and ECO
+~~~~~~~~~~~~~~~
+
+The route stage routes globally, repairs setup on the global routes and routes in
+detail. It stops before detailed routing if any gcell edge is over capacity. Hold is not
+repaired there, because global-route estimates put in 3,067 buffers for 126 endpoints in
+run r14 where the extracted wires showed the layout to be 7.6 ps over.
+
+The ECO stage (``make eco``) works on the routed database with extracted wires, at SS and
+FF, in rounds. Each round lists the setup, hold, slew, capacitance and fanout violations,
+puts a repeater halfway along any clock net over its slew limit, repairs the rest by
+sizing and by buffers placed in free sites next to the path, locks every cell that it
+does not change, routes only the changed nets in detail and extracts again. Hold repair
+may use the HB delay cells, which the layout otherwise bars with the other weak cells.
+Once for each routed layout, the stage then removes the hold buffers that the extracted
+wires show to be spare and gives cells with setup slack to spare the next smaller drive.
+A layout that needs nothing is kept as it is. The stage also times shift mode before and
+after, and fails on anything left.
+
+=====================================  ========  ===============================================
+Margin                                 Value     Reason
+=====================================  ========  ===============================================
+Hold aim of repair                     2 ps      flow extraction within 0.1 ps of the
+                                                 sign-off's hold on r14's worst path (+7.6
+                                                 against +7.5 ps)
+Hold floor for another round           1 ps      ten times that offset; on r17 the sign-off
+                                                 read a QN to SI path 2.2 ps below the flow,
+                                                 so this floor is too small (open)
+Setup margin                           15 ps     the target at sign-off; the flow reads setup
+                                                 lower than the sign-off (+17.2 against +32.9
+                                                 ps in r14), since it times two inputs of a
+                                                 gate on one net as switching together
+Slew margin of repair                  10%       the sign-off read a slew 5% above the flow's
+                                                 (330.7 against 314.4 ps, in a partial sign-off
+                                                 run before r17)
+Spare hold buffer, allowance           3 ps      removing a buffer took up to 5 ps more from an
+                                                 end than its own delay by the timer
+Sizing down, from / kept / slew bound  150 / 60  from 80 ps with 25 ps kept, setup read -63.4
+                                       / 80 ps   ps once the resized cells' nets were routed
+                                                 again
+=====================================  ========  ===============================================
 
 Scan
 ~~~~

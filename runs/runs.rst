@@ -169,6 +169,26 @@ before routing, so those columns stay empty until a routed run exists.
      - not measured
      - 106,937 / 119,154
      - 18,951
+   * - r16
+     - commit b3c703b, tree stage of commit f96fad7 with trials
+     - clock tree, hold classes read path by path; route of the trials
+     - +11.6 (tree stage, estimated)
+     - 0.0
+     - +5.8 (tree stage, estimated)
+     - 2 edges in the trials
+     - not measured
+     - 106,937 / 119,154
+     - not measured
+   * - r17
+     - commit b3c703b, flow of commit 6eacc3b (ECO stage)
+     - whole sign-off, SIGNOFF PASS
+     - +36.6 (sign-off)
+     - 0.0
+     - +0.1 (sign-off)
+     - 0 edges at 0.10 (M2 at 0.20)
+     - 0 router markers; DRC clean on the sampled windows
+     - 109,411 / 122,351
+     - 18,707
 
 Each run's record is the document of the same name in this folder ("r01: first
 placement of the full design" and so on); run r13, which gave no verdict, is
