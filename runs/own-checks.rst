@@ -63,6 +63,18 @@ The sign-off command's own checks are not listed here.
    * - scan flush
      - a chain cut, two chains crossed, a chain shortened by a loop
      - the run failed each time
+   * - scan pin heights (floorplan check)
+     - the placement of run r14, whose ``scan_out`` pins stand 10.4 um below
+       their ``scan_in`` pins
+     - failed on every chain
+   * - ECO stage and its planted-fault check
+     - the planted copy of run r17 before the ECO stage: five hold buffers
+       removed and a setup path slowed by 29.6 ps
+     - the stage listed 7 violating ends; the check failed all six faults
+       before the stage ran and passed them after
+   * - ECO stage, shift-mode report
+     - the routed layout of run r17 before the ECO stage
+     - 842 hold ends below 0 at FF, reported as violations
    * - power grid step
      - a disconnected grid and a bump that reaches no strap
      - the step stopped

@@ -10,8 +10,8 @@ f96fad7:
 
 * the reference is the build of commit f96fad7, whose tree and route stages
   gave the r14 figures to the last digit;
-* the change is the build of commit f96fad7 with flow/cts.tcl of branch hold
-  (commit c2c64f3).
+* the change is the build of commit f96fad7 with flow/cts.tcl of commit c2c64f3
+  (kept on branch trial/crossing-clock, not merged).
 
 The paths were read in separate sessions on a copy of the tree stage's
 database, saved just before ``repair_timing -hold``. Such a session picks the
