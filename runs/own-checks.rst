@@ -73,8 +73,9 @@ The sign-off command's own checks are not listed here.
      - the stage listed 7 violating ends; the check failed all six faults
        before the stage ran and passed them after
    * - ECO stage, shift-mode report
-     - the routed layout of run r17 before the ECO stage
-     - 842 hold ends below 0 at FF, reported as violations
+     - the routed layout of run r17 before the ECO stage, given as the
+       stage's output
+     - stopped with 1,329 violations (484 hold ends at SS, 842 at FF, 3 slews)
    * - power grid step
      - a disconnected grid and a bump that reaches no strap
      - the step stopped
