@@ -249,6 +249,18 @@ the three SRAM feed repeaters. Sizing down gave less than 1 mW at SS on the
 flow's own estimate. The target of less power than release 1.0 is missed and
 stands in ``signoff/pending`` as a project row.
 
+The tree's growth was traced after the sign-off, while the release run ran.
+The clock-network limit of 120 ps in the constraints makes the tree builder
+size the tree for it: the tree stage of this run has 134 BUFx24 among its 892
+clock buffers, where r14 had 47 of 968. Built again without that one line, the
+tree stage had 8 BUFx24 among 854 buffers (226.3 um2 against 258.1 um2 of
+clock buffers) and registers 12 ps earlier (mean 322.6 against 334.5 ps,
+estimated), but global routing then left one edge over capacity at
+(49.6, 220.0) um, the column at L5's west pin edge that run r14 found. That
+build was not routed or signed off. The clock limit therefore costs power and
+insertion delay, and the next floorplan must clear that pin edge before the
+limit can be raised.
+
 The release run (the sign-off command with ``--release`` on the same build, as
 ``make release`` runs it, commit 243f14d) was started on the same build; its verdict is added when it ends.
 

@@ -113,9 +113,13 @@ Open, each with its reason in the run records:
 - Power at the workload is 118.7 mW, 0.1 mW above release 1.0, against the
   target of less. The 4,240 fewer hold buffers took 0.3 mW off, since the
   paths they padded switch little, and the clock tree of this layout took
-  0.5 mW more (run r17). Two attempts were made (hold repair on extracted
-  wires, sizing down); a third, on the clock tree's power, was not. The item
-  stands in `signoff/pending`.
+  0.5 mW more (run r17). The tree grew because the constraints' 120 ps
+  clock-network limit makes the tree builder size for it (134 BUFx24 against
+  47 in r14); without that line the tree stage took 8, but global routing
+  left one edge over capacity at L5's west pin edge, so that build was not
+  routed. Of three attempts (hold repair on extracted wires, sizing down, the
+  clock limit), none reached the target. The item stands in
+  `signoff/pending`.
 - Hold passes at sign-off by 0.1 ps. The ECO stage's 1 ps floor came from
   r14, where flow and sign-off agreed to 0.1 ps; on r17 the sign-off read a
   scan shift path 2.2 ps below the flow. A build aimed at 4 ps with a 3 ps
