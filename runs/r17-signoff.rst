@@ -54,17 +54,17 @@ stage before and after::
 Hold buffers by class
 ---------------------
 
-==========  ===============  ===================  ==================
-Class       r14, after       r17, ends under 1 ps  r17, buffers after
-            routing          on extracted wires    the ECO stage
-==========  ===============  ===================  ==================
-port        1,987            510                   653
-other       1,377            97                    73
-crossing    1,102            547                   229
-scan        716              73                    77
-sram_in     93               4                     4
-total       5,276            1,231                 1,036
-==========  ===============  ===================  ==================
+==========  ===============  =====================  ==================
+Class       r14, buffers     r17, ends under 0 ps   r17, buffers after
+            after routing    at route (estimated)   the ECO stage
+==========  ===============  =====================  ==================
+port        1,987            510                    653
+other       1,377            97                     73
+crossing    1,102            547                    229
+scan        716              73                     77
+sram_in     93               4                      4
+total       5,276            1,231                  1,036
+==========  ===============  =====================  ==================
 
 The end counts are those of the route stage's report at 0 ps on global-route
 estimates (``build/flow/route/hold_endpoints.txt``); the buffer columns count
