@@ -262,7 +262,14 @@ insertion delay, and the next floorplan must clear that pin edge before the
 limit can be raised.
 
 The release run (the sign-off command with ``--release`` on the same build, as
-``make release`` runs it, commit 243f14d) was started on the same build; its verdict is added when it ends.
+``make release`` runs it, commit 243f14d) ended::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS loop_filter_front: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 1 h 37 min. The record run's reports were copied aside before it, since
+the release run empties the same folder, so every figure above is the record
+run's own.
 
 CI passed on a clean clone of commit 6eacc3b with an empty HOME in 10 min 52 s,
 run on this machine.

@@ -29,13 +29,13 @@ mostly buffers and inverters that connect only through such nets.
 
 ## Targets and results
 
-The block is **signed off as release 1.1**: the whole sign-off run r17 (`make
+The block is **signed off and released as 1.1**: the whole sign-off run r17 (`make
 signoff` from a clean checkout of commit 6eacc3b, RTL of commit b3c703b) ended
 SIGNOFF PASS with 28 checks passed and none open (record commit 243f14d), and
 the project's own checks passed on the same build, among them the ECO stage's
 planted-fault check. The release run on that build (the sign-off command with
-`--release`, as `make release` runs it, at commit 243f14d) was under way when
-this was written. CI passed on a clean clone of commit 6eacc3b with an empty
+`--release`, as `make release` runs it, at commit 243f14d) ended SIGNOFF PASS
+with 29 checks passed, its figures matching the record (17 of 17). CI passed on a clean clone of commit 6eacc3b with an empty
 HOME (10 min 52 s). Figures come from run r17 unless the table names another
 run; the records are in `runs/`.
 
@@ -72,7 +72,7 @@ run; the records are in `runs/`.
 | Power, functional workload | less than r14 | 118.7 mW (r14: 118.6 mW), missed: the clock tree took 0.5 mW more and the hold buffers gave back 0.3 mW; listed in `signoff/pending` | r17 sign-off `power` |
 | Views read back, model against block | 2 ps | all 15 views read; at most 1.11 ps | r17 `check-views` |
 | Stand-alone view SDC against the flow's | 0.5 ps | at most 0.08 ps | r17 `check-views` |
-| Sign-off (all checks) | SIGNOFF PASS | SIGNOFF PASS, 28 passed, none open; release run under way | r17 |
+| Sign-off (all checks) | SIGNOFF PASS | SIGNOFF PASS, 28 passed, none open; release run SIGNOFF PASS, 29 passed, record 17 of 17 | r17 |
 
 ## What is closed and what is open
 
@@ -157,7 +157,7 @@ only documents. Release 1.0 is commit 52d4106 (run r14).
 | scan_en depth | 9 | 11 |
 | scan_in / scan_out height apart | about 10.4 um | 0 |
 | Design-rule limits in the constraints | none | slew 320 / 120 ps, fanout 64 |
-| Sign-off | SIGNOFF PASS, release PASS | SIGNOFF PASS, release run under way |
+| Sign-off | SIGNOFF PASS, release PASS | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) |
 
 The views of each release are in `build/flow/views/` after a build of its
 commit:
