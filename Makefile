@@ -270,3 +270,53 @@ CLOCK_DATABASE ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).odb $(BUILD)/eco/
 
 clock-report:
 	@$(call layout_check,scripts/clock_report.tcl,$(CLOCK_DATABASE))
+
+# Hold slack of the flow against the sign-off on the sign-off's worst hold ends, each mode and corner
+# The layout tool times the routed layout on its own extraction, as the ECO stage does, and OpenROAD
+# times the same layout on the sign-off's SPEF, so that each path can be taken apart on both sides.
+# The OpenROAD sessions read the SPEF for minutes on one thread each, so they run side by side,
+# at most THREADS at a time.
+HOLD_OFFSETS_LAYOUT ?= $(BUILD)/final
+HOLD_OFFSETS_SIGNOFF ?= $(dir $(BUILD))signoff/$(TOP)
+HOLD_OFFSETS_DIR ?= $(BUILD)/hold-offsets
+HOLD_OFFSETS_MODES ?= func shift
+HOLD_OFFSETS_CORNERS ?= FF SS
+HOLD_OFFSETS_COUNT ?= 200
+hold_offsets_sdc = $(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC))
+
+.PHONY: hold-offsets
+hold-offsets:
+	@rm -rf $(HOLD_OFFSETS_DIR)
+	@mkdir -p $(HOLD_OFFSETS_DIR)
+	@set -e; for mode in $(HOLD_OFFSETS_MODES); do for corner in $(HOLD_OFFSETS_CORNERS); do \
+		$(PYTHON) scripts/compare_hold_offsets.py endpoints --count $(HOLD_OFFSETS_COUNT) \
+			$(HOLD_OFFSETS_SIGNOFF)/timing/$$mode/$$corner/sta.tsv $(HOLD_OFFSETS_DIR)/endpoints_$${mode}_$$corner.tsv; \
+	done; done
+	@set -e; $(foreach mode,$(HOLD_OFFSETS_MODES), \
+		echo "hold-offsets: $(mode) in the layout tool"; \
+		HOLD_OFFSETS_DIR=$(HOLD_OFFSETS_DIR) $(call layout_mode,scripts/hold_offsets.tcl,$(HOLD_OFFSETS_LAYOUT)/$(TOP).odb,$(HOLD_OFFSETS_DIR),$(call hold_offsets_sdc,$(mode)),$(mode),offsets) \
+			> $(HOLD_OFFSETS_DIR)/layout_$(mode).log 2>&1 \
+			|| { echo "hold-offsets: $(mode) failed in the layout tool, see $(HOLD_OFFSETS_DIR)/layout_$(mode).log"; exit 1; }; \
+		grep "^hold_offsets:" $(HOLD_OFFSETS_DIR)/layout_$(mode).log;)
+	@status=0; running=0; pids=""; \
+	for session in $(foreach mode,$(HOLD_OFFSETS_MODES),$(foreach corner,$(HOLD_OFFSETS_CORNERS),$(mode):$(corner))); do \
+		mode=$${session%:*}; corner=$${session#*:}; \
+		echo "hold-offsets: $$mode at $$corner in OpenROAD on the sign-off's SPEF"; \
+		case $$mode in shift) sdc=$(SHIFT_SDC);; *) sdc=$(FUNC_SDC);; esac; \
+		TOP=$(TOP) HOLD_MODE=$$mode HOLD_CORNER=$$corner SDC_FILE=$$sdc HOLD_OFFSETS_DIR=$(HOLD_OFFSETS_DIR) \
+			HOLD_OFFSETS_SIGNOFF=$(HOLD_OFFSETS_SIGNOFF) HOLD_OFFSETS_DEF=$(HOLD_OFFSETS_LAYOUT)/$(TOP).def \
+			$(OPENROAD) -no_splash -threads 1 -exit scripts/hold_offsets_signoff.tcl \
+			> $(HOLD_OFFSETS_DIR)/signoff_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+		running=$$((running + 1)); \
+		if [ $$running -ge $(THREADS) ]; then for pid in $$pids; do wait $$pid || status=1; done; pids=""; running=0; fi; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then echo "hold-offsets: an OpenROAD session failed, see $(HOLD_OFFSETS_DIR)/signoff_*.log"; \
+		tail -n 2 $(HOLD_OFFSETS_DIR)/signoff_*.log; exit 1; fi
+	@set -e; for mode in $(HOLD_OFFSETS_MODES); do for corner in $(HOLD_OFFSETS_CORNERS); do \
+		$(PYTHON) scripts/compare_hold_offsets.py compare "$$mode $$corner" $(HOLD_OFFSETS_DIR)/endpoints_$${mode}_$$corner.tsv \
+			$(HOLD_OFFSETS_SIGNOFF)/timing/$$mode/$$corner/sta.tsv $(HOLD_OFFSETS_DIR)/layout_$${mode}_$$corner.txt \
+			--timer-paths $(HOLD_OFFSETS_DIR)/signoff_$${mode}_$$corner.txt --table $(HOLD_OFFSETS_DIR)/offsets_$${mode}_$$corner.tsv \
+			> $(HOLD_OFFSETS_DIR)/compare_$${mode}_$$corner.txt; \
+		head -n 4 $(HOLD_OFFSETS_DIR)/compare_$${mode}_$$corner.txt; \
+	done; done
