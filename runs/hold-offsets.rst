@@ -1,0 +1,316 @@
+Hold offsets: the flow's extracted hold slack against the sign-off's
+====================================================================
+
+The ECO stage repairs hold on the routed layout with the layout tool's own
+extraction, at both corners, to a 2 ps aim with a 1 ps floor
+(``flow/eco.tcl``). Those margins rest on run r14, where the flow and the
+sign-off agreed to 0.1 ps. Run r17 signed off at +0.1 ps at FF on an end that
+the flow reads at +2.2 ps, so the margins do not hold. This run measures the
+offset between the two readings end by end on the r17 layout, takes each path
+apart to find where the offset arises, and derives a new aim and floor.
+
+What was run
+------------
+
+The sign-off's 200 worst hold ends of each mode and corner were read from its
+``sta.tsv`` and timed twice on the same routed layout of run r17 (the build of
+commit 6eacc3b):
+
+* in the layout tool, on its own extraction, as the ECO stage and
+  ``flow/mode_report.tcl`` time it (``scripts/hold_offsets.tcl``);
+* in OpenROAD, on the sign-off's own SPEF with the libraries that the sign-off
+  loaded, including its copies of the SEQ libraries
+  (``scripts/hold_offsets_signoff.tcl``).
+
+Both sessions write each end's worst hold path, and its worst path from the
+start that the sign-off names, with the clock paths expanded
+(``scripts/hold_paths.tcl``). ``scripts/compare_hold_offsets.py`` takes the
+second path apart in both timers and writes the tables. The whole run took
+4 min 40 s at commit 7777e48::
+
+    make hold-offsets THREADS=4 \
+        HOLD_OFFSETS_LAYOUT=/var/cache/lff-r17/flow/final \
+        HOLD_OFFSETS_SIGNOFF=/var/cache/lff-r17/signoff/loop_filter_front
+
+The results are in ``build/flow/hold-offsets``. Each ``compare_<mode>_<corner>.txt``
+holds the summary, and each ``offsets_<mode>_<corner>.tsv`` holds every end with its
+parts. The constraints of ``constraints/`` are those of commit 6eacc3b.
+
+OpenROAD against the sign-off
+-----------------------------
+
+OpenROAD on the sign-off's SPEF gives the sign-off's slack on all 200 ends of
+every mode and corner to the last printed digit (0.001 ps). It is set up as
+the sign-off sets its timer: propagated clocks, on-chip variation, removal
+and gated clock checks, and the SPEF read again after the constraints. Its
+parts therefore stand for the sign-off's.
+
+Offsets
+-------
+
+The offset is the flow's slack less the sign-off's on the same end, so a
+positive offset means that the flow reads the end more optimistic.
+
+======  ======  ==============  ===============  ============  ==========  ===========  ===============
+Mode    Corner  Sign-off worst  Flow, same       Worst offset  99th        Mean offset  Ends optimistic
+                                ends, worst                    percentile               in the flow
+======  ======  ==============  ===============  ============  ==========  ===========  ===============
+func    FF      +0.131 ps       +2.018 ps        +2.955 ps     +2.706 ps   +0.856 ps    189 of 200
+shift   FF      +0.131 ps       +2.018 ps        +2.955 ps     +2.706 ps   +0.856 ps    189 of 200
+func    SS      +13.558 ps      +13.167 ps       +4.180 ps     +3.481 ps   +0.807 ps    187 of 200
+shift   SS      +13.558 ps      +13.167 ps       +4.180 ps     +3.481 ps   +0.807 ps    187 of 200
+======  ======  ==============  ===============  ============  ==========  ===========  ===============
+
+The two modes give the same ends and the same figures in both timers,
+because the hold checks of the scan flops do not depend on ``scan_en``. At FF
+139 ends are more than 0.5 ps more optimistic in the flow, and the largest
+offset the other way is -0.22 ps. On every end both timers find the worst
+path from the same start.
+
+Parts of the offset
+-------------------
+
+Each path was split into the launch clock arrival (wires and cells), the
+clock-to-output arc of the launching register (Q or QN), the data path, the
+capture clock arrival (wires and cells), CRPR, uncertainty and the library
+hold time. Each part below is signed as it adds to the offset. Launch and
+capture are summed, since the tree's shared trunk appears in both and cancels.
+Uncertainty is 8 ps in both timers and adds nothing.
+
+Mean over the ends at FF (func and shift alike):
+
+===============================  =================  ====================
+Part                             All 200 ends (ps)  16 ends over 2 ps (ps)
+===============================  =================  ====================
+Clock wires, launch and capture  +0.146             +0.977
+Clock cells, launch and capture  -0.001             +0.412
+Clock to Q/QN                    +0.515             +0.881
+Data, wires and cells            +0.220             +0.165
+CRPR                             -0.066             -0.102
+Hold time                        +0.042             +0.093
+Total                            +0.856             +2.425
+===============================  =================  ====================
+
+The ten largest offsets at FF, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - End
+     - Flow
+     - Sign-off
+     - Offset
+     - Clock wires
+     - Clock cells
+     - Clock to Q/QN
+     - Data
+     - CRPR
+     - Hold time
+   * - ``u_vpass.u_luma_filter.g_line[1].u_line.line_s2[5]$_DFF_P_/SI``
+     - +4.646
+     - +1.691
+     - +2.955
+     - +1.542
+     - +0.658
+     - +0.710
+     - -0.002
+     - -0.102
+     - +0.151
+   * - ``u_hpass.u_weak_filter.filter_on_s1$_SDFF_PP0_/D``
+     - +5.152
+     - +2.291
+     - +2.861
+     - +0.912
+     - +0.833
+     - +0.627
+     - +0.435
+     - -0.102
+     - +0.157
+   * - ``u_hpass.u_weak_filter.lines_s3[20]$_DFF_P_/SI``
+     - +3.504
+     - +0.798
+     - +2.706
+     - +0.629
+     - +0.490
+     - +1.352
+     - +0.063
+     - -0.102
+     - +0.274
+   * - ``u_hpass.u_weak_filter.beta_s1[6]$_DFF_P_/D``
+     - +3.659
+     - +1.014
+     - +2.645
+     - +0.865
+     - +0.833
+     - +0.393
+     - +0.429
+     - -0.102
+     - +0.226
+   * - ``u_hpass.u_luma_filter.limit_q_s2[61]$_DFF_P_/SI``
+     - +5.972
+     - +3.489
+     - +2.483
+     - +1.167
+     - +0.268
+     - +1.294
+     - -0.011
+     - -0.102
+     - -0.135
+   * - ``u_hpass.field_b_later[25]$_DFF_P_/D``
+     - +5.789
+     - +3.323
+     - +2.466
+     - +1.207
+     - +0.443
+     - +0.606
+     - +0.226
+     - -0.102
+     - +0.086
+   * - ``u_hpass.u_weak_filter.lines_s3[15]$_DFF_P_/SI``
+     - +4.336
+     - +1.925
+     - +2.411
+     - +0.826
+     - +0.731
+     - +0.796
+     - +0.001
+     - -0.102
+     - +0.160
+   * - ``u_hpass.u_luma_filter.limit_q_s2[60]$_DFF_P_/SI``
+     - +5.139
+     - +2.735
+     - +2.404
+     - +1.367
+     - +0.193
+     - +1.080
+     - +0.011
+     - -0.102
+     - -0.144
+   * - ``u_hpass.field_b_later[4]$_DFF_P_/D``
+     - +4.261
+     - +1.867
+     - +2.394
+     - +1.273
+     - +0.380
+     - +0.482
+     - +0.271
+     - -0.102
+     - +0.090
+   * - ``u_hpass.field_b_later[7]$_DFF_P_/D``
+     - +2.518
+     - +0.143
+     - +2.375
+     - +1.276
+     - +0.380
+     - +0.587
+     - +0.174
+     - -0.102
+     - +0.058
+
+Cause
+-----
+
+No single part carries the offset. Two parts carry most of it, and both come
+from the two extractions, since the libraries, constraints and netlist are the
+same on both sides.
+
+The clock-to-output arc is slower in the flow on 197 of the 200 ends, by
+0.52 ps on average and up to 2.24 ps. It follows the load on the register's
+output. Over 197 register starts the difference in the arc correlates with
+the difference in load at 0.89. A fit gives 2.6 ps per fF of load and 0.3 ps
+per ps of clock slew at the register. The flow's extraction puts 6% more
+capacitance on these short data nets on average. On the sign-off's worst
+end, ``u_vpass.window_chroma[2][74]$_DFF_P_/SI``, the QN net ``_010337_``
+carries 4.38 fF of wire in the flow and 3.63 fF at sign-off, and the arc
+reads, in the flow and in OpenROAD on the sign-off's SPEF::
+
+       5.460   39.364   50.525  239.796 v u_vpass.u_chroma_filter.lines_s3[90]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+       4.711   36.477   48.284  239.705 v u_vpass.u_chroma_filter.lines_s3[90]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+
+The clock wires are slower at sign-off on both sides of every path, by about
+2.3 ps on the launch side and 2.4 ps on the capture side on average. Most of
+this is the shared trunk and cancels. Where the sign-off adds more wire delay to the capture
+branch after the split than to the launch branch, the capture clock comes
+later at sign-off than in the flow, and that takes up to 1.5 ps more from the
+sign-off's slack.
+The trunk net ``clknet_3_0__f_clk`` has 35.3 fF and 3.90 kOhm of summed
+resistors in the flow against 36.0 fF and 3.94 kOhm at sign-off, yet its wire
+delay to ``clkbuf_leaf_1_clk/A`` reads 13.97 ps against 14.75 ps. The two
+extractions agree on the totals and differ in how the resistance and
+capacitance are spread along the net.
+
+The clock cells add up to 0.83 ps on the worst ends, nearly all of it on the
+launch side. The data path adds 0.22 ps on average and up to 1.16 ps on one
+end. CRPR and the hold time move the offset by at most 0.28 ps either way.
+
+At SS the clock-to-output arc carries more of the offset, 0.75 ps on average
+and 1.46 ps on the 25 ends over 2 ps, where the clock wires add 0.44 ps and the
+data path 0.45 ps. One end at SS reads 3.9 ps more pessimistic in the flow,
+from its clock wires.
+
+Proposed aim and floor
+----------------------
+
+The project must reach sign-off hold slack of at least +3 ps at FF and at SS in
+both modes, with at most 2,600 hold buffers. An end that the ECO stage leaves
+at the floor reads at sign-off the floor less its offset. The floor is
+therefore the target plus the worst offset plus an allowance, rounded up to
+0.1 ps. The allowance of 1.0 ps covers ends outside the 200 measured ones and
+the new cells and rerouted nets of the repair. At FF the 99th percentile lies
+only 0.25 ps under the worst, so the tail is thin.
+
+=======================  ==============  ==============
+Figure                   FF              SS
+=======================  ==============  ==============
+Target at sign-off       3.0 ps          3.0 ps
+Worst offset             2.955 ps        4.180 ps
+Allowance                1.0 ps          1.0 ps
+Floor needed             7.0 ps          8.2 ps
+Flow's worst today       2.0 ps          13.2 ps
+=======================  ==============  ==============
+
+The proposal is ``hold_floor_eco`` 7.0 ps and ``hold_margin_eco`` 8.0 ps,
+which keeps the present 1 ps between aim and floor. The ECO stage applies
+one floor at both corners. SS needs 8.2 ps, but the flow reads every end at SS
+at 13.2 ps or more, so the FF figure binds. If a later layout brings SS hold
+under 9 ps in the flow, the floor at SS must be raised to 8.2 ps.
+
+The cost in hold buffers was not measured. In the r17 layout the flow reads 722
+hold ends under 7 ps and 879 under 8 ps at FF. A delay cell at FF adds about
+12 ps (``HB1xp67`` in the sign-off's report), so about one cell per end would
+be needed, or some 900 over r17's 1,036. That estimate must be checked by a
+build against the 2,600 limit.
+
+Failing inputs
+--------------
+
+The scripts stop with a nonzero exit on a missing file, an unparsed line, a
+file cut short, or an end that one side lacks. A copy of the sign-off's
+``sta.tsv`` for func at FF, cut after its first 20,000 lines, stopped the
+target before any tool ran::
+
+    compare_hold_offsets: .../bad/timing/func/FF/sta.tsv: no closing 'end' line, so the file is cut short
+    make: *** [Makefile:291: hold-offsets] Error 1
+
+A second copy, with 5,000 slack lines, a last slack line cut within its fields
+and a closing line, stopped at that line::
+
+    compare_hold_offsets: .../bad/timing/func/FF/sta.tsv:58007: line not understood: slack	min	hold	0	0.0001
+
+A copy of the flow's paths for func at FF without the paths to
+``u_hpass.field_b_later[7]$_DFF_P_/D``, and a ``sta.tsv`` that does not exist,
+stopped the comparison::
+
+    compare_hold_offsets: flow side: 1 listed ends missing (first ['u_hpass.field_b_later[7]$_DFF_P_/D']), 0 not listed
+    compare_hold_offsets: [Errno 2] No such file or directory: '/nonexistent/sta.tsv'
+
+Not checked
+-----------
+
+- The proposed aim and floor were not built, so neither the buffer count nor
+  the sign-off slack they give was measured.
+- Only the 200 worst ends of each mode and corner by the sign-off were
+  compared. TT was not compared.
+- The way the two extractions spread resistance and capacitance along a net
+  was read on two nets only. The extraction options of the layout tool were
+  not varied.
