@@ -270,3 +270,11 @@ CLOCK_DATABASE ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).odb $(BUILD)/eco/
 
 clock-report:
 	@$(call layout_check,scripts/clock_report.tcl,$(CLOCK_DATABASE))
+
+# Both clock trees level by level, from the routed database if there is one
+# CLOCK_CORNER as for clock-report; CLOCK_LEVELS_REPORT and CLOCK_LEVELS_CELLS name other output files.
+CLOCK_LEVELS_DATABASE ?= $(CLOCK_DATABASE)
+
+.PHONY: clock-levels
+clock-levels:
+	@$(call layout_check,scripts/clock_levels.tcl,$(CLOCK_LEVELS_DATABASE))
