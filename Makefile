@@ -320,3 +320,11 @@ hold-offsets:
 			> $(HOLD_OFFSETS_DIR)/compare_$${mode}_$$corner.txt; \
 		head -n 4 $(HOLD_OFFSETS_DIR)/compare_$${mode}_$$corner.txt; \
 	done; done
+
+# Both clock trees level by level, from the routed database if there is one
+# CLOCK_CORNER as for clock-report; CLOCK_LEVELS_REPORT and CLOCK_LEVELS_CELLS name other output files.
+CLOCK_LEVELS_DATABASE ?= $(CLOCK_DATABASE)
+
+.PHONY: clock-levels
+clock-levels:
+	@$(call layout_check,scripts/clock_levels.tcl,$(CLOCK_LEVELS_DATABASE))
