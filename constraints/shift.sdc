@@ -11,6 +11,15 @@ create_clock -name axi_clk -period 5000 [get_ports axi_clk]
 set_clock_uncertainty -setup 30 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
 
+# Crossings between clk and axi_clk
+# The integration may deliver the two clocks up to 15 ps apart at the pins in either direction
+# (Specification, Clocks). Inter-clock uncertainty replaces the clock's own, so the 15 ps is
+# added to the 30 and 8 ps here.
+set_clock_uncertainty -setup 45 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 45 -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 23 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold 23 -from [get_clocks axi_clk] -to [get_clocks clk]
+
 if {[info exists clock_tree_built] && $clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
