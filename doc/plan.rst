@@ -573,6 +573,18 @@ clocks at 200 MHz). There are no asynchronous inputs and no synchronizers:
 ``axi_clk`` is a divided copy of the core clock and every crossing between the
 two is timed.
 
+The integration must deliver ``axi_clk`` to its pin within 15 ps of ``clk``
+at its pin, early or late, and both modes' constraints time the crossings with
+that much inter-clock uncertainty on top of each clock's own (setup 45 ps,
+hold 23 ps, in both directions). The figure allows for a chip-level tree in
+which the divider stands no more than about 100 ps of clock path from the
+block's pins, measured at SS (the divider's clock-to-output and two buffer
+stages). The 5% on-chip derates that the block itself carries, applied early
+on one branch and late on the other, give 10 ps over such a branch, and 5 ps
+are kept for the residue of balancing the two branches. An integration whose
+divider stands further out must add margin of its own, at 10% of the unshared
+path.
+
 Floorplan
 ---------
 
@@ -794,15 +806,20 @@ wires show to be spare and gives cells with setup slack to spare the next smalle
 A layout that needs nothing is kept as it is. The stage also times shift mode before and
 after, and fails on anything left.
 
+The port budgets count from the register nearest the mean clock arrival, which the timer
+picks when it reads the constraints. The stage reads them again after each extraction, so
+that it picks on extracted wires as the sign-off does.
+
 =====================================  ========  ===============================================
 Margin                                 Value     Reason
 =====================================  ========  ===============================================
-Hold aim of repair                     2 ps      flow extraction within 0.1 ps of the
-                                                 sign-off's hold on r14's worst path (+7.6
-                                                 against +7.5 ps)
-Hold floor for another round           1 ps      ten times that offset; on r17 the sign-off
-                                                 read a QN to SI path 2.2 ps below the flow,
-                                                 so this floor is too small (open)
+Hold aim of repair                     8 ps      the floor plus 1 ps
+Hold floor for another round           7 ps      the 3 ps that sign-off must keep at FF and
+                                                 SS, plus the flow's worst offset over the
+                                                 sign-off on r17's 200 worst hold ends (2.96
+                                                 ps at FF), plus 1 ps for the cells and wires
+                                                 that repair adds; at SS the offset reached
+                                                 4.18 ps, where the flow reads 13 ps and more
 Setup margin                           15 ps     the target at sign-off; the flow reads setup
                                                  lower than the sign-off (+17.2 against +32.9
                                                  ps in r14), since it times two inputs of a
