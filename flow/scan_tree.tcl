@@ -112,4 +112,17 @@ $root_input disconnect
 $root_input connect $root_net
 global_connect
 
+# Keep the tree as built
+# Repair otherwise resized the root down to BUFx2 and buffered behind it, 9 to 11 cells deep
+# (runs r14 and r17).
+set tree_cells [lmap input [concat $leaves $branches $trunks $roots] {[lindex $input 0] getInst}]
+if {[info exists inverted_inputs]} {
+  lappend tree_cells {*}[lmap input $inverted_inputs {[lindex $input 0] getInst}]
+}
+foreach inst $tree_cells {
+  set_dont_touch [get_cells [$inst getName]]
+  set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+}
+set_dont_touch [get_nets [$root_net getName]]
+
 puts "scan_tree: [llength $loads] loads, [llength $inverted_loads] inverted loads, [llength $leaves] leaves, [llength $branches] branches, [llength $trunks] trunks, one root"
