@@ -42,8 +42,11 @@ detailed_placement
 # Build the trees
 # BUFx8 is left out: on the routed wires its stages were slower than estimated, and the last
 # register came 380 ps after the port (run r08).
+# The root cell also heads each branch behind a clock gate. As BUFx24 it stood after 132 of the
+# 170 gates, where its input load slowed the gate; BUFx12f there took the mean register 18 ps
+# earlier and the tree's power at SS from 10.5 to 9.7 mW by the timer's default activity (run r18).
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set clock_root BUFx24_ASAP7_75t_SL
+set clock_root BUFx12f_ASAP7_75t_SL
 set tree_skew 60
 set tree_slew 60
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -no_inverters \
