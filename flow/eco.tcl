@@ -8,13 +8,13 @@ set block [ord::get_db_block]
 set extraction_rules $platform_dir/rcx_patterns.rules
 
 # Margins on extracted wires
-# The route stage's extracted hold slack read +7.6 ps where the sign-off read +7.5 ps (run r14),
-# so the flow's extraction is within 0.1 ps of the sign-off's. Repair aims at 2 ps, and another
-# round follows while any end is under 1 ps, ten times that offset. The setup margin is the
-# specification's +15 ps at sign-off, which reads higher than the flow (+32.9 against +17.2 ps
-# in run r14).
-set hold_margin_eco 2.0
-set hold_floor_eco 1.0
+# On the 200 worst hold ends of run r17 the flow read up to 2.96 ps more than the sign-off at FF
+# (99th percentile 2.71 ps, mean 0.86 ps), from the two extractions' clock wires and the loads
+# on the registers' outputs. The floor is the 3 ps that sign-off must keep, plus that offset, plus
+# 1 ps for the cells and wires that repair itself adds; repair aims 1 ps above it. The setup
+# margin is the specification's +15 ps at sign-off, which reads higher than the flow.
+set hold_margin_eco 8.0
+set hold_floor_eco 7.0
 set setup_margin_eco 15.0
 set rounds_max 3
 
@@ -429,6 +429,7 @@ proc eco_round {tag spare repair {downsize 0}} {
   eco_place $before
   eco_route $before
   extract_parasitics -for_timing -ext_model_file $extraction_rules
+  reread_constraints
   eco_timing $tag
 }
 
@@ -436,6 +437,7 @@ set report [open $stage_dir/eco_report.txt w]
 
 # Time the routed layout on extracted wires
 extract_parasitics -for_timing -ext_model_file $extraction_rules
+reread_constraints
 set counts [eco_timing routed]
 report_checks -path_delay max -format full -fields {cap slew fanout net} -digits 1 > $stage_dir/paths_routed.txt
 report_checks -path_delay min -format full -fields {cap slew fanout net} -digits 1 >> $stage_dir/paths_routed.txt

@@ -7,6 +7,7 @@ set tag $::env(REPORT_TAG)
 
 # Time the extracted wires and list what violates
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+reread_constraints
 set report [open $stage_dir/${mode}_$tag.txt w]
 set violations 0
 foreach corner [dict keys $corner_kit] {

@@ -70,9 +70,23 @@ set_dont_use $dont_use_layout
 # times it against the shift clock. Timed in one functional cycle, repair rebuilt its tree
 # into buffers and inverters 18 levels deep, and hold repair padded it (run r11).
 # A report in shift mode keeps the mode's own constraints.
-if {![info exists ::env(LAYOUT_MODE)] || $::env(LAYOUT_MODE) eq "func"} {
-  unset_case_analysis [get_ports scan_en]
-  set shift_cycles 5
-  set_multicycle_path -setup $shift_cycles -from [get_ports scan_en]
-  set_multicycle_path -hold -end [expr {$shift_cycles - 1}] -from [get_ports scan_en]
+proc free_scan_enable {} {
+  if {![info exists ::env(LAYOUT_MODE)] || $::env(LAYOUT_MODE) eq "func"} {
+    unset_case_analysis [get_ports scan_en]
+    set shift_cycles 5
+    set_multicycle_path -setup $shift_cycles -from [get_ports scan_en]
+    set_multicycle_path -hold -end [expr {$shift_cycles - 1}] -from [get_ports scan_en]
+  }
+}
+free_scan_enable
+
+# Read the constraints again once the wires are extracted
+# The port budgets count from the register nearest the mean clock arrival, which is picked when
+# the constraints are read. Picked on unextracted wires, the ECO stage read its worst hold at
+# +1.3 ps at FF where a later session on the same layout read a port path at -3.0 ps; picked
+# again after extraction, that session read +0.3 ps (a trial of run r18).
+proc reread_constraints {} {
+  global clock_tree_built
+  read_sdc $::env(SDC_FILE)
+  free_scan_enable
 }
