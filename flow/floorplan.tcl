@@ -49,17 +49,19 @@ puts [format "floorplan: %-3s %-18s %-3s at %8.3f %8.3f" $edge_store [[$inst get
 
 # Return the places of a row of macros from its west end, as role, orientation and offset
 # A macro whose pins face east (MY) gets a pin channel after it, and one whose pins face west
-# (R0) gets one before it unless it shares the channel of the macro before it. Macros that
+# (R0) gets one before it. A channel that two macros' pins face is wider. Macros that
 # stand back to back keep macro_back_gap apart: rounded up to the grid, their obstructions
 # otherwise stood 14 nm apart, which broke the spacing rule on M1 to M4 (run r08).
 proc row_places {row} {
-  global macro_by_role dbu pin_channel macro_x_grid macro_back_gap
+  global macro_by_role dbu pin_channel shared_pin_channel macro_x_grid macro_back_gap
   set places {}
   set x 0.0
   set channel_open 0
   foreach {role orientation} $row {
     if {$orientation eq "R0" && !$channel_open} {
       set x [expr {$x + $pin_channel}]
+    } elseif {$orientation eq "R0"} {
+      set x [expr {$x + $shared_pin_channel - $pin_channel}]
     } elseif {[llength $places] && !$channel_open} {
       set x [expr {$x + $macro_back_gap}]
     }

@@ -4,8 +4,8 @@ source [file dirname [info script]]/setup.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Hold down the density under the shared pin channel
-# C0 and C2 belong to different units, so the capture logic of both gathers where their channel
-# opens under the north row, and its own nets overflowed the global routes there (run r05).
+# The capture logic of two macros gathers where their channel opens under the north row, and its
+# own nets overflowed the global routes there (run r05).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign $mouth_macros west_role east_role

@@ -71,6 +71,9 @@ set aspect_max 1.5
 set core_height_min 262.0
 set macro_halo 2.0
 set pin_channel 14.0
+# L4 and L5 face one channel with about 1,050 pins. At 14 um the shared channels held the
+# tightest gcells of the die, at the west pin edges of L5 and C0 (run r17).
+set shared_pin_channel 20.0
 set pin_channel_min 10.0
 set macro_orientations {R0 MY}
 set macro_x_grid 0.432
@@ -90,8 +93,12 @@ set macro_roles {
 # Rows from west to east, each macro with its orientation
 # MY faces the pins east and R0 west. U2 stands at the west end of the north row above the
 # vertical pass, U0 east of it above the horizontal pass, and U1 at the east end of the south
-# row, so that no unit's data crosses another's under the row (run r07).
-set north_row {L4 MY L5 R0 C2 MY C0 R0 L0 MY L1 MY}
+# row, so that no unit's data crosses another's under the row (run r07). C2 faces a channel of
+# its own at the core's west edge and C0 one of its own after L5, so that no channel holds two
+# units' pins. With C2 and C0 facing one channel, U0's capture registers stood in it and U2's
+# read data crossed over the macros on M6 to them, and global routing overflowed at the pin
+# edges of L5 and C0 and at the mouth of L0's channel (run r18).
+set north_row {C2 R0 L4 MY L5 R0 C0 R0 L0 MY L1 MY}
 set south_row {L2 MY L3 MY C1 MY}
 set edge_store E
 
@@ -129,10 +136,19 @@ set top_signal_layer M7
 set top_supply_layer M9
 set clock_layers M4-M7
 set place_density 0.45
-# Cell density is held down under the channel that C2 and C0 share, from its mouth to
-# mouth_reach under C0. The placer counts the blocked share as filled and then applies its
+
+# Routing
+# The platform holds back a quarter of every layer for the detailed router. With that reserve
+# 367 gcell edges overflowed by up to four tracks, in the pin channels and under the L0 channel,
+# all with free tracks (run r07). At 0.15 on every layer 43 edges were left, at the mouths of
+# the macro pin channels and in the dense logic south of C0, while the detailed router used
+# little of the reserve (run r09). M2 keeps more, for pin access, and M3 to M7 keep 0.10;
+# with M3 at 0.15 one to three edges were left (run r11).
+set routing_reserve {M2 0.20 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
+# Cell density is held down under the channel that L4 and L5 share, from its mouth to
+# mouth_reach under L5. The placer counts the blocked share as filled and then applies its
 # own target, so a limit of 25% leaves about 20% cells.
-set mouth_macros {C2 C0}
+set mouth_macros {L4 L5}
 set mouth_depth 45.0
 set mouth_reach 16.0
 set mouth_density 25
