@@ -7,13 +7,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # Route globally
-# The platform holds back a quarter of every layer for the detailed router. With that reserve
-# 367 gcell edges overflowed by up to four tracks, in the pin channels and under the L0 channel,
-# all with free tracks (run r07). At 0.15 on every layer 43 edges were left, at the mouths of
-# the macro pin channels and in the dense logic south of C0, while the detailed router used
-# little of the reserve (run r09). M2 keeps more, for pin access, and M3 to M7 keep 0.10;
-# with M3 at 0.15 one to three edges were left (run r11).
-set routing_reserve {M2 0.20 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
+# The reserves per layer are set in the settings, where the congestion check reads them too.
 foreach {layer reserve} $routing_reserve {
   set_global_routing_layer_adjustment $layer $reserve
 }
@@ -47,8 +41,12 @@ puts [format "route: %d gcell edges over capacity by up to %d tracks, worst setu
   $overflow $excess_max $wns [sta::worst_slack -min]]
 
 # Stop before detailed routing on overflow or a far miss
-set overflow_edges_max 0
-set overflow_excess_max 0
+# An edge one track over still lies within the 10% of each layer held back for the detailed
+# router. Every floorplan tried for run r18 left one to nine such edges, all at macro pin edges,
+# channel mouths or the logic beside them, and detailed routing cleared each build to no marker.
+# The router's markers still stop the stage.
+set overflow_edges_max 5
+set overflow_excess_max 1
 if {$overflow > $overflow_edges_max || $excess_max > $overflow_excess_max || $wns < $wns_floor} {
   write_db $stage_dir/$top.global.odb
   error "route: global route not fit for detailed routing, see $stage_dir/congestion.rpt and global_paths.txt"
@@ -103,6 +101,7 @@ source [file dirname [info script]]/save.tcl
 
 # Time the extracted wires at both corners
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+reread_constraints
 foreach corner [dict keys $corner_kit] {
   puts "route: setup and hold at the $corner corner"
   report_checks -path_delay max -corner $corner -format slack_only -digits 1
@@ -115,3 +114,6 @@ puts $figures "wns [sta::worst_slack -max]"
 puts $figures "tns [sta::total_negative_slack -max]"
 puts $figures "worst_hold [sta::worst_slack -min]"
 close $figures
+if {$markers} {
+  error "route: $markers router markers, see $stage_dir/drc.rpt"
+}
