@@ -120,6 +120,10 @@ set macro_target [expr {$register_mean - $macro_clock_lead}]
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffer [$db findMaster BUFx6f_ASAP7_75t_SL]
 set tries_per_macro 12
+# Feeds longer than this took the tree nets they tapped over the 120 ps clock limit, and the ECO
+# stage's repeaters there put the last register 56 ps later (run r18). A macro with no suitable
+# net in reach takes the nearest ones.
+set macro_feed_reach 120.0
 puts [format "cts: registers of clk at %.1f ps on average, macros aimed at %.1f ps" $register_mean $macro_target]
 foreach {pin root} $macro_clocks {
   set macro [$pin getInst]
@@ -156,6 +160,10 @@ foreach {pin root} $macro_clocks {
   }
   if {![llength $candidates]} {
     error "cts: no net of the $root tree suits $name"
+  }
+  set near [lmap candidate $candidates {if {[lindex $candidate 0] > $macro_feed_reach * $dbu} continue; set candidate}]
+  if {[llength $near]} {
+    set candidates $near
   }
 
   # Try the nearest ones and keep the closest to the aim

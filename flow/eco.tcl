@@ -34,6 +34,7 @@ set downsize_slack 150.0
 set downsize_margin 60.0
 set downsize_slew 80.0
 set clock_repeater BUFx12f_ASAP7_75t_SL
+set clock_upsizes {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # Report the worst slacks and the limit violations at each corner
 proc eco_timing {tag} {
@@ -251,9 +252,12 @@ proc eco_hold_classes {tag} {
   close $file
 }
 
-# Put a repeater halfway along each clock net that breaks the slew limit at a load
+# Size up the driver of each clock net that breaks the slew limit at a load, or put a repeater
+# halfway along it where the driver is already the largest
 # repair_design leaves clock nets alone. The SRAM clock buffers are fed from tree nets up to
-# 250 um away, whose far end reached 185 ps on extracted wires.
+# 250 um away, whose far end reached 185 ps on extracted wires. A repeater on a tree net delays
+# every register behind it, by 56 ps in a trial of run r18, where a larger driver makes them
+# earlier by a few ps.
 proc repair_clock_slews {} {
   global stage_dir
   report_check_types -max_slew -violators > $stage_dir/slews.txt
@@ -267,12 +271,24 @@ proc repair_clock_slews {} {
   close $file
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set repeaters 0
+  set sized {}
   foreach name [lsort -unique $loads] {
     set load [[ord::get_db_block] findITerm $name]
     if {$load eq "NULL" || ![$load isInputSignal] || [[$load getNet] getSigType] ne "CLOCK"} {
       continue
     }
     set driver [[$load getNet] getFirstOutput]
+    set driver_master [[[$driver getInst] getMaster] getName]
+    if {[[$driver getInst] getName] in $sized} {
+      continue
+    }
+    if {[dict exists $::clock_upsizes $driver_master]} {
+      lappend sized [[$driver getInst] getName]
+      replace_cell [get_cells [[$driver getInst] getName]] [get_lib_cells [dict get $::clock_upsizes $driver_master]]
+      puts "eco: [[$driver getInst] getName] sized up to [dict get $::clock_upsizes $driver_master] for $name"
+      incr repeaters
+      continue
+    }
     lassign [$load getAvgXY] found load_x load_y
     lassign [$driver getAvgXY] found driver_x driver_y
     set location [list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]]

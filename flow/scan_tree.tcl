@@ -106,7 +106,9 @@ if {[llength $inverted_loads]} {
 set leaves [drive_parts [split_loads $loads $scan_leaf_loads] [$db findMaster BUFx6f_ASAP7_75t_R] leaf]
 set branches [drive_parts [split_loads $leaves $scan_branch_loads] [$db findMaster BUFx12f_ASAP7_75t_R] branch]
 set trunks [drive_parts [split_loads $branches $scan_branch_loads] [$db findMaster BUFx16f_ASAP7_75t_R] trunk]
-set roots [drive_parts [list $trunks] [$db findMaster BUFx16f_ASAP7_75t_R] root]
+# The root's net spans the core to the eight trunks, and as BUFx16f RVT it left 324.6 ps at a
+# trunk input, over the 320 ps limit that the kept tree cannot repair (run r18).
+set roots [drive_parts [list $trunks] [$db findMaster BUFx24_ASAP7_75t_SL] root]
 lassign [lindex $roots 0] root_input
 $root_input disconnect
 $root_input connect $root_net
