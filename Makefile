@@ -328,3 +328,14 @@ CLOCK_LEVELS_DATABASE ?= $(CLOCK_DATABASE)
 .PHONY: clock-levels
 clock-levels:
 	@$(call layout_check,scripts/clock_levels.tcl,$(CLOCK_LEVELS_DATABASE))
+
+# Crowded places of a placed database at global route, with the route stage's reserves
+# CONGESTION_POINTS="x y ..." counts the places within 10 um of each point.
+CONGESTION_DATABASE ?= $(BUILD)/cts/$(TOP).odb
+CONGESTION_POINTS ?=
+
+.PHONY: congestion
+congestion:
+	@mkdir -p $(BUILD)/congestion
+	@CONGESTION_REPORT=$(BUILD)/congestion/report.txt CONGESTION_POINTS="$(CONGESTION_POINTS)" \
+		$(call layout_check,tools/congestion.tcl,$(CONGESTION_DATABASE))
