@@ -626,8 +626,8 @@ Macro placement
 ~~~~~~~~~~~~~~~
 
 Every macro has all its pins on one long edge (the left edge in the LEF, on M4). Each
-pin edge faces a 14 um channel, in which the read-capture registers and hold buffers
-are placed. Only R0 (pins west) and MY (pins east) are used, because these keep the M4
+pin edge faces a 14 um channel, or a 20 um channel where two macros' pins face it, in
+which the read-capture registers and hold buffers are placed. Only R0 (pins west) and MY (pins east) are used, because these keep the M4
 pins on the routing tracks. Every macro is placed on a 0.432 um grid in x and a 2.16 um
 grid in y, counted from the core corner, and carries a 2 um halo in which no rows remain. Macros
 that stand back to back keep at least 0.2 um apart, because their obstructions cover M1
@@ -636,9 +636,9 @@ to M4 and a smaller gap breaks the spacing rule.
 =====  ========================  ====  ===========  ==========================
 Macro  Instance                  Unit  Orientation  Place
 =====  ========================  ====  ===========  ==========================
-L4     ``u_mem.u_luma4``         U2    MY           north row, 1st
-L5     ``u_mem.u_luma5``         U2    R0           north row, 2nd
-C2     ``u_mem.u_chroma2``       U2    MY           north row, 3rd
+C2     ``u_mem.u_chroma2``       U2    R0           north row, 1st
+L4     ``u_mem.u_luma4``         U2    MY           north row, 2nd
+L5     ``u_mem.u_luma5``         U2    R0           north row, 3rd
 C0     ``u_mem.u_chroma0``       U0    R0           north row, 4th
 L0     ``u_mem.u_luma0``         U0    MY           north row, 5th
 L1     ``u_mem.u_luma1``         U0    MY           north row, 6th
@@ -651,9 +651,10 @@ E      ``u_mem.u_edge_store``    -     R0           south-east corner
 The rows follow the passes that own the units. U2 holds the vertical contexts, so it
 stands at the west end of the north row above the vertical pass. U0 and U1 hold the
 horizontal contexts, so U0 stands east of U2 above the horizontal pass, and U1 at the
-east end of the south row, below it. L4 and L5 share one channel, and so do C2 and C0,
-whose logic lies on opposite sides of their channel. L0, L1, L2 and L3 each face a
-channel of their own, and C1 shares the channel of the edge store. The edge store
+east end of the south row, below it. C2 faces a channel of its own at the core's west
+edge, L4 and L5 share one channel, and C0, L0, L1, L2 and L3 each face a channel of
+their own, so that no channel holds two units' pins. C1 shares the channel of the edge
+store. The edge store
 stands upright in the south-east corner with its pins facing west, so that the band
 between the rows stays open from the west edge to the east edge.
 
@@ -663,6 +664,13 @@ under the row, where M6 is the only horizontal layer, and 900 gcell edges overfl
 In the order above, with a placement density of 0.45 and the cells held to about 20%
 in a box 45 um deep under the C2 and C0 channel, 367 edges were left at the platform's
 routing reserve, and 22 at the reserve of 0.15 that the route stage uses (run r07).
+Up to release 1.1, C2 stood east of L5 with its pins facing C0's in one channel. U0's
+capture registers stood in that channel, and U2's read data crossed over L5 and C2 on
+M6 to reach them, so that one to five gcell edges stayed over capacity at the pin edges
+of L5 and C0 and at L0's channel mouth whatever changed elsewhere (runs r14 to r18).
+The order above leaves one to four such edges, each one track over, and the route stage
+lets up to five through into detailed routing (run r18). The low-density box now stands
+under the L4 and L5 channel.
 
 The input stage, the inverse mapping and the chroma lanes are placed in the band
 between the two rows, next to the input pins. The passes, the output stage and the
