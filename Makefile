@@ -264,6 +264,16 @@ picture: $(BUILD)/final/$(TOP).def
 	QT_QPA_PLATFORM=offscreen PICTURE_WIRES=1 PICTURE_DEF=$< PICTURE_PNG=$(WIRE_PICTURE) \
 		openroad -no_splash -threads 2 scripts/layout_picture.tcl
 
+# Global-route guides of one database: the stored routes of a database saved after global routing,
+# or the routes of a copy routed as the route stage does
+GUIDE_DATABASE ?= $(BUILD)/cts/$(TOP).odb
+GUIDE_FILE ?= $(BUILD)/congestion/$(TOP).guide
+
+.PHONY: congestion-guides
+congestion-guides:
+	@mkdir -p $(dir $(GUIDE_FILE))
+	GUIDE_FILE=$(GUIDE_FILE) $(call layout_check,scripts/congestion_guides.tcl,$(GUIDE_DATABASE))
+
 # Insertion delay and skew of both clocks, from the routed database if there is one
 # CLOCK_CORNER=TT or FF on the command line reports that corner instead of SS.
 CLOCK_DATABASE ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).odb $(BUILD)/eco/$(TOP).odb $(BUILD)/route/$(TOP).odb) $(BUILD)/cts/$(TOP).odb)
