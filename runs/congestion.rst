@@ -12,8 +12,10 @@ about 70 pins a micron of channel width.
 
 Global routing overflowed by one track in two places in trials built on that
 floorplan: at L5's west pin edge and at the south edge of L0 near its pin side.
-This record reads both places layer by layer, before and after the r18
-floorplan, which widens the shared channels to 20 um.
+This record reads both places layer by layer in r17 and in those trials. The
+r18 floorplan widens the shared channels to 20 um (L5 at 55.728 um, L0 at
+176.688 um). Its layout was not available for this record, so the r18 columns
+below are empty.
 
 How to read a place
 -------------------
@@ -215,6 +217,11 @@ not be traced to a layer.
 Not checked
 -----------
 
+* The r18 layout. It had not been copied to ``/var/cache/r18-snapshot`` when
+  this record was written, after 43 minutes of waiting. To fill the r18
+  columns, you run ``scripts/congestion_window.py`` on its ``route`` and
+  ``final`` DEF, and ``scripts/congestion_picture.tcl`` with the crops moved
+  with the macros (49.1 to 62.1 um for L5, 199.4 to 211.4 um for L0).
 * The global route of r17's tree stage was run without timing (the router
   said "Timing is not available"), so its critical nets were not weighted as
   in the route stage.
