@@ -68,18 +68,18 @@ do-not-touch tree. The build without the clock limit is the copy of commit
 615327d in ``/var/cache/lff-exp-clk``, whose constraints lack only the line
 ``set_max_transition -clock_path 120 [all_clocks]``.
 
-=================  ==================================================  =======================================
-Build              Database read                                       Router's overflow
-=================  ==================================================  =======================================
-r17                ``lff-r17/flow/cts`` (own global route),            none
-                   ``route`` and ``final`` DEF
-r15c, do-not-      ``lff-build/r15c/route/*.global.odb``               vertical (193.23, 205.20), capacity 12,
-touch scan_en                                                          usage 9
-no clock limit     ``lff-exp-clk/build/flow/route/*.global.odb``       horizontal (49.59, 220.02), capacity 8,
-                                                                       usage 9
-r15b, crossing     ``lff-build/r15b/route/*.global.odb``               horizontal (197.79, 216.60), capacity 7,
-gate early                                                             usage 8
-=================  ==================================================  =======================================
+==============  ==================================================  =======================================
+Build           Database read                                       Router's overflow
+==============  ==================================================  =======================================
+r17             ``lff-r17/flow/cts`` (own global route),            none
+                ``route`` and ``final`` DEF
+r15c            ``lff-build/r15c/route/*.global.odb``               vertical (193.23, 205.20), capacity 12,
+                                                                    usage 9
+no clock limit  ``lff-exp-clk/build/flow/route/*.global.odb``       horizontal (49.59, 220.02), capacity 8,
+                                                                    usage 9
+r15b            ``lff-build/r15b/route/*.global.odb``               horizontal (197.79, 216.60), capacity 7,
+                                                                    usage 8
+==============  ==================================================  =======================================
 
 L5's west pin edge
 ------------------
