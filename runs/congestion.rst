@@ -108,18 +108,18 @@ pins leave the shared channel over L5 as well as through the mouth. M6 is the
 layer that fills first: 192 to 242 of its edges are full at global route,
 against at most 61 on any other layer.
 
-======  =========  =====================  ===============  ===============  ====================================
-Layer   Tracks     Used, global route     Used, routed     Used, routed     Main users (r17 routed)
-        after      (r17 / no clock        r17 (edges full  r18
+======  =========  =====================  ==================  ========  ====================================
+Layer   Tracks     Used, global route     Used, routed        Used in   Main users (r17 routed)
+        after      (r17 / no clock        r17 (edges full     r18
         reserve    limit)                 / over)
-======  =========  =====================  ===============  ===============  ====================================
-M2      8,768      398 / 435              247 (0 / 0)      not read         other 55%, L5 and L4 pins 44%
-M3      12,059     6,532 / 6,881          5,045 (17 / 3)   not read         L5 pins 3,000, L4 654, other 1,367
-M4      7,352      1,150 / 1,067          1,127 (0 / 0)    not read         L4 pins 562, L5 417, other 139
-M5      15,111     6,750 / 6,928          7,541 (26 / 4)   not read         L5 pins 5,910, L4 535, other 1,096
-M6      10,791     4,685 / 4,703          4,959 (233 / 52) not read         L5 pins 2,213, L4 2,035, other 705
-M7      12,876     6,145 / 6,618          4,786 (7 / 0)    not read         L5 pins 3,551, L4 697, other 538
-======  =========  =====================  ===============  ===============  ====================================
+======  =========  =====================  ==================  ========  ====================================
+M2      8,768      398 / 435              247 (0 / 0)         -         other 55%, L5 and L4 pins 44%
+M3      12,059     6,532 / 6,881          5,045 (17 / 3)      -         L5 pins 3,000, L4 654, other 1,367
+M4      7,352      1,150 / 1,067          1,127 (0 / 0)       -         L4 pins 562, L5 417, other 139
+M5      15,111     6,750 / 6,928          7,541 (26 / 4)      -         L5 pins 5,910, L4 535, other 1,096
+M6      10,791     4,685 / 4,703          4,959 (233 / 52)    -         L5 pins 2,213, L4 2,035, other 705
+M7      12,876     6,145 / 6,618          4,786 (7 / 0)       -         L5 pins 3,551, L4 697, other 538
+======  =========  =====================  ==================  ========  ====================================
 
 No clock net and no hold buffer's net uses more than a handful of these
 tracks (clock 5 on M4, scan_en tree 38 in all, hold buffers none).
@@ -168,18 +168,18 @@ layout M2, M4, M5 and M6 each use about 80% of the tracks after the reserve,
 and other signals are most of M2, M4 and M6. L0's pin nets are the main users
 of M5 and M7, going up along the pin edge.
 
-======  =========  =====================  ===============  ===============  ====================================
-Layer   Tracks     Used, global route     Used, routed     Used, routed     Main users (r17 routed)
-        after      (r17 / r15c)           r17 (edges full  r18
+======  =========  =====================  ==================  ========  ====================================
+Layer   Tracks     Used, global route     Used, routed        Used in   Main users (r17 routed)
+        after      (r17 / r15c)           r17 (edges full     r18
         reserve                           / over)
-======  =========  =====================  ===============  ===============  ====================================
-M2      2,109      1,578 / 1,580          1,644 (49 / 37)  not read         other 1,447, L0 and L1 pins 195
-M3      2,185      1,055 / 1,051          847 (1 / 0)      not read         other 564, L0 pins 278
-M4      1,770      1,498 / 1,519          1,439 (46 / 10)  not read         other 1,294, L0 pins 138, clock 7
-M5      2,941      1,668 / 1,683          2,330 (67 / 20)  not read         L0 pins 1,338, other 988
-M6      2,128      1,738 / 1,779          1,733 (83 / 12)  not read         other 1,386, L0 pins 304, clock 43
-M7      2,550      1,765 / 1,799          1,190 (5 / 0)    not read         L0 pins 746, other 418, scan_en 17
-======  =========  =====================  ===============  ===============  ====================================
+======  =========  =====================  ==================  ========  ====================================
+M2      2,109      1,578 / 1,580          1,644 (49 / 37)     -         other 1,447, L0 and L1 pins 195
+M3      2,185      1,055 / 1,051          847 (1 / 0)         -         other 564, L0 pins 278
+M4      1,770      1,498 / 1,519          1,439 (46 / 10)     -         other 1,294, L0 pins 138, clock 7
+M5      2,941      1,668 / 1,683          2,330 (67 / 20)     -         L0 pins 1,338, other 988
+M6      2,128      1,738 / 1,779          1,733 (83 / 12)     -         other 1,386, L0 pins 304, clock 43
+M7      2,550      1,765 / 1,799          1,190 (5 / 0)       -         L0 pins 746, other 418, scan_en 17
+======  =========  =====================  ==================  ========  ====================================
 
 The do-not-touch tree's own nets are not among the users of the edge. In the
 window they take 49 tracks in r15c's global route (at most 19 on a layer),
