@@ -264,8 +264,8 @@ picture: $(BUILD)/final/$(TOP).def
 	QT_QPA_PLATFORM=offscreen PICTURE_WIRES=1 PICTURE_DEF=$< PICTURE_PNG=$(WIRE_PICTURE) \
 		openroad -no_splash -threads 2 scripts/layout_picture.tcl
 
-# Global-route guides of one database: the stored routes of a database saved after global routing,
-# or the routes of a copy routed as the route stage does
+# Global-route guides of one database: the routes stored in a routed database or one saved after
+# a failed global route, or the routes of a copy routed as the route stage does
 GUIDE_DATABASE ?= $(BUILD)/cts/$(TOP).odb
 GUIDE_FILE ?= $(BUILD)/congestion/$(TOP).guide
 

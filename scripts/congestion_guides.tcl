@@ -5,7 +5,7 @@ read_db $::env(CHECK_INPUT)
 set block [ord::get_db_block]
 set guide_file $::env(GUIDE_FILE)
 
-# Write the stored routes of a database saved after global routing
+# Write the routes stored in the database
 set routed 0
 foreach net [$block getNets] {
   if {[llength [$net getGuides]]} {

@@ -346,7 +346,7 @@ def pin_edge(role, focus_heights, focus_columns):
 # Read the pin edges named in the overflow reports and the router's summary
 report["places"]["L5 west pin edge"] = pin_edge("L5", [220.02], (-1, 0))
 report["places"]["C0 west pin edge"] = pin_edge("C0", [222.3], (-1, 0))
-report["places"]["L0 east pin edge"] = pin_edge("L0", [216.6], (-2, -1))
+report["places"]["L0 east pin edge"] = pin_edge("L0", [216.6, 210.9], (-2, -1))
 
 # Read L0's south corner on its pin side, 10 x 10 um, with the edges at 5.6 um from the pin edge
 lx, ly, ux, uy, side = boxes["L0"]
@@ -357,18 +357,22 @@ focus_column = int((corner_x - 5.6) // GCELL)
 focus = [(focus_column, int(ly // GCELL) - 1), (focus_column, int(ly // GCELL))]
 report["places"]["L0 south corner"] = summarize("L0 south corner", read_window(columns, rows), focus)
 
-# Read the mouths of the shared channels and their pin counts
-for west, east in (("L4", "L5"), ("C2", "C0")):
-    left = boxes[west][2]
-    right = boxes[east][0]
+# Read the mouths of the channels that two macros of the north row face
+north = sorted((box for role, box in boxes.items() if role in ("L4", "L5", "C2", "C0", "L0", "L1")), key=lambda box: box[0])
+names = {box: role for role, box in boxes.items()}
+for west_box, east_box in zip(north, north[1:]):
+    if west_box[4] != "east" or east_box[4] != "west":
+        continue
+    west, east = names[west_box], names[east_box]
+    left, right = west_box[2], east_box[0]
     width = right - left
     pins = 2 * signal_pins
     title = f"{west}/{east} channel"
     say(f"{title}: {width:.3f} um wide, {pins} signal pins at {pin_pitch} um on each edge, "
         f"{pins / width:.1f} pins per um of channel width")
     report["places"][title] = {"width": width, "pins": pins,
-                                "south mouth": mouth(left, right, boxes[east][1], f"{title} south mouth"),
-                                "north mouth": mouth(left, right, boxes[east][3], f"{title} north mouth")}
+                                "south mouth": mouth(left, right, east_box[1], f"{title} south mouth"),
+                                "north mouth": mouth(left, right, east_box[3], f"{title} north mouth")}
 
 if args.json:
     with open(args.json, "w") as handle:
