@@ -6,8 +6,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
-# Pick the hold buffers whose ends then miss hold, one buffer next to each of five registers
-set hold_faults 5
+# Pick the hold buffers whose ends then miss hold, one buffer next to each of eight registers
+# The timer's figure for a removed buffer is only a forecast: in run r18 one end planted this way
+# read +2.2 ps once its net was routed again. Only the ends that miss hold on the extracted
+# wires are listed as planted.
+set hold_faults 8
+set hold_faults_min 3
 set picked {}
 set ends {}
 foreach inst [$block getInsts] {
@@ -25,7 +29,7 @@ foreach inst [$block getInsts] {
   set slack [get_property [get_pins $end] slack_min]
   set delay [expr {[get_property [get_pins [$inst getName]/Y] arrival_min_rise] -
                    [get_property [get_pins [$inst getName]/A] arrival_min_rise]}]
-  if {$end ni $ends && $delay > $slack + 1.0} {
+  if {$end ni $ends && $delay > $slack + 3.0} {
     lappend picked $inst
     lappend ends $end
   }
@@ -86,14 +90,26 @@ global_route -end_incremental
 detailed_route -output_drc $stage_dir/drc.rpt
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
-# Report what was planted
+# Report what was planted, and stop unless enough ends miss
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+reread_constraints
 set out [open $stage_dir/planted.txt w]
+set planted 0
 foreach end $ends {
-  puts $out [format "hold %s %.1f" $end [get_property [get_pins $end] slack_min]]
+  set slack [get_property [get_pins $end] slack_min]
+  if {$slack < 0} {
+    puts $out [format "hold %s %.1f" $end $slack]
+    incr planted
+  } else {
+    puts [format "eco_fault: %s reads %.1f ps once routed, not listed" $end $slack]
+  }
 }
-puts $out [format "setup %s %.1f" $setup_end [get_property [get_pins $setup_end] slack_max]]
+set setup_slack [get_property [get_pins $setup_end] slack_max]
+puts $out [format "setup %s %.1f" $setup_end $setup_slack]
 close $out
+if {$planted < $hold_faults_min || $setup_slack >= 0} {
+  error "eco_fault: $planted hold ends and a setup end at [format %.1f $setup_slack] ps miss, too few to judge the ECO stage"
+}
 puts "eco_fault: removed [llength $picked] hold buffers and slowed [llength $slowed] cells"
 puts [exec cat $stage_dir/planted.txt]
 write_db $stage_dir/$top.odb

@@ -3,6 +3,7 @@
 set clock_tree_built 1
 source [file dirname [info script]]/../flow/setup.tcl
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+reread_constraints
 
 # Compare each planted end's slack with its slack after the ECO
 set file [open $::env(PLANTED)]
