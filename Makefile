@@ -260,7 +260,9 @@ WIRE_PICTURE ?= runs/$(PICTURE_RUN)-layout.png
 picture: $(BUILD)/final/$(TOP).def
 	@test -n "$(PICTURE_RUN)" || { echo "picture: name the run that built $(BUILD), e.g. PICTURE_RUN=r10"; exit 1; }
 	@mkdir -p $(dir $(UNIT_PICTURE)) $(dir $(WIRE_PICTURE))
-	$(PYTHON) scripts/unit_picture.py $< $(UNIT_PICTURE) --settings flow/settings.tcl --title "$(TOP), run $(PICTURE_RUN)"
+	$(MAKE) --no-print-directory clock-levels CLOCK_LEVELS_DATABASE=$(BUILD)/final/$(TOP).odb CLOCK_LEVELS_CELLS=$(BUILD)/final/$(TOP).tree.txt
+	$(PYTHON) scripts/unit_picture.py $< $(UNIT_PICTURE) --settings flow/settings.tcl --title "$(TOP), run $(PICTURE_RUN)" \
+		--tree $(BUILD)/final/$(TOP).tree.txt
 	QT_QPA_PLATFORM=offscreen PICTURE_WIRES=1 PICTURE_DEF=$< PICTURE_PNG=$(WIRE_PICTURE) \
 		openroad -no_splash -threads 2 scripts/layout_picture.tcl
 

@@ -50,6 +50,8 @@ parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME"
                                                       "platforms/asap7/lef"))
 parser.add_argument("--title", default="")
 parser.add_argument("--width", type=int, default=1100)
+parser.add_argument("--tree", help="clk tree cell list written by scripts/clock_levels.tcl (CLOCK_LEVELS_CELLS)")
+parser.add_argument("--tree-levels", type=int, default=6)
 args = parser.parse_args()
 started = time.time()
 
@@ -325,7 +327,30 @@ top.shapes(core_layer).insert(db.DBox(legend_x, line_y - 3.0, legend_x + 6.0, li
 write("core", legend_x + 9.0, line_y, 4.2)
 line_y -= 8.0
 write("Fill, tap and edge cells and", legend_x, line_y, 4.2)
-write("all wires are not drawn.", legend_x, line_y - 6.0, 4.2)
+write("routed wires are not drawn.", legend_x, line_y - 6.0, 4.2)
+
+# Draw the clk tree's upper levels as lines from each cell to its driver
+tree_layer = layout.layer(105, 0)
+if args.tree:
+    tree = {}
+    for line in open(args.tree).read().splitlines()[1:]:
+        clock, level, name, master, x, y, driver = line.split()
+        if clock == "clk":
+            tree[name] = (int(level), float(x), float(y), driver)
+    if "clk" not in tree:
+        raise SystemExit(f"unit_picture: no clk port in {args.tree}")
+    drawn = 0
+    for name, (level, x, y, driver) in tree.items():
+        if level == 0 or level > args.tree_levels:
+            continue
+        source = tree["clk" if driver == "port" else driver]
+        top.shapes(tree_layer).insert(db.DPath([db.DPoint(source[1], source[2]), db.DPoint(x, y)], 0.8))
+        drawn += 1
+    step(f"{drawn} clk tree cells drawn to level {args.tree_levels}")
+    line_y -= 14.0
+    top.shapes(tree_layer).insert(db.DBox(legend_x, line_y - 0.4, legend_x + 6.0, line_y + 0.4))
+    write(f"clk tree, levels 1 to {args.tree_levels},", legend_x + 9.0, line_y, 4.2)
+    write("cell to its driver", legend_x + 9.0, line_y - 6.0, 4.2)
 
 # Render each layer in its own colour
 view = lay.LayoutView()
@@ -361,6 +386,7 @@ for index, (_, _, colour) in enumerate(PIN_GROUPS):
 show(f"{200 + len(PIN_GROUPS)}/0@1", CLOCK_COLOUR, CLOCK_COLOUR)
 show("103/0@1", 0x000000, 0x000000)
 show("104/0@1", 0x303030, 0x303030)
+show("105/0@1", 0x000000, 0x000000)
 view.max_hier()
 
 # Frame the die, its pins and the legend
