@@ -8,7 +8,7 @@ from pathlib import Path
 
 PIN_ROW = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+([\^v])\s+(\S+)\s+\((.+)\)$")
 LABEL_ROW = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(?:[\^v]\s+)?(clock \S+ \((?:rise|fall) edge\)|clock source latency|"
-                       r"input external delay|output external delay|clock uncertainty|"
+                       r"input external delay|output external delay|clock uncertainty|inter-clock uncertainty|"
                        r"clock reconvergence pessimism|library hold time|library removal time)$")
 TIME_ROW = re.compile(r"^\s*(-?\d+\.\d+)\s+(data arrival time|data required time)$")
 SLACK_ROW = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((?:MET|VIOLATED)\)$")
@@ -161,7 +161,7 @@ def parse_path(lines, where):
     parts["capture_clock_wire"] = -(capture_arrival - cell)
     parts["capture_clock_cell"] = -cell
     labels = {row[1]: row[2] for row in capture if row[1] != "pin"}
-    parts["uncertainty"] = -labels.get("clock uncertainty", 0.0)
+    parts["uncertainty"] = -labels.get("clock uncertainty", labels.get("inter-clock uncertainty", 0.0))
     parts["crpr"] = -labels.get("clock reconvergence pessimism", 0.0)
     parts["hold_time"] = -labels.get("library hold time", labels.get("library removal time",
                                       labels.get("output external delay", 0.0)))
