@@ -6,14 +6,14 @@ fakeram7_256x256 macros and one fakeram7_2048x39 inside. It runs ``clk`` at
 1.0 GHz and ``axi_clk`` at 500 MHz, and it is fed on its own M9 straps from the
 decoder's bumps. The ports, beats and registers are specified in the Interface
 document and the function in the Loop-filter front end specification. Figures
-below come from the routed layout of run r17 and its views, which that run
+below come from the routed layout of run r18 and its views, which that run
 built, read back and signed off, unless a figure names another run.
 
 Views
 -----
 
-You take every view from the one build that passes sign-off, release 1.1,
-which is commit 243f14d (run r17, layout and views of commit 6eacc3b). The
+You take every view from the one build that passes sign-off, release 1.2,
+which is commit 4b17c2f (run r18, layout and views of commit 61b1b0c). The
 views are written to
 ``build/flow/views/``:
 
@@ -53,7 +53,7 @@ SS and FF, each SDC in a session that cannot source a file, and the GDS in
 KLayout. It fails when a view is missing or does not read, when the model and
 the block differ by more than 2 ps in any port's setup, hold or clock-to-output,
 or when the stand-alone constraints and the flow's own give port slacks more
-than 0.5 ps apart. Run r17 passed with at most 1.11 ps and 0.08 ps.
+than 0.5 ps apart. Run r18 passed with at most 1.21 ps and 0.09 ps.
 
 Note that the model's input setup and hold include the block's own derates (5%
 on cells and nets, 10% on the SRAMs), and its clock-to-output arcs do not. Apply
@@ -93,28 +93,27 @@ from each clock pin to the register clock pins, without derates:
 =======  =======  ===========  ============  ===========  ==========
 Clock    Corner   Min (ps)     Mean (ps)     Max (ps)     Skew (ps)
 =======  =======  ===========  ============  ===========  ==========
-clk      SS       286.0        310.5         346.6        60.7
-clk      TT       224.4        247.5         274.4        50.0
-clk      FF       193.5        216.2         238.9        45.4
-axi_clk  SS       287.3        294.0         299.7        12.4
-axi_clk  TT       229.8        234.7         238.0        8.3
-axi_clk  FF       199.5        203.5         205.8        6.3
+clk      SS       266.9        296.3         321.4        54.5
+clk      TT       214.5        232.2         251.5        37.0
+clk      FF       183.9        199.6         216.3        32.4
+axi_clk  SS       272.1        286.5         295.0        22.9
+axi_clk  TT       219.5        230.0         236.6        17.0
+axi_clk  FF       191.9        200.3         206.6        14.7
 =======  =======  ===========  ============  ===========  ==========
 
-These come from the clock report of run r17 (``make clock-report`` with
+These come from the clock report of run r18 (``make clock-report`` with
 ``CLOCK_CORNER`` set to each corner, one session a corner, extracted wires).
 The minimum of ``clk`` is at an SRAM clock pin: the macros are clocked from
-24.5 ps before to 5.8 ps after the mean register at SS.
+29.4 ps to 5.0 ps before the mean register at SS.
 
-The block's constraints give both clocks 30 ps of setup and 8 ps of hold
-uncertainty and no skew between their pins. Beyond that, the crossing paths of
-run r17 leave little room: ``axi_clk`` must reach its pin at most 2.1 ps before
-``clk`` (hold from ``axi_clk`` to ``clk``, 2.1 ps at FF) and at most 9.1 ps after
-it (hold from ``clk`` to ``axi_clk``, 9.1 ps at FF; setup from ``axi_clk`` to
-``clk`` leaves 38.0 ps at SS). These slacks are the flow's own, on the routed
-netlist with the functional constraints. Run r14 left 18.3 and 57.5 ps, because
-its hold repair padded paths that already met hold, which the ECO stage no
-longer does.
+You must deliver ``axi_clk`` to its pin within 15 ps of ``clk`` at its pin,
+early or late. The block's constraints time every crossing with that much
+inter-clock uncertainty on top of each clock's own 30 ps of setup and 8 ps of
+hold uncertainty, and run r18 meets them at sign-off in both modes and at every
+corner. The specification's Clocks section derives the figure from a divider
+that stands no more than about 100 ps of clock path from the block's pins. If
+your divider stands further out, add margin of your own at 10% of the unshared
+path.
 
 Port budgets
 ------------
@@ -152,7 +151,7 @@ with that credit less its slack without it, stated beside each line, and
 ports whose credits differ get a line of their own. At SS the arrivals are
 271.8 ps early and 315.2 ps late for ``clk``, and the shared path is 15.2 or
 21.7 ps for the outputs. Every port slack under these files equals the flow's
-own to within 0.08 ps (run r17).
+own to within 0.09 ps (run r18).
 
 Resets
 ------
@@ -199,14 +198,15 @@ Pad                 16 um, with one or two M9 straps of its rail under it
 
 The specification's limit is a static drop of 3% in total for the block and
 the top. With ideal bumps at these places, the block's own worst drop in run
-r17 is:
+r18 is:
 
 ====  ==================  =============================  =======================
 Rail  Block's drop        Place                          Left for the top of 3%
 ====  ==================  =============================  =======================
-VDD   1.05%, 7.4 mV       (161.7, 86.1), above L2        1.95%, 13.6 mV
-VSS   1.02%, 7.2 mV       (201.4, 209.5), beside L0's    1.98%, 13.8 mV
-                          pin edge
+VDD   1.20%, 8.4 mV       (161.1, 37.5), above L2's      1.80%, 12.6 mV
+                          south end
+VSS   1.29%, 9.0 mV       (231.1, 225.2), beside L1's    1.71%, 12.0 mV
+                          back edge
 ====  ==================  =============================  =======================
 
 The drop rests on the SRAMs' stated power, which is an estimate. This plan
@@ -221,13 +221,13 @@ The block has full scan in 16 chains, and a chain never mixes clocks:
 =======  ===========  =====  =============================================
 Chain    Clock        Flops  ``scan_in`` (west) and ``scan_out`` (east), y
 =======  ===========  =====  =============================================
-0 - 14   ``clk``      1,404  173.292 to 174.636 um, in index order, 0.096
+0 - 14   ``clk``      1,404  172.716 to 174.060 um, in index order, 0.096
                       each   um apart
-15       ``axi_clk``  864    174.732 um
+15       ``axi_clk``  864    174.156 um
 =======  ===========  =====  =============================================
 
 Each chain's ``scan_in`` and ``scan_out`` stand at the same height. The lengths
-are those of the placement log of run r17. Every scan flop has only
+are those of the placement log of run r18. Every scan flop has only
 an inverted output, so a chain inverts once at each flop, and with these even
 lengths a pattern leaves a chain as it entered. ``scan_en`` drives every scan
 flop and every clock gate's test enable.
@@ -240,10 +240,10 @@ arrival. The AXI ports, ``scan_in[15]`` and ``scan_out[15]`` count against
 Power
 -----
 
-The block takes 118.7 mW in the sustained workload of the bench, from the
-workload's own activity (power check of run r17, at TT): 67.8 mW in the
-macros, 22.2 mW in combinational cells, 19.1 mW in registers, 9.7 mW in the
-clock tree, and 1.5 mW of it leakage.
+The block takes 121.5 mW in the sustained workload of the bench, from the
+workload's own activity (power check of run r18, at TT): 68.1 mW in the
+macros, 24.1 mW in combinational cells, 19.4 mW in registers, 9.85 mW in the
+clock tree, and 1.6 mW of it leakage.
 
 SRAM views
 ----------
@@ -314,10 +314,12 @@ SRAM layout                            the GDS holds empty SRAM cells; merge the
                                        at the top
 Model derates                          input checks include the block's derates, clock-to-output
                                        arcs do not
-``scan_en`` tree                       11 cells from the port to the deepest scan flop; arrival
-                                       2,781.3 ps in shift mode at SS, 2,370.2 ps of slack
-Hold margin                            the block's worst hold slack is +0.1 ps at FF in the
-                                       sign-off; allow for it when you time the top flat
-Crossing room                          ``axi_clk`` within 2.1 ps before and 9.1 ps after
-                                       ``clk`` at the pins
+``scan_en`` tree                       5 cells from the port to the deepest scan flop, kept as
+                                       built; arrival 2,726.0 ps in shift mode at SS, 2,391.5 ps
+                                       of slack
+Hold margin                            the block's worst hold slack is +4.1 ps at FF in the
+                                       sign-off, at an SRAM input; time the top flat, where
+                                       the wires at the pins can take some of it
+Crossing tolerance                     ``axi_clk`` within 15 ps of ``clk`` at the pins, either
+                                       way, timed at sign-off
 =====================================  ==========================================================

@@ -82,3 +82,21 @@ The sign-off command's own checks are not listed here.
    * - equivalence job
      - a placed netlist with one gate changed
      - not equivalent
+   * - hold-offset comparison
+     - a truncated ``sta.tsv``, a slack line cut within its fields, an end
+       missing from the flow's side, a missing file (``runs/hold-offsets.rst``);
+       and, unplanned, the r18 path reports with an inter-clock uncertainty
+       line it did not read
+     - each stopped
+   * - clock tree by level
+     - a missing database, and the placed database, whose clock port drives
+       its registers with no tree between
+     - failed
+   * - routability reading (``make congestion``)
+     - a missing database
+     - failed
+   * - ECO planted-fault check, planting
+     - the record run of r18, where one planted end read +2.2 ps once routed;
+       then the mended planting on r18's layout with at least nine misses
+       asked of eight removed buffers
+     - the check failed on the unplanted end; the planting stopped

@@ -189,6 +189,16 @@ before routing, so those columns stay empty until a routed run exists.
      - 0 router markers; DRC clean on the sampled windows
      - 109,411 / 122,351
      - 18,707
+   * - r18
+     - commit b3c703b, flow of commit 61b1b0c (channel for each unit, 15 ps crossing tolerance, tree roots)
+     - whole sign-off, SIGNOFF PASS
+     - +24.8 (sign-off)
+     - 0.0
+     - +4.1 (sign-off)
+     - 4 edges one track over at 0.10 (M2 at 0.20)
+     - 0 router markers; DRC clean on the sampled windows
+     - 106,021 / {int("121161"):,}
+     - 18,878
 
 Each run's record is the document of the same name in this folder ("r01: first
 placement of the full design" and so on); run r13, which gave no verdict, is
