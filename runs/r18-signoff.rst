@@ -252,6 +252,17 @@ same layout (commit 157751d), it planted 8 hold faults (-3.8 to -6.3 ps) and a
 -43.2 ps setup fault, and the ECO stage mended all 9, and kept an unchanged copy as
 it was.
 
+The release run (the sign-off command with ``--release`` on the same build, as
+``make release`` runs it, commit 4b17c2f) ended::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS loop_filter_front: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 1 h 16 min. The record run's reports were copied aside before it, since
+the release run empties the same folder, so every figure above is the record
+run's own. CI passed on a clean clone of commit eaf4d22 with an empty HOME, run
+on this machine.
+
 Missed and open
 ---------------
 

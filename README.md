@@ -34,7 +34,7 @@ mostly buffers and inverters that connect only through such nets.
 
 Run r18 (`make signoff` from a clean checkout of commit 61b1b0c, RTL of commit
 b3c703b) ended **SIGNOFF PASS** with 28 checks passed and none open (record
-commit 4b17c2f). RELEASE_STATUS Hold, setup, the 15 ps crossing tolerance, the clock
+commit 4b17c2f). The release run on the same build (the sign-off command with `--release`, as `make release` runs it, at commit 4b17c2f) ended SIGNOFF PASS with 29 checks passed and the record matched (17 of 17), so the block is **released as 1.2**. CI passed on a clean clone of commit eaf4d22 with an empty HOME (about 9 minutes). Hold, setup, the 15 ps crossing tolerance, the clock
 insertion delay and skew, the five-level `scan_en` tree and the hold-buffer
 count meet their targets; power, clock power, cell area and global-route
 overflow miss theirs and are listed below. Figures come from run r18 unless the
@@ -75,7 +75,7 @@ table names another run; the records are in `runs/`.
 | Clock power, functional workload | at most r14's 9.2 mW | 9.85 mW, **missed** | r18 sign-off `power` |
 | Views read back, model against block | 2 ps | all 15 views read; at most 1.21 ps | r18 `check-views` |
 | Stand-alone view SDC against the flow's | 0.5 ps | at most 0.09 ps | r18 `check-views` |
-| Sign-off (all checks) | SIGNOFF PASS | SIGNOFF PASS, 28 passed, none open; RELEASE_ROW | r18 |
+| Sign-off (all checks) | SIGNOFF PASS | SIGNOFF PASS, 28 passed, none open; release run SIGNOFF PASS, 29 passed, record 17 of 17 | r18 |
 
 ## What is closed and what is open
 
@@ -152,7 +152,7 @@ layout of commit 6eacc3b), and release 1.0 is commit 52d4106 (run r14).
 | axi_clk insertion / skew, SS | 301.6 / 17.0 ps | 299.7 / 12.4 ps | 295.0 / 22.9 ps |
 | scan_en depth | 9 | 11 | 5 |
 | Global-route edges over | 0 | 0 | 4, one track each |
-| Sign-off | SIGNOFF PASS, release PASS | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | RELEASE_CELL |
+| Sign-off | SIGNOFF PASS, release PASS | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) |
 
 The views of each release are in `build/flow/views/` after a build of its
 commit:
