@@ -294,6 +294,9 @@ HOLD_OFFSETS_DIR ?= $(BUILD)/hold-offsets
 HOLD_OFFSETS_MODES ?= func shift
 HOLD_OFFSETS_CORNERS ?= FF SS
 HOLD_OFFSETS_COUNT ?= 200
+# HOLD_OFFSETS_ENDS='*u_macro/*' compares only the SRAM inputs (HOLD_OFFSETS_COUNT=0 takes all of them)
+# and summarizes the offsets macro by macro.
+HOLD_OFFSETS_ENDS ?=
 hold_offsets_sdc = $(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC))
 
 .PHONY: hold-offsets
@@ -302,7 +305,7 @@ hold-offsets:
 	@mkdir -p $(HOLD_OFFSETS_DIR)
 	@set -e; for mode in $(HOLD_OFFSETS_MODES); do for corner in $(HOLD_OFFSETS_CORNERS); do \
 		$(PYTHON) scripts/compare_hold_offsets.py endpoints --count $(HOLD_OFFSETS_COUNT) \
-			$(HOLD_OFFSETS_SIGNOFF)/timing/$$mode/$$corner/sta.tsv $(HOLD_OFFSETS_DIR)/endpoints_$${mode}_$$corner.tsv; \
+			$(if $(HOLD_OFFSETS_ENDS),--ends '$(HOLD_OFFSETS_ENDS)') $(HOLD_OFFSETS_SIGNOFF)/timing/$$mode/$$corner/sta.tsv $(HOLD_OFFSETS_DIR)/endpoints_$${mode}_$$corner.tsv; \
 	done; done
 	@set -e; $(foreach mode,$(HOLD_OFFSETS_MODES), \
 		echo "hold-offsets: $(mode) in the layout tool"; \
@@ -329,7 +332,7 @@ hold-offsets:
 		$(PYTHON) scripts/compare_hold_offsets.py compare "$$mode $$corner" $(HOLD_OFFSETS_DIR)/endpoints_$${mode}_$$corner.tsv \
 			$(HOLD_OFFSETS_SIGNOFF)/timing/$$mode/$$corner/sta.tsv $(HOLD_OFFSETS_DIR)/layout_$${mode}_$$corner.txt \
 			--timer-paths $(HOLD_OFFSETS_DIR)/signoff_$${mode}_$$corner.txt --table $(HOLD_OFFSETS_DIR)/offsets_$${mode}_$$corner.tsv \
-			> $(HOLD_OFFSETS_DIR)/compare_$${mode}_$$corner.txt; \
+			$(if $(HOLD_OFFSETS_ENDS),--by-instance) > $(HOLD_OFFSETS_DIR)/compare_$${mode}_$$corner.txt; \
 		head -n 4 $(HOLD_OFFSETS_DIR)/compare_$${mode}_$$corner.txt; \
 	done; done
 

@@ -1,6 +1,7 @@
 """Hold slack of the flow against the sign-off"""
 
 import argparse
+import fnmatch
 import math
 import re
 import sys
@@ -221,8 +222,13 @@ def percentile(values, share):
 
 def list_endpoints(arguments):
     ends = read_signoff_slacks(arguments.signoff_tsv)
-    worst = sorted(ends.items(), key=lambda item: (item[1][0], item[0]))[:arguments.count]
-    if len(worst) < arguments.count:
+    if arguments.ends:
+        ends = {end: value for end, value in ends.items() if fnmatch.fnmatchcase(end, arguments.ends)}
+        if not ends:
+            fail(f"{arguments.signoff_tsv}: no hold end matches {arguments.ends}")
+    count = arguments.count if arguments.count > 0 else len(ends)
+    worst = sorted(ends.items(), key=lambda item: (item[1][0], item[0]))[:count]
+    if len(worst) < count:
         fail(f"{arguments.signoff_tsv}: only {len(worst)} hold ends")
     with open(arguments.output, "w") as file:
         for end, (slack, start) in worst:
@@ -304,6 +310,17 @@ def compare(arguments):
             print("  " + " ".join(f"{row[name]:+8.3f}" for name in ("flow", "signoff", "offset")) + "  "
                   + " ".join(f"{row['groups'][group]:+13.3f}" for group in GROUPS) + f"  {row['end']}")
 
+    if arguments.by_instance:
+        print(f"{label}: offset by end instance (ps): ends, worst, p99, mean, least; sign-off worst, flow worst")
+        instances = {}
+        for row in rows:
+            instances.setdefault(instance_of(row["end"]), []).append(row)
+        for instance, group in sorted(instances.items(), key=lambda item: -max(row["offset"] for row in item[1])):
+            values = [row["offset"] for row in group]
+            print(f"  {instance:<40} {len(group):>5} {max(values):+8.3f} {percentile(values, 0.99):+8.3f} "
+                  f"{sum(values) / len(values):+8.3f} {min(values):+8.3f}  "
+                  f"{min(row['signoff'] for row in group):+8.3f} {min(row['flow'] for row in group):+8.3f}")
+
     if arguments.table:
         with open(arguments.table, "w") as file:
             columns = ["end", "signoff", "flow", "offset"] + (["timer"] + list(PARTS) if timer else [])
@@ -321,7 +338,8 @@ commands = parser.add_subparsers(dest="command", required=True)
 endpoints = commands.add_parser("endpoints", help="list the sign-off's worst hold ends")
 endpoints.add_argument("signoff_tsv", type=Path)
 endpoints.add_argument("output", type=Path)
-endpoints.add_argument("--count", type=int, default=200)
+endpoints.add_argument("--count", type=int, default=200, help="how many of the worst ends, 0 for all")
+endpoints.add_argument("--ends", help="only the ends that match this pattern, such as '*u_macro/*'")
 comparison = commands.add_parser("compare", help="compare the listed ends")
 comparison.add_argument("label")
 comparison.add_argument("endpoints", type=Path)
@@ -330,6 +348,7 @@ comparison.add_argument("flow_paths", type=Path)
 comparison.add_argument("--timer-paths", type=Path, help="the same ends timed in OpenROAD with the sign-off's SPEF")
 comparison.add_argument("--agreement", type=float, default=0.05, help="largest difference allowed from sta.tsv, ps")
 comparison.add_argument("--table", type=Path)
+comparison.add_argument("--by-instance", action="store_true", help="summarize the offsets of each end instance")
 arguments = parser.parse_args()
 try:
     list_endpoints(arguments) if arguments.command == "endpoints" else compare(arguments)
