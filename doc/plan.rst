@@ -818,6 +818,21 @@ The port budgets count from the register nearest the mean clock arrival, which t
 picks when it reads the constraints. The stage reads them again after each extraction, so
 that it picks on extracted wires as the sign-off does.
 
+The SRAM inputs have a hold floor of their own. Each macro's inputs share one clock pin,
+fed by a buffer of its own from the clk tree, and the two extractions time the wires of
+these feeds apart by 1.3 to 14.6 ps (r18), against about 1 ps for the registers' clock
+wires. On the 59 SRAM inputs that the flow read under 25 ps at FF, the flow read 5.3 ps
+more than the sign-off on average, with a standard deviation of 3.4 ps and a worst case of
+10.25 ps, all at C2, L4, L5 and L2 (hold-offset record, section SRAM inputs). The ECO stage
+raises the floor by the difference from the registers' floor, 7.3 ps, as a hold uncertainty
+of 15.3 ps on the macros' clock pins, which replaces the clock's own 8 ps at those pins. It
+does so in its own timing session only, so the constraints, the views and every other
+report keep 8 ps, and it stops if a macro's input does not lose exactly 7.3 ps of slack
+when it is set. The inputs of L0 read up to 20.5 ps apart, from a feed that the extractions
+time 14.6 ps apart, but the flow reads them at 53.7 ps or more. If a later layout brings
+the inputs of such a macro within 25 ps of the floor, the floor must be derived again from
+that layout.
+
 =====================================  ========  ===============================================
 Margin                                 Value     Reason
 =====================================  ========  ===============================================
@@ -828,6 +843,12 @@ Hold floor for another round           7 ps      the 3 ps that sign-off must kee
                                                  ps at FF), plus 1 ps for the cells and wires
                                                  that repair adds; at SS the offset reached
                                                  4.18 ps, where the flow reads 13 ps and more
+SRAM input hold aim                    15.3 ps   the SRAM input floor plus 1 ps
+SRAM input hold floor                  14.3 ps   the 3 ps that sign-off must keep, plus the
+                                                 flow's worst offset over the sign-off on the
+                                                 59 SRAM inputs that it read under 25 ps at FF
+                                                 in r18 (10.25 ps), plus 1 ps for the cells
+                                                 and wires that repair adds
 Setup margin                           15 ps     the target at sign-off; the flow reads setup
                                                  lower than the sign-off (+17.2 against +32.9
                                                  ps in r14), since it times two inputs of a

@@ -18,6 +18,14 @@ set hold_floor_eco 7.0
 set setup_margin_eco 15.0
 set rounds_max 3
 
+# Hold floor of the SRAM inputs
+# The SRAM inputs that the flow read under 25 ps at FF in run r18 read up to 10.25 ps lower at
+# sign-off, mostly from the extraction of the macros' clock feeds, so their floor is 14.3 ps and
+# their aim 15.3 ps. The extra 7.3 ps is a hold uncertainty on the macros' clock pins in this
+# session only. The pin's figure replaces the clock's own 8 ps, so it is given as the sum.
+set sram_hold_extra 7.3
+set clock_hold_uncertainty 8.0
+
 # Slews are repaired to 10% under their limits, since the sign-off read a scan input 5% slower
 # than the flow (330.7 against 314.4 ps), behind an input buffer that hold repair had made a
 # delay cell.
@@ -36,9 +44,72 @@ set downsize_slew 80.0
 set clock_repeater BUFx12f_ASAP7_75t_SL
 set clock_upsizes {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
+# Return the macros' timed inputs
+proc sram_inputs {} {
+  global macro_masters
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Read the constraints again and raise the hold floor of the SRAM inputs
+# The first time, every macro's inputs must lose exactly the extra floor, or the timer has not
+# taken the pin uncertainty in place of the clock's own.
+proc eco_constraints {} {
+  global macro_masters sram_hold_extra clock_hold_uncertainty sram_floor_checked
+  reread_constraints
+  set macros [lmap inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} continue
+    set inst
+  }]
+  set clock_pins [lmap inst $macros {get_pins [$inst getName]/clk}]
+  if {[info exists sram_floor_checked]} {
+    set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $sram_hold_extra}] $clock_pins
+    return
+  }
+
+  # Take one timed input of each macro
+  set probes {}
+  foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
+        set pin [$inst getName]/[[$iterm getMTerm] getName]
+        set slack [get_property [get_pins $pin] slack_min]
+        if {[string is double -strict $slack] && $slack < 1e6} {
+          lappend probes $pin $slack
+          break
+        }
+      }
+    }
+  }
+  if {![llength $macros] || [llength $probes] != 2 * [llength $macros]} {
+    error "eco: [llength $macros] macros, [expr {[llength $probes] / 2}] of them with a timed input"
+  }
+
+  # Raise the floor and check it
+  set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $sram_hold_extra}] $clock_pins
+  foreach {pin before} $probes {
+    set lost [expr {$before - [get_property [get_pins $pin] slack_min]}]
+    if {abs($lost - $sram_hold_extra) > 0.01} {
+      error [format "eco: %s lost %.3f ps of hold slack to the SRAM floor, not %.1f ps" $pin $lost $sram_hold_extra]
+    }
+  }
+  set sram_floor_checked 1
+  puts [format "eco: SRAM inputs held to %.1f ps more, checked on %d macros" $sram_hold_extra [llength $macros]]
+}
+
 # Report the worst slacks and the limit violations at each corner
 proc eco_timing {tag} {
-  global corner_kit report hold_floor_eco setup_margin_eco
+  global corner_kit report hold_floor_eco setup_margin_eco sram_hold_extra
   set counts [dict create]
   foreach corner [dict keys $corner_kit] {
     set setup_ends [llength [find_timing_paths -path_delay max -corner $corner -slack_max $setup_margin_eco \
@@ -52,6 +123,16 @@ proc eco_timing {tag} {
     puts $line
     puts $report $line
     dict set counts $corner [list $setup $setup_ends $hold $hold_ends]
+  }
+  set sram_inputs [sram_inputs]
+  foreach corner [dict keys $corner_kit] {
+    set paths [find_timing_paths -path_delay min -corner $corner -to $sram_inputs -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max $hold_floor_eco]
+    set worst [get_property [lindex [find_timing_paths -path_delay min -corner $corner -to $sram_inputs] 0] slack]
+    set line [format "eco: %-7s %-5s SRAM inputs hold %6.1f ps before the extra floor (%d ends below %.1f)" \
+      $tag $corner [expr {$worst + $sram_hold_extra}] [llength $paths] [expr {$hold_floor_eco + $sram_hold_extra}]]
+    puts $line
+    puts $report $line
   }
   set limits [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
     [sta::max_fanout_violation_count]]
@@ -445,7 +526,7 @@ proc eco_round {tag spare repair {downsize 0}} {
   eco_place $before
   eco_route $before
   extract_parasitics -for_timing -ext_model_file $extraction_rules
-  reread_constraints
+  eco_constraints
   eco_timing $tag
 }
 
@@ -453,7 +534,7 @@ set report [open $stage_dir/eco_report.txt w]
 
 # Time the routed layout on extracted wires
 extract_parasitics -for_timing -ext_model_file $extraction_rules
-reread_constraints
+eco_constraints
 set counts [eco_timing routed]
 report_checks -path_delay max -format full -fields {cap slew fanout net} -digits 1 > $stage_dir/paths_routed.txt
 report_checks -path_delay min -format full -fields {cap slew fanout net} -digits 1 >> $stage_dir/paths_routed.txt
