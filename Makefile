@@ -336,6 +336,18 @@ hold-offsets:
 		head -n 4 $(HOLD_OFFSETS_DIR)/compare_$${mode}_$$corner.txt; \
 	done; done
 
+# Cells of each stage by threshold flavour, and the SLVT cells each stage gained or lost by group
+# VT_SHARE_BUILD names another build folder.
+VT_SHARE_BUILD ?= $(BUILD)
+VT_SHARE_STAGES := floorplan pdn scan place cts route eco final
+VT_SHARE_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+
+.PHONY: vt-share
+vt-share:
+	$(PYTHON) scripts/vt_share.py synth=$(VT_SHARE_BUILD)/synth/$(TOP).v \
+		$(foreach stage,$(VT_SHARE_STAGES),$(stage)=$(VT_SHARE_BUILD)/$(stage)/$(TOP).def) \
+		--changes $(VT_SHARE_BUILD)/vt_share.tsv --lef $(VT_SHARE_LEFS)
+
 # Both clock trees level by level, from the routed database if there is one
 # CLOCK_CORNER as for clock-report; CLOCK_LEVELS_REPORT and CLOCK_LEVELS_CELLS name other output files.
 CLOCK_LEVELS_DATABASE ?= $(CLOCK_DATABASE)
