@@ -281,6 +281,106 @@ hold ends under 7 ps and 879 under 8 ps at FF. A delay cell at FF adds about
 be needed, or some 900 over r17's 1,036. That estimate must be checked by a
 build against the 2,600 limit.
 
+SRAM inputs
+-----------
+
+In run r18 eight of the ten largest offsets at FF were SRAM write-data inputs,
+at up to 9.9 ps, where the floor of 7 ps allows 3 ps. All 2,410 timed SRAM
+inputs of the r18 layout were then compared on their own, func mode at FF and
+SS, on the record run's reports, in 9 minutes::
+
+    make hold-offsets THREADS=4 HOLD_OFFSETS_MODES=func HOLD_OFFSETS_ENDS='*u_macro/*' HOLD_OFFSETS_COUNT=0 \
+        HOLD_OFFSETS_LAYOUT=/var/cache/lff-r18/flow/final \
+        HOLD_OFFSETS_SIGNOFF=/var/cache/r18-record-signoff
+
+OpenROAD on the sign-off's SPEF again gave the sign-off's slack on every end
+(within 0.001 ps). The summaries are in ``runs/hold-offsets/r18-sram-func-*.txt``.
+At FF, by macro:
+
+==========  =====  ==========  =========  ==============  ========  ==========  =======
+Macro       Ends   Worst       Mean       Capture clock   Sign-off  Flow worst  Ends the
+                   offset      offset     wires, offset   worst                 flow reads
+                                                                                under 25 ps
+==========  =====  ==========  =========  ==============  ========  ==========  =======
+L0          266    +20.5 ps    +12.7 ps   +14.6 ps        +40.9 ps  +53.7 ps    0
+L5          266    +14.1 ps    +3.2 ps    +4.0 ps         +4.8 ps   +8.8 ps     26
+C1          253    +14.0 ps    +0.1 ps    +2.5 ps         +59.8 ps  +64.4 ps    0
+C2          266    +12.5 ps    +7.1 ps    +7.0 ps         +4.1 ps   +13.2 ps    21
+L1          265    +12.5 ps    +4.1 ps    +3.9 ps         +47.5 ps  +53.0 ps    0
+L4          266    +11.6 ps    +3.6 ps    +4.1 ps         +7.7 ps   +11.9 ps    8
+E           44     +10.6 ps    +7.2 ps    +5.3 ps         +59.6 ps  +62.7 ps    0
+C0          253    +10.1 ps    -0.2 ps    +4.4 ps         +31.6 ps  +33.2 ps    0
+L3          265    +8.9 ps     +1.8 ps    +2.0 ps         +38.0 ps  +42.7 ps    0
+L2          266    +5.7 ps     -3.9 ps    +1.3 ps         +14.3 ps  +15.6 ps    4
+==========  =====  ==========  =========  ==============  ========  ==========  =======
+
+Each macro's inputs share one clock pin, so the capture clock wires add the
+same offset to all of them, from 1.3 ps at L2 to 14.6 ps at L0. The rest
+spreads both ways with the data wires, which the two extractions time up to
+20 ps apart either way on these long nets. The offsets that matter are those
+of the inputs that repair can take to the floor:
+
+=========================================  =====  ==========  =========  ==========
+SRAM inputs, FF                            Ends   Worst       Mean       Standard
+                                                  offset      offset     deviation
+=========================================  =====  ==========  =========  ==========
+all                                        2,410  +20.54 ps   +3.27 ps   6.48 ps
+read by the flow under 40 ps               217    +10.60 ps   +4.83 ps   4.01 ps
+read by the flow under 25 ps               59     +10.25 ps   +5.32 ps   3.39 ps
+read by the flow under 15 ps               12     +9.10 ps    +5.08 ps   2.94 ps
+=========================================  =====  ==========  =========  ==========
+
+The SRAM inputs therefore get a floor of their own: the 3 ps target, plus the
+worst offset of the inputs that the flow reads within 10 ps of it (10.25 ps,
+``u_mem.u_chroma2.u_macro/wd_in[58]``), plus the same 1 ps allowance, which is
+14.3 ps, with the aim 1 ps above it. The ECO stage sets the extra 7.3 ps as a
+hold uncertainty on the macros' clock pins (8 + 7.3 ps, since a pin's
+uncertainty replaces the clock's), in its own session only. A session on the
+r18 layout read ``wd_in[55]`` of C2 at +13.2 ps before and +7.2 ps after 14 ps
+was set on C2's clock pin, with the line ``clock uncertainty 14.000`` in the
+path, while an input of L0 kept its slack. The uncertainty stayed through a
+second reading of the constraints. The final stage's constraints, written from
+a session of its own, still carry 8 ps. At SS the SRAM inputs read 75 ps and
+more at sign-off, so the floor does not bind there.
+
+The ECO stage on the r18 routed layout, at 4 threads, before and after (the
+first column gives the r18 record's ECO report line for line):
+
+==============================================  ============  ============
+Figure                                          Floor 7 ps    SRAM floor
+                                                for all       14.3 ps
+==============================================  ============  ============
+SRAM inputs under their floor at FF, routed     -             8
+Worst SRAM input hold at FF, flow               +8.8 ps       +15.6 ps
+Worst hold at FF / SS, flow                     +8.1 / +14.5  +8.0 / +13.7
+Worst setup at SS, flow                         +19.1 ps      +19.1 ps
+Hold buffers                                    1,726         1,732
+Hold buffers on SRAM inputs                     0             11
+Design area, macros included                    47,679.1 um2  47,679.5 um2
+==============================================  ============  ============
+
+The sign-off command's timing group on the final layout of that build
+(``signoff run signoff/loop_filter_front.toml -D build=... --only timing``)
+passed slack, electrical, parasitics and corners:
+
+==============================================  ====================  ====================
+Sign-off figure                                 r18 record            SRAM floor 14.3 ps
+==============================================  ====================  ====================
+Worst hold of an SRAM input, FF                 +4.1 ps (C2)          +7.6 ps (C2)
+Worst hold, FF, both modes                      +4.1 ps (C2)          +3.1 ps (a register)
+Worst hold, SS, both modes                      +16.0 ps              +15.3 ps
+Worst setup, SS                                 +24.8 ps              +24.8 ps
+==============================================  ====================  ====================
+
+The SRAM inputs now read 3.5 ps more at sign-off than before, as the floor
+foretold (15.6 less 10.25 is 5.35 ps at the least). The worst end at FF is now
+``u_vpass.u_luma_filter.g_line[0].u_line.line_s2[159]$_DFF_P_/D`` at +3.07 ps.
+The flow reads it at +8.3 ps, at the registers' aim, where r18's layout left it
+at +20.3 ps, so its offset is 5.2 ps. The registers' floor of 7 ps rests on
+r17's worst offset of 2.96 ps, and on r18's 200 worst ends a register reached
+5.85 ps (``luma_rows23[71]$_DFF_P_/SI``), so that floor keeps the 3 ps target
+with nothing to spare. It is not changed here.
+
 Failing inputs
 --------------
 
@@ -304,6 +404,16 @@ stopped the comparison::
     compare_hold_offsets: flow side: 1 listed ends missing (first ['u_hpass.field_b_later[7]$_DFF_P_/D']), 0 not listed
     compare_hold_offsets: [Errno 2] No such file or directory: '/nonexistent/sta.tsv'
 
+A pattern that matches no end stops the listing::
+
+    compare_hold_offsets: /var/cache/r18-record-signoff/timing/func/FF/sta.tsv: no hold end matches *u_nothing/*
+
+The ECO stage stops when a macro's input does not lose exactly the extra floor.
+With the clock's own uncertainty given as 10 ps instead of 8 ps, it stopped at
+its first reading::
+
+    Error: eco.tcl, 537 eco: u_mem.u_chroma0.u_macro/wd_in[0] lost 9.300 ps of hold slack to the SRAM floor, not 7.3 ps
+
 Not checked
 -----------
 
@@ -314,3 +424,7 @@ Not checked
 - The way the two extractions spread resistance and capacitance along a net
   was read on two nets only. The extraction options of the layout tool were
   not varied.
+- The SRAM floor was built on r18's routed layout only, through the ECO and
+  final stages at 4 threads. Of the sign-off, only the timing group ran on it.
+  The SRAM inputs were compared in func mode, since shift mode gave the same
+  ends and figures on r17 and r18.
