@@ -331,9 +331,9 @@ read by the flow under 15 ps               12     +9.10 ps    +5.08 ps   2.94 ps
 =========================================  =====  ==========  =========  ==========
 
 The SRAM inputs therefore get a floor of their own: the 3 ps target, plus the
-worst offset of the inputs that the flow reads within 10 ps of it (10.25 ps,
-``u_mem.u_chroma2.u_macro/wd_in[58]``), plus the same 1 ps allowance, which is
-14.3 ps, with the aim 1 ps above it. The ECO stage sets the extra 7.3 ps as a
+worst offset of the inputs that the flow reads under 25 ps, about 10 ps above
+the floor (10.25 ps, ``u_mem.u_chroma2.u_macro/wd_in[58]``), plus the same 1 ps
+allowance, which is 14.3 ps, with the aim 1 ps above it. The ECO stage sets the extra 7.3 ps as a
 hold uncertainty on the macros' clock pins (8 + 7.3 ps, since a pin's
 uncertainty replaces the clock's), in its own session only. A session on the
 r18 layout read ``wd_in[55]`` of C2 at +13.2 ps before and +7.2 ps after 14 ps
@@ -360,8 +360,11 @@ Design area, macros included                    47,679.1 um2  47,679.5 um2
 ==============================================  ============  ============
 
 The sign-off command's timing group on the final layout of that build
-(``signoff run signoff/loop_filter_front.toml -D build=... --only timing``)
-passed slack, electrical, parasitics and corners:
+(``signoff run signoff/loop_filter_front.toml -D build=... --only timing``,
+61 minutes at ``-j 2``) passed all eight of its checks::
+
+    figures: period_ns=1 setup_slack_ns=0.024752 hold_slack_ns=0.003072 timed_endpoints=93256 exceptions=2 excepted_endpoints=0
+
 
 ==============================================  ====================  ====================
 Sign-off figure                                 r18 record            SRAM floor 14.3 ps
