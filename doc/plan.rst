@@ -811,7 +811,12 @@ does not change, routes only the changed nets in detail and extracts again. Hold
 may use the HB delay cells, which the layout otherwise bars with the other weak cells.
 Once for each routed layout, the stage then removes the hold buffers that the extracted
 wires show to be spare and gives cells with setup slack to spare the next smaller drive.
-A layout that needs nothing is kept as it is. The stage also times shift mode before and
+Once those nets are routed again, it gives every SLVT cell whose output keeps 25 ps of
+setup slack the RVT master of the same function and size, or the LVT one where RVT leaves
+less. These masters differ only in their implant layers, so no wire is routed again. The
+setup repair of the earlier stages picks flavours for slack and area alone, and left 16.7%
+of r18's cells SLVT, most of them with 60 ps or more to spare. A layout that needs nothing
+is kept as it is. The stage also times shift mode before and
 after, and fails on anything left.
 
 The port budgets count from the register nearest the mean clock arrival, which the timer
@@ -849,6 +854,10 @@ SRAM input hold floor                  14.3 ps   the 3 ps that sign-off must kee
                                                  59 SRAM inputs that it read under 25 ps at FF
                                                  in r18 (10.25 ps), plus 1 ps for the cells
                                                  and wires that repair adds
+Slack kept when a threshold is raised  25 ps     the setup margin plus 10 ps, which leaves
+                                                 the worst paths as they were (+19.1 ps in
+                                                 the flow in r18); 227 of r18's SLVT cells
+                                                 that the step may change had less than 40 ps
 Setup margin                           15 ps     the target at sign-off; the flow reads setup
                                                  lower than the sign-off (+17.2 against +32.9
                                                  ps in r14), since it times two inputs of a

@@ -41,6 +41,10 @@ set recover_allowance 3.0
 set downsize_slack 150.0
 set downsize_margin 60.0
 set downsize_slew 80.0
+# SLVT cells go to RVT or LVT only while their outputs keep 25 ps of setup slack, the setup margin
+# plus 10 ps, which leaves the worst paths of run r18 (+19.1 ps in the flow) as they were. Of the
+# 20,129 SLVT cells of r18 that the step may change, 227 had less than 40 ps.
+set threshold_margin 25.0
 set clock_repeater BUFx12f_ASAP7_75t_SL
 set clock_upsizes {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
@@ -186,12 +190,17 @@ proc eco_route {before} {
   set added {}
   set resized {}
   set moved {}
+  set flavoured 0
   dict for {name cell} $cells_after {
-    if {![dict exists $cells_before $name]} {
+    set before_cell [expr {[dict exists $cells_before $name] ? [dict get $cells_before $name] : ""}]
+    if {$before_cell eq ""} {
       lappend added $name
-    } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $cell 0]} {
+    } elseif {[lindex $before_cell 0] ne [lindex $cell 0] && [lrange $before_cell 1 end] eq [lrange $cell 1 end] &&
+              [regsub {_(R|L|SL)$} [lindex $before_cell 0] {}] eq [regsub {_(R|L|SL)$} [lindex $cell 0] {}]} {
+      incr flavoured
+    } elseif {[lindex $before_cell 0] ne [lindex $cell 0]} {
       lappend resized $name
-    } elseif {[dict get $cells_before $name] ne $cell} {
+    } elseif {$before_cell ne $cell} {
       lappend moved $name
     }
   }
@@ -222,8 +231,8 @@ proc eco_route {before} {
     }
     incr rerouted
   }
-  set line [format "eco: %d cells added, %d resized, %d moved, %d removed, %d nets routed again" \
-    [llength $added] [llength $resized] [llength $moved] $removed $rerouted]
+  set line [format "eco: %d cells added, %d resized, %d of another threshold only, %d moved, %d removed, %d nets routed again" \
+    [llength $added] [llength $resized] $flavoured [llength $moved] $removed $rerouted]
   puts $line
   puts $report $line
   global_route -end_incremental
@@ -231,14 +240,15 @@ proc eco_route {before} {
   list [llength $added] [llength $resized] [llength $moved] $removed $rerouted
 }
 
-# Keep every cell where it stands except those that a round added or changed
+# Keep every cell where it stands except those that a round added or changed in size or function
 proc eco_place {before} {
   lassign $before cells_before
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
-        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        [regsub {_(R|L|SL)$} [lindex [dict get $cells_before $name] 0] {}] eq
+        [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -491,6 +501,133 @@ proc size_down {} {
   return [list [llength $changes] $reverted_total]
 }
 
+# Give SLVT cells with setup slack to spare the RVT master of their function and size, or the LVT
+# one where RVT leaves too little
+# The masters of one function and size differ only in their implant layers, so no cell moves, no
+# wire is routed again and the slack read after the change is the layout's own. Cells whose outputs
+# fall under the margin step back to LVT and then to SLVT, one on each such path at a time, the one
+# with the slowest arc, until none does; a cell past the slew bound steps back at once. Stepping
+# back every cell under the margin at once kept 9,575 of them SLVT in a trial on run r18, against
+# 5,174 this way, and one cell after another made the stage take twice as long.
+proc raise_thresholds {} {
+  global dont_use_layout threshold_margin downsize_slew
+  set histogram [dict create]
+  set steps [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch] ||
+        [string match hold* [$inst getName]] || ![regexp {^(.+)_ASAP7_75t_SL$} [$master getName] -> function]} {
+      continue
+    }
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+    if {$clocked} {
+      continue
+    }
+    set slack [output_slack $inst]
+    foreach bound {25 40 60 100 150 1e30} {
+      if {$slack < $bound} {
+        dict incr histogram $bound
+        break
+      }
+    }
+    if {$slack < $threshold_margin || [output_slew $inst] > $downsize_slew} {
+      continue
+    }
+    set choices {}
+    foreach vt {R L} {
+      set name ${function}_ASAP7_75t_$vt
+      set barred [expr {![llength [get_lib_cells -quiet $name]]}]
+      foreach dont_use $dont_use_layout {
+        if {[string match $dont_use $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        lappend choices $name
+      }
+    }
+    if {[llength $choices]} {
+      dict set steps [$inst getName] [concat $choices [$master getName]]
+    }
+  }
+  set line "eco: SLVT cells by setup slack at their outputs:"
+  foreach bound {25 40 60 100 150 1e30} {
+    set count [expr {[dict exists $histogram $bound] ? [dict get $histogram $bound] : 0}]
+    append line [expr {$bound < 1e6 ? " $count under $bound ps," : " $count at 150 ps or more"}]
+  }
+  puts $line
+  puts $::report $line
+  dict for {name choices} $steps {
+    replace_cell [get_cells $name] [get_lib_cells [lindex $choices 0]]
+  }
+  while {1} {
+    set failing [dict create]
+    dict for {name choices} $steps {
+      if {[llength $choices] < 2} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst $name]
+      if {[output_slack $inst] < $threshold_margin} {
+        dict set failing $name 1
+      } elseif {[output_slew $inst] > $downsize_slew} {
+        dict set failing $name 2
+      }
+    }
+    if {![dict size $failing]} {
+      break
+    }
+
+    # Step back one cell on each path under the margin, the one whose arc is slowest
+    set chosen [dict create]
+    dict for {name why} $failing {
+      if {$why == 2} {
+        dict set chosen $name 1
+      }
+    }
+    foreach path [find_timing_paths -path_delay max -slack_max $threshold_margin -group_path_count 1000000 \
+                    -endpoint_path_count 1] {
+      set pick ""
+      set pick_delay -1e30
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set cell [get_property $pin instance]
+        if {$cell ne "" && $previous ne "" && [get_property $pin direction] eq "output"} {
+          set name [get_full_name $cell]
+          if {[dict exists $failing $name] && $arrival - $previous > $pick_delay} {
+            set pick $name
+            set pick_delay [expr {$arrival - $previous}]
+          }
+        }
+        set previous $arrival
+      }
+      if {$pick ne ""} {
+        dict set chosen $pick 1
+      }
+    }
+    if {![dict size $chosen]} {
+      set chosen $failing
+    }
+    foreach name [dict keys $chosen] {
+      set choices [lrange [dict get $steps $name] 1 end]
+      replace_cell [get_cells $name] [get_lib_cells [lindex $choices 0]]
+      dict set steps $name $choices
+    }
+  }
+  set counts [dict create R 0 L 0 SL 0]
+  dict for {name choices} $steps {
+    regexp {_(R|L|SL)$} [lindex $choices 0] -> vt
+    dict incr counts $vt
+  }
+  return [list [dict size $steps] [dict get $counts R] [dict get $counts L] [dict get $counts SL]]
+}
+
 # Repair hold with the delay cells freed
 proc repair_hold {} {
   global hold_cells hold_margin_eco setup_margin_eco hold_repair_options
@@ -499,9 +636,9 @@ proc repair_hold {} {
   set_dont_use [get_lib_cells $hold_cells]
 }
 
-# Run one round of changes: remove the given cells, size down or repair if asked, place, route,
-# extract
-proc eco_round {tag spare repair {downsize 0}} {
+# Run one round of changes: remove the given cells, raise thresholds, size down or repair if asked,
+# place, route, extract
+proc eco_round {tag spare repair {downsize 0} {thresholds 0}} {
   global extraction_rules setup_margin_eco eco_rounds slew_margin_eco
   if {[incr eco_rounds] == 1} {
     remove_fillers
@@ -510,6 +647,12 @@ proc eco_round {tag spare repair {downsize 0}} {
   global_route -start_incremental
   if {[llength $spare]} {
     remove_buffers {*}[lmap inst $spare {$inst getName}]
+  }
+  if {$thresholds} {
+    set line [format "eco: %d SLVT cells tried at a higher threshold: %d RVT, %d LVT, %d kept SLVT" \
+      {*}[raise_thresholds]]
+    puts $line
+    puts $::report $line
   }
   if {$downsize} {
     set line [format "eco: %d cells sized down, %d of them taken back" {*}[size_down]]
@@ -565,6 +708,15 @@ if {[odb::dbBoolProperty_find $block eco_recovered] eq "NULL"} {
   while {[eco_violates $counts] && $round < $rounds_max} {
     incr round
     set counts [eco_round again$round {} 1]
+  }
+
+  # Raise the thresholds of SLVT cells with setup slack to spare, once the resized cells' nets are
+  # routed again, so that the slack read is the routed layout's own
+  set counts [eco_round thresholds {} 0 0 1]
+  set round 0
+  while {[eco_violates $counts] && $round < $rounds_max} {
+    incr round
+    set counts [eco_round last$round {} 1]
   }
 }
 
