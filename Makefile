@@ -16,7 +16,7 @@ INPUTS_synth = $(SYNTH_RTL) tools/synth.tcl flow/settings.tcl $(FUNC_SDC)
 INPUTS_floorplan = $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(FLOW_COMMON)
 INPUTS_pdn = $(BUILD)/floorplan/$(TOP).odb flow/pdn.tcl $(FLOW_COMMON)
 INPUTS_scan = $(BUILD)/pdn/$(TOP).odb flow/scan.tcl $(FLOW_COMMON)
-INPUTS_place = $(BUILD)/scan/$(TOP).odb flow/place.tcl flow/chains.tcl flow/scan_tree.tcl flow/checks.tcl flow/report.tcl $(FLOW_COMMON)
+INPUTS_place = $(BUILD)/scan/$(TOP).odb flow/place.tcl flow/spares.tcl flow/spare_plan.tcl flow/chains.tcl flow/scan_tree.tcl flow/checks.tcl flow/report.tcl $(FLOW_COMMON)
 INPUTS_equivalence = $(BUILD)/place/$(TOP).v $(SYNTH_RTL) tools/equivalence.sh
 
 .PHONY: synth floorplan place early equivalence check-floorplan flow-clean FORCE
@@ -79,6 +79,14 @@ SIGNOFF_JOBS ?= 4
 check-final: $(BUILD)/final/$(TOP).odb
 	@$(call layout_check,scripts/floorplan_check.tcl,$(BUILD)/final/$(TOP).odb)
 
+# Spare groups of a database: content, ties, open outputs, keep-outs and reach from every register
+# SPARE_REACH=N on the command line checks another reach.
+SPARE_DATABASE ?= $(BUILD)/final/$(TOP).odb
+
+.PHONY: spare-check
+spare-check:
+	@$(call layout_check,scripts/spare_check.tcl,$(SPARE_DATABASE))
+
 # Equivalence of the routed netlist, clock gates as the tree left them, with the RTL
 .PHONY: equivalence-final
 equivalence-final: views
@@ -88,6 +96,7 @@ signoff: $(BUILD)/final/$(TOP).gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory spare-check || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DATABASE=$(BUILD)/final/$(TOP).odb || status=1; \
@@ -125,7 +134,7 @@ ci: model-test signoff-function bench place check-floorplan equivalence early xc
 INPUTS_cts = $(BUILD)/place/$(TOP).odb flow/cts.tcl flow/restitch.tcl flow/hold_classes.tcl $(FLOW_COMMON)
 INPUTS_route = $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/hold_classes.tcl $(FLOW_COMMON)
 INPUTS_eco = $(BUILD)/route/$(TOP).odb flow/eco.tcl flow/hold_classes.tcl flow/mode_report.tcl $(SHIFT_SDC) $(FLOW_COMMON)
-INPUTS_final = $(BUILD)/eco/$(TOP).odb flow/final.tcl scripts/stream_gds.py $(FLOW_COMMON)
+INPUTS_final = $(BUILD)/eco/$(TOP).odb flow/final.tcl flow/spare_list.tcl scripts/stream_gds.py $(FLOW_COMMON)
 KLAYOUT ?= klayout
 
 .PHONY: cts route eco final clock-report
@@ -185,7 +194,8 @@ INPUTS_views/tt = $(INPUTS_views)
 INPUTS_views/ff = $(INPUTS_views)
 
 .PHONY: views
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib) $(BUILD)/views/$(TOP).gds
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib) $(BUILD)/views/$(TOP).gds \
+	$(BUILD)/views/$(TOP).spares.txt
 
 $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(corner)/inputs.sha): $(BUILD)/final/$(TOP).odb
 
@@ -196,6 +206,10 @@ $(BUILD)/views/$(TOP)_%.lib: $(BUILD)/views/%/inputs.sha
 $(BUILD)/views/$(TOP).gds: $(BUILD)/final/$(TOP).gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(BUILD)/views/$(TOP).spares.txt: $(BUILD)/final/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/$(TOP).spares.txt $@
 
 # Read every view back as the integration would, and compare the model with the block
 # Each session runs even when one before it failed, so that one run lists every fault.

@@ -853,6 +853,71 @@ their ``scan_in`` pins. Chain 15 holds every ``axi_clk`` flop, also from west to
 SDFH has only a QN output, so every chain inverts at each flop. ``scan_en`` reaches every
 SE pin and every clock gate's test enable through a buffer tree that placement builds.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries groups of spare cells, so that a change of function found after the
+base layers are made can be built by a change of metal and vias alone. Each group serves
+one local change of the kinds that this design is likely to need, with room for a second:
+
+* a new control bit written over AXI and applied at the commit takes one ``axi_clk``
+  register near the AXI registers, one ``clk`` register at the commit, and at each of
+  the nine filter units one or two gates that combine the bit with a decision, with
+  buffers to carry it across the core;
+* a changed comparison in a filter decision takes an XOR to turn a bit and two to four
+  NAND, NOR, AOI or OAI gates to form the new term, in each unit where the decision is
+  made;
+* a gate added on the stall path or on a clock gate's enable takes one to three gates
+  in one place.
+
+==========================  =====  ===================================================
+Cell                        Count  Use
+==========================  =====  ===================================================
+INVx1                       3      inversions, and the select of a multiplexer
+BUFx2                       1      a repeater for a bit carried across the core
+NAND2x1, NOR2x1             2, 2   AND and OR terms with an inverter
+AOI21x1, OAI21x1            1, 1   a gated term in one stage
+AOI22x1                     1      a two-term sum of products
+AO22x1                      1      a multiplexer with an inverter on the select, since
+                                   the library has no two-input multiplexer
+XOR2x1                      1      a turned bit, or XNOR with an inverter
+SDFHx1                      2      registers of the kind that the design's registers use
+TIELOx1                     2      ties every input of the group low
+TIEHIx1                     1      a constant one for a change that needs it
+==========================  =====  ===================================================
+
+A group has 18 cells and 2.10 um2, all RVT, since a later change of threshold would
+change the implant layers. Run r19 placed 63 groups, 1,134 cells and 132.3 um2, which is
+1.07% of the 106,021 synthesized cells.
+
+The groups are inserted after the first global placement and the scan stitching, and
+are legalized with the rest. The core is cut into 40 um tiles. A tile with registers gets
+one group, and one more for each further 500 registers in it (three at most), each at the
+centroid of an equal share of its registers from west to east, so that the groups are
+densest where the logic is. A group is then added wherever a register is still more than
+34 um from one, so that every register has a group within 40 um (Manhattan distance to the
+group's centroid) once legalization and the clock tree have moved the cells. No group
+stands over a macro or its 2 um halo, or in the channel that L4 and L5 share, whose pin
+edges were the crowded ones in run r18. A group that would fall there stands 3 um outside
+the edge nearest its registers instead. The capture registers that the placer puts deep in
+that channel are therefore served from its mouth, within 70 um. ``make spare-check`` checks
+the content, ties, open outputs, keep-outs and both reaches on a database.
+
+Every input is tied low through the group's own TIELO cells and every output is open.
+The combinational cells, the tie cells and their nets are marked do-not-touch, so that
+no repair, sizing or buffer removal changes them. The flops are left free, since the
+tree builder stops at a flop that it may not touch. Each spare flop takes the ungated
+clock that most registers within 40 um of its group take (``clk`` or ``axi_clk``), so
+that the tree balances it and a change can use it without an edit of a clock net, which
+would move the arrival of every register on that leaf. The cost is 126 more clock pins
+on the tree, against some 22,000. The spare flops stay out of the scan chains: their
+``SE`` and ``SI`` are tied low, so the chains and their order by clock leaf are as they
+would be without spares, and a flop taken into use later is not scanned.
+
+The flow writes the spare cells with their group, place and orientation to
+``loop_filter_front.spares.txt`` beside the hand-off views. Every figure of cells and
+area in the stage reports counts the spare cells apart from the function's cells.
+
 Test
 ----
 

@@ -11,6 +11,10 @@ source $::env(WIRING_CHECK)
 source [file dirname [info script]]/save.tcl
 write_sdc $stage_dir/$top.sdc
 
+# List the spare cells for the hand-off
+source [file dirname [info script]]/spare_list.tcl
+puts "final: [write_spare_list [ord::get_db_block] $stage_dir/$top.spares.txt] spare cells listed"
+
 # List the LEF and GDS files for the stream
 set gds_tags [dict create LVT L RVT R SLVT SL]
 set lefs [concat [list $tech_lef] [cell_lefs $layout_flavours]]

@@ -41,6 +41,10 @@ buffer_ports
 # Build the scan enable tree
 source [file dirname [info script]]/scan_tree.tcl
 
+# Insert the spare cell groups
+# They come after the chains, which they stay out of, and before legalization.
+source [file dirname [info script]]/spares.tcl
+
 # Repair slew, load and setup at the real clock
 estimate_parasitics -placement
 repair_design

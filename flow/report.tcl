@@ -21,6 +21,8 @@ set cells 0
 set cell_area 0.0
 set macro_area 0.0
 set tap_area 0.0
+set spare_cells 0
+set spare_area 0.0
 set by_flavour [dict create LVT 0 RVT 0 SLVT 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -29,6 +31,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP}} {
     set tap_area [expr {$tap_area + $area}]
+  } elseif {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
   } else {
     incr cells
     set cell_area [expr {$cell_area + $area}]
@@ -41,7 +46,7 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set utilization [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}]
+set utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area + $tap_area) / $core_area}]
 set slvt_share [expr {100.0 * [dict get $by_flavour SLVT] / $cells}]
 
 # Time the worst paths at the slow corner
@@ -73,6 +78,8 @@ puts $report "Stage $stage"
 puts $report ""
 puts $report [format "%-28s %10d" "standard cells" $cells]
 puts $report [format "%-28s %10.1f" "cell area (um2)" $cell_area]
+puts $report [format "%-28s %10d" "spare cells" $spare_cells]
+puts $report [format "%-28s %10.1f" "spare cell area (um2)" $spare_area]
 puts $report [format "%-28s %10.1f" "utilization (%)" $utilization]
 puts $report [format "%-28s %10.1f" "SLVT share (%)" $slvt_share]
 puts $report [format "%-28s %10.1f" "worst setup slack (ps)" $wns]
@@ -96,10 +103,10 @@ foreach path $paths {
     [get_full_name $end] [get_full_name $start]]
 }
 close $report
-foreach {name value} [list cells $cells cell_area $cell_area utilization $utilization slvt_share $slvt_share \
+foreach {name value} [list cells $cells cell_area $cell_area spare_cells $spare_cells spare_area $spare_area utilization $utilization slvt_share $slvt_share \
                         wns $wns tns $tns stall_slack $stall_slack] {
   puts $figures "$name $value"
 }
 close $figures
-puts [format "%s: %d cells, utilization %.1f%%, WNS %.1f ps, TNS %.1f ps, stall_q slack %.1f ps" \
-  $stage $cells $utilization $wns $tns $stall_slack]
+puts [format "%s: %d cells and %d spare, utilization %.1f%%, WNS %.1f ps, TNS %.1f ps, stall_q slack %.1f ps" \
+  $stage $cells $spare_cells $utilization $wns $tns $stall_slack]

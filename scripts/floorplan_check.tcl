@@ -287,10 +287,11 @@ proc next_in_chain {net} {
 }
 
 # Scan chains: one from each scan_in to its scan_out, on one clock, covering every flop once
+# The spare flops stay out of the chains.
 set faults {}
 set flops {}
 foreach inst $cells {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend flops $inst
   }
 }
