@@ -87,6 +87,12 @@ SPARE_DATABASE ?= $(BUILD)/final/$(TOP).odb
 spare-check:
 	@$(call layout_check,scripts/spare_check.tcl,$(SPARE_DATABASE))
 
+# Distance from each global-route edge over capacity to the nearest spare cell
+# The router writes its congestion report only when an edge is over.
+.PHONY: overflow-spares
+overflow-spares: $(BUILD)/final/$(TOP).gds
+	$(PYTHON) scripts/overflow_spares.py --absent-ok $(BUILD)/route/congestion.rpt $(BUILD)/final/$(TOP).spares.txt
+
 # Equivalence of the routed netlist, clock gates as the tree left them, with the RTL
 .PHONY: equivalence-final
 equivalence-final: views
@@ -97,6 +103,7 @@ signoff: $(BUILD)/final/$(TOP).gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory spare-check || status=1; \
+	$(MAKE) --no-print-directory overflow-spares || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DATABASE=$(BUILD)/final/$(TOP).odb || status=1; \
