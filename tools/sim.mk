@@ -91,7 +91,9 @@ scan-flush:
 	@echo "scan-flush: $(SCAN_NETLIST) in $(SCAN_BUILD)"
 	$(PYTHON) scripts/scan_cells.py $(SCAN_NETLIST) $(SCAN_BUILD)/cells.v --models $(SCAN_MODELS) --own rtl/sim/*.v
 	@printf '%s\n' tb/lff_scan_tb.sv $(SCAN_NETLIST) $(SCAN_BUILD)/cells.v rtl/sim/*.v > $(SCAN_BUILD)/flush.f
-	@flops=$$(grep -c -E '^ *SDFH' $(SCAN_NETLIST)); \
+	@spares=$$(grep -c -E '^ *SDFH\S* +\\?spare_g[0-9]+_' $(SCAN_NETLIST)); \
+	flops=$$(( $$(grep -c -E '^ *SDFH' $(SCAN_NETLIST)) - spares )); \
+	echo "scan-flush: $$flops scan flops on the chains' count, $$spares spare flops left out by plan"; \
 	$(POPPY) sim -f $(SCAN_BUILD)/flush.f --top lff_scan_tb -nospecify --timescale 1ns/1ps --threads $(SIM_JOBS) \
 		+flops=$$flops +seed=$(SCAN_SEED) 2>&1 | tee $(SCAN_BUILD)/flush.log; \
 	status=$${PIPESTATUS[0]}; \
