@@ -37,6 +37,7 @@ CLOCK_PINS = ("clk", "axi_clk")
 CLOCK_COLOUR = 0xd50000
 
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+SPARE_CELL = re.compile(r"^spare_g(\d+)_")
 CLOCK_CELL = re.compile(r"^(clkbuf_|axi_clk_balance_)")
 # Scan, clock and high-fanout nets are left out of the vote below, because they run across units.
 SKIPPED_PINS = {"CLK", "clk", "SE", "SI"}
@@ -154,8 +155,13 @@ unattributed_class = len(UNITS) + 1
 label = {}
 logic = []
 macros = []
+spare_groups = collections.defaultdict(list)
 for name, (master, x, y, orient) in cells.items():
     if PHYSICAL.match(master) or master.startswith("PHY_EDGE"):
+        continue
+    spare = SPARE_CELL.match(name)
+    if spare:
+        spare_groups[spare.group(1)].append((x, y))
         continue
     if master not in sizes:
         raise SystemExit(f"unit_picture: no LEF size for {master} ({name})")
@@ -352,6 +358,20 @@ if args.tree:
     write(f"clk tree, levels 1 to {args.tree_levels},", legend_x + 9.0, line_y, 4.2)
     write("cell to its driver", legend_x + 9.0, line_y - 6.0, 4.2)
 
+# Mark each spare cell group at its cells' centroid
+spare_layer = layout.layer(106, 0)
+if spare_groups:
+    for members in spare_groups.values():
+        cx = sum(x for x, _ in members) / len(members)
+        cy = sum(y for _, y in members) / len(members)
+        top.shapes(spare_layer).insert(db.DPolygon([db.DPoint(cx - 3.0, cy), db.DPoint(cx, cy + 3.0),
+                                                   db.DPoint(cx + 3.0, cy), db.DPoint(cx, cy - 3.0)]))
+    step(f"{len(spare_groups)} spare cell groups marked")
+    line_y -= 14.0
+    top.shapes(spare_layer).insert(db.DPolygon([db.DPoint(legend_x, line_y), db.DPoint(legend_x + 3.0, line_y + 3.0),
+                                               db.DPoint(legend_x + 6.0, line_y), db.DPoint(legend_x + 3.0, line_y - 3.0)]))
+    write(f"spare cell group ({len(spare_groups)})", legend_x + 9.0, line_y, 4.2)
+
 # Render each layer in its own colour
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -387,6 +407,7 @@ show(f"{200 + len(PIN_GROUPS)}/0@1", CLOCK_COLOUR, CLOCK_COLOUR)
 show("103/0@1", 0x000000, 0x000000)
 show("104/0@1", 0x303030, 0x303030)
 show("105/0@1", 0x000000, 0x000000)
+show("106/0@1", 0x000000, 0xff00c0, 2)
 view.max_hier()
 
 # Frame the die, its pins and the legend
