@@ -139,8 +139,8 @@ ci: model-test signoff-function bench place check-floorplan equivalence early xc
 
 # Clock tree, routing and final layout
 INPUTS_cts = $(BUILD)/place/$(TOP).odb flow/cts.tcl flow/restitch.tcl flow/hold_classes.tcl $(FLOW_COMMON)
-INPUTS_route = $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/hold_classes.tcl $(FLOW_COMMON)
-INPUTS_eco = $(BUILD)/route/$(TOP).odb flow/eco.tcl flow/hold_classes.tcl flow/mode_report.tcl $(SHIFT_SDC) $(FLOW_COMMON)
+INPUTS_route = $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/decap.tcl flow/hold_classes.tcl $(FLOW_COMMON)
+INPUTS_eco = $(BUILD)/route/$(TOP).odb flow/eco.tcl flow/decap.tcl flow/hold_classes.tcl flow/mode_report.tcl $(SHIFT_SDC) $(FLOW_COMMON)
 INPUTS_final = $(BUILD)/eco/$(TOP).odb flow/final.tcl flow/spare_list.tcl scripts/stream_gds.py $(FLOW_COMMON)
 KLAYOUT ?= klayout
 

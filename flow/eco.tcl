@@ -6,6 +6,7 @@ source [file dirname [info script]]/hold_classes.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set extraction_rules $platform_dir/rcx_patterns.rules
+set decap_script [file dirname [info script]]/decap.tcl
 
 # Margins on extracted wires
 # On the 200 worst hold ends of run r17 the flow read up to 2.96 ps more than the sign-off at FF
@@ -74,11 +75,14 @@ proc eco_violates {counts} {
   expr {[tcl::mathop::+ {*}[dict get $counts limits]] > 0}
 }
 
-# Record each cell's master and place, and each net's pins
+# Record each cell's master and place, and each net's pins, leaving out decap and fill cells
 proc eco_snapshot {} {
   set cells [dict create]
   set nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
     dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
   foreach net [[ord::get_db_block] getNets] {
@@ -418,13 +422,14 @@ proc repair_hold {} {
   set_dont_use [get_lib_cells $hold_cells]
 }
 
-# Run one round of changes: remove the given cells, size down or repair if asked, place, route,
-# extract
+# Run one round of changes: remove the given cells, size down or repair if asked, place, put
+# the decaps back, route, extract
+# remove_fillers also takes out every decap, so each round places them again by their rule
+# before its detailed routing. The decap script runs at the top level, where its settings live.
 proc eco_round {tag spare repair {downsize 0}} {
   global extraction_rules setup_margin_eco eco_rounds slew_margin_eco
-  if {[incr eco_rounds] == 1} {
-    remove_fillers
-  }
+  incr eco_rounds
+  remove_fillers
   set before [eco_snapshot]
   global_route -start_incremental
   if {[llength $spare]} {
@@ -443,6 +448,7 @@ proc eco_round {tag spare repair {downsize 0}} {
     repair_design -slew_margin $slew_margin_eco
   }
   eco_place $before
+  uplevel #0 [list source $::decap_script]
   eco_route $before
   extract_parasitics -for_timing -ext_model_file $extraction_rules
   reread_constraints

@@ -74,6 +74,9 @@ if {$antennas} {
   error "route: $antennas antenna violations on the global routes"
 }
 
+# Place decaps by their rule before detailed routing, which must see their M1 obstructions
+source [file dirname [info script]]/decap.tcl
+
 # Route in detail
 set route_options [list -output_drc $stage_dir/drc.rpt -verbose 1]
 if {[info exists ::env(ROUTE_TIME_LIMIT)]} {
