@@ -86,6 +86,7 @@ foreach name [lsort -unique $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+source [file dirname [info script]]/../flow/decap.tcl
 global_route -end_incremental
 detailed_route -output_drc $stage_dir/drc.rpt
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
