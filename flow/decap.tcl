@@ -87,7 +87,8 @@ foreach net [$block getNets] {
   }
 }
 
-# Count the registers in each mesh cell
+# Count the clocked registers in each mesh cell
+# Spare flops have their clock tied low and clock gates drive a clock net, so neither counts.
 set bin [expr {round($decap_bin * $dbu)}]
 set registers [dict create]
 foreach inst [$block getInsts] {
@@ -95,11 +96,19 @@ foreach inst [$block getInsts] {
   if {![$master isSequential] || [$master isBlock]} {
     continue
   }
-  set output [lindex [lmap iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    $iterm getNet
-  }] 0]
-  if {$output ne "" && [$output getSigType] eq "CLOCK"} {
+  set clock_in 0
+  set clock_out 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      if {[$iterm isInputSignal]} {
+        set clock_in 1
+      } else {
+        set clock_out 1
+      }
+    }
+  }
+  if {!$clock_in || $clock_out} {
     continue
   }
   lassign [$inst getLocation] x y
