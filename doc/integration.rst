@@ -27,8 +27,8 @@ Abstract      ``loop_filter_front.lef``            pins on M4 and M5, supply str
 Timing model  ``loop_filter_front_ss.lib``,        one session a corner, written without a
               ``_tt.lib``, ``_ff.lib``             driving cell on the ports
 Netlist       ``loop_filter_front.v``              routed, with the clock tree and hold
-                                                   buffers; fill and tap cells are left out,
-                                                   and the layout has no decap cells
+                                                   buffers; fill, decap and tap cells are
+                                                   left out
 Parasitics    ``loop_filter_front_ss.spef``,       the kit has one rule set, so the three files
               ``_tt.spef``, ``_ff.spef``           hold the same parasitics
 Constraints   ``loop_filter_front_func_ss.sdc``    ``func`` and ``shift`` at each corner, as

@@ -746,6 +746,65 @@ estimate leaves out the stacked vias, the rails and the uneven power of the cell
 specification's 3% is shared with the decoder's top-level grid, and the block aims at
 2.5% at most on each rail, since the SRAMs' power is a stated figure and not a measured one.
 
+Decoupling fill
+~~~~~~~~~~~~~~~
+
+The free sites hold the kit's DECAP cells where the supply current changes fastest, and
+FILLER cells everywhere else. The route stage places the decaps before detailed routing,
+because every DECAP cell has M1 obstructions that the router must see, and the FILLER cells
+after it. The kit has five sizes, DECAPx1 to DECAPx10, 4 to 22 sites wide (0.216 to 1.188
+um), in each threshold flavour. A gap takes the flavour of the cells beside it. Gaps
+narrower than four sites, and the odd site that no sum of DECAP widths fills, get FILLER.
+
+A DECAP cell is kept where it overlaps one of these windows:
+
+===================  ================================================  =====================
+Window               Around                                            Extent
+===================  ================================================  =====================
+Clock cell           every clock gate, and every clock buffer that     2.7 um to each side,
+                     drives a register or SRAM clock pin               one row above and
+                                                                       below
+Dense register bin   each 5.4 x 5.4 um mesh cell, counted from the     the whole bin
+                     core corner, with at least twice the mean count
+                     of clocked registers of the bins that hold any;
+                     spare flops, whose clock is tied low, are not
+                     counted
+Macro edge           the east and west edges of every macro, over      7.4 um outward
+                     its height
+===================  ================================================  =====================
+
+The extents follow from the grid. The rails of a row are the M1 and M2 follow-pins, 0.018 um
+wide, which the kit's wire table gives 70.4 and 46.2 ohm per um, 27.9 ohm per um together.
+Straps of each net cross them every 5.4 um on M5, so no cell stands more than 2.7 um of
+rail (75 ohm) from a strap of its net. A decap farther along the rail reaches the cell only
+through that strap, as the grid does, and adds little. A row shares a rail only with the
+row above and the row below it, so a decap two rows away shares none with the cell. A bin is
+one mesh cell, which a single crossing of M5 and M6 straps of each net feeds. The SRAMs'
+supply pins are M4 bars across their whole width that end at the east and west edges, and
+the 2 um halo plus one mesh pitch beyond it holds the first M5 strap of each net outside
+the macro.
+
+The route and ECO stages log the count of each window, and the final stage writes the
+totals to ``$(BUILD)/final/decap.txt``. It stops when the layout holds no DECAP cell or
+when a DECAP supply pin is not on its net. In run decap:
+
+=======================================================  ===========
+Window                                                   DECAP cells
+=======================================================  ===========
+Clock cells (990)                                        12,073
+Dense register bins (88 bins of 29 or more registers)    5,498
+Macro edges (10 macros)                                  19,106
+Total                                                    36,677
+=======================================================  ===========
+
+A cell in two windows is counted under the first of them in the table. The decaps cover
+8,189.1 um2, 25.9% of the 31,600.1 um2 of free sites, and FILLER the other 23,411.0 um2.
+
+The kit has no Liberty view of the DECAP cells. Their capacitance and their leakage are
+therefore in neither the timing nor the power and IR drop figures, and the views' netlist
+leaves them out with the fill and tap cells. The count and area above are all that the flow
+can report of them.
+
 Clock entry
 ~~~~~~~~~~~
 
@@ -813,6 +872,11 @@ Once for each routed layout, the stage then removes the hold buffers that the ex
 wires show to be spare and gives cells with setup slack to spare the next smaller drive.
 A layout that needs nothing is kept as it is. The stage also times shift mode before and
 after, and fails on anything left.
+
+Each round removes the fill, DECAP cells included, before its changes, and places the DECAP
+cells again by the rule of the Decoupling fill section after its placement and before its
+detailed routing. FILLER follows the last round. A metal-only change moves no cell, so it
+leaves the decaps and the fill where they stand.
 
 The port budgets count from the register nearest the mean clock arrival, which the timer
 picks when it reads the constraints. The stage reads them again after each extraction, so

@@ -129,6 +129,14 @@ Open, each with its reason in the run records:
 - Mutant 97 is shown harmless by a probe, not by a proof.
 - The DRC deck ran on 180 of the 900 windows of the die, as the sign-off command
   draws them.
+- The free sites now hold the kit's DECAP cells beside the clock cells, in the
+  densest register bins and along the macros' supply edges, by the rule in the
+  specification's Decoupling fill section (run decap: 36,677 cells, 8,189.1 um2,
+  25.9% of the free sites). The kit has no Liberty view of them, so their
+  capacitance and leakage are in neither the timing nor the power and IR drop
+  figures. The final stage counts them in `$(BUILD)/final/decap.txt`. Release
+  1.2 has no decaps, and the layout with them has had only the DRC and LVS
+  checks of the sign-off, not a whole run.
 
 ## Releases
 
@@ -162,7 +170,7 @@ commit:
 | Layout | `loop_filter_front.gds` (SRAM cells empty: the kit has no SRAM layout) |
 | Abstract | `loop_filter_front.lef` |
 | Timing model | `loop_filter_front_ss.lib`, `_tt.lib`, `_ff.lib`, one session a corner |
-| Netlist | `loop_filter_front.v`, routed, without fill and tap cells |
+| Netlist | `loop_filter_front.v`, routed, without fill, decap and tap cells |
 | Parasitics | `loop_filter_front_ss.spef`, `_tt.spef`, `_ff.spef` |
 | Constraints | `loop_filter_front_func_<corner>.sdc`, `loop_filter_front_shift_<corner>.sdc`, stand-alone |
 
