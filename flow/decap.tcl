@@ -47,6 +47,13 @@ proc decap_inside {rule row x0 x1} {
   expr {$index >= 0 && [lindex $decap_ends($rule,$row) $index] > $x0}
 }
 
+# Stop if the rows already hold fill, which the counts below would take for their own
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    error "decap: the rows already hold fill ([$inst getName]); remove it first"
+  }
+}
+
 # Measure the free sites
 set row_area 0.0
 foreach row [$block getRows] {
@@ -56,7 +63,7 @@ foreach row [$block getRows] {
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] && [$master getType] ne "CORE_SPACER"} {
+  if {![$master isBlock]} {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   }
 }
