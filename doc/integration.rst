@@ -245,6 +245,12 @@ workload's own activity (power check of run r18, at TT): 68.1 mW in the
 macros, 24.1 mW in combinational cells, 19.4 mW in registers, 9.85 mW in the
 clock tree, and 1.6 mW of it leakage.
 
+From release 1.3 the free sites also hold the kit's DECAP cells, beside the
+clock cells, in the densest register bins and along the macros' supply edges
+(36,677 cells, 8,189.1 um2 in run decap). The kit has no Liberty view of them,
+so their leakage is in none of the figures above and their capacitance is in
+no drop or noise figure that you receive. The netlist view leaves them out.
+
 SRAM views
 ----------
 

@@ -199,6 +199,16 @@ before routing, so those columns stay empty until a routed run exists.
      - 0 router markers; DRC clean on the sampled windows
      - 106,021 / {int("121161"):,}
      - 18,878
+   * - decap
+     - commit b3c703b (netlist of r18), flow of commit bac698c (spare cells, decoupling fill)
+     - final stage; sign-off drc and lvs only, both PASS
+     - +23.3 (flow, extracted)
+     - 0.0
+     - +8.1 (flow, extracted, FF)
+     - 2 edges one track over at 0.10 (M2 at 0.20)
+     - 0 router markers; DRC clean on the sampled windows
+     - 106,021 / 121,087 and 1,278 spare
+     - 19,027
 
 Each run's record is the document of the same name in this folder ("r01: first
 placement of the full design" and so on); run r13, which gave no verdict, is
