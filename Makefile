@@ -315,6 +315,9 @@ HOLD_OFFSETS_DIR ?= $(BUILD)/hold-offsets
 HOLD_OFFSETS_MODES ?= func shift
 HOLD_OFFSETS_CORNERS ?= FF SS
 HOLD_OFFSETS_COUNT ?= 200
+# HOLD_OFFSETS_ENDS='*u_macro/*' compares only the SRAM inputs (HOLD_OFFSETS_COUNT=0 takes all of them)
+# and summarizes the offsets macro by macro.
+HOLD_OFFSETS_ENDS ?=
 hold_offsets_sdc = $(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC))
 
 .PHONY: hold-offsets
@@ -323,7 +326,7 @@ hold-offsets:
 	@mkdir -p $(HOLD_OFFSETS_DIR)
 	@set -e; for mode in $(HOLD_OFFSETS_MODES); do for corner in $(HOLD_OFFSETS_CORNERS); do \
 		$(PYTHON) scripts/compare_hold_offsets.py endpoints --count $(HOLD_OFFSETS_COUNT) \
-			$(HOLD_OFFSETS_SIGNOFF)/timing/$$mode/$$corner/sta.tsv $(HOLD_OFFSETS_DIR)/endpoints_$${mode}_$$corner.tsv; \
+			$(if $(HOLD_OFFSETS_ENDS),--ends '$(HOLD_OFFSETS_ENDS)') $(HOLD_OFFSETS_SIGNOFF)/timing/$$mode/$$corner/sta.tsv $(HOLD_OFFSETS_DIR)/endpoints_$${mode}_$$corner.tsv; \
 	done; done
 	@set -e; $(foreach mode,$(HOLD_OFFSETS_MODES), \
 		echo "hold-offsets: $(mode) in the layout tool"; \
@@ -350,9 +353,21 @@ hold-offsets:
 		$(PYTHON) scripts/compare_hold_offsets.py compare "$$mode $$corner" $(HOLD_OFFSETS_DIR)/endpoints_$${mode}_$$corner.tsv \
 			$(HOLD_OFFSETS_SIGNOFF)/timing/$$mode/$$corner/sta.tsv $(HOLD_OFFSETS_DIR)/layout_$${mode}_$$corner.txt \
 			--timer-paths $(HOLD_OFFSETS_DIR)/signoff_$${mode}_$$corner.txt --table $(HOLD_OFFSETS_DIR)/offsets_$${mode}_$$corner.tsv \
-			> $(HOLD_OFFSETS_DIR)/compare_$${mode}_$$corner.txt; \
+			$(if $(HOLD_OFFSETS_ENDS),--by-instance) > $(HOLD_OFFSETS_DIR)/compare_$${mode}_$$corner.txt; \
 		head -n 4 $(HOLD_OFFSETS_DIR)/compare_$${mode}_$$corner.txt; \
 	done; done
+
+# Cells of each stage by threshold flavour, and the SLVT cells each stage gained or lost by group
+# VT_SHARE_BUILD names another build folder.
+VT_SHARE_BUILD ?= $(BUILD)
+VT_SHARE_STAGES := floorplan pdn scan place cts route eco final
+VT_SHARE_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+
+.PHONY: vt-share
+vt-share:
+	$(PYTHON) scripts/vt_share.py synth=$(VT_SHARE_BUILD)/synth/$(TOP).v \
+		$(foreach stage,$(VT_SHARE_STAGES),$(stage)=$(VT_SHARE_BUILD)/$(stage)/$(TOP).def) \
+		--changes $(VT_SHARE_BUILD)/vt_share.tsv --lef $(VT_SHARE_LEFS)
 
 # Both clock trees level by level, from the routed database if there is one
 # CLOCK_CORNER as for clock-report; CLOCK_LEVELS_REPORT and CLOCK_LEVELS_CELLS name other output files.
