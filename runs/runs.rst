@@ -197,7 +197,7 @@ before routing, so those columns stay empty until a routed run exists.
      - +4.1 (sign-off)
      - 4 edges one track over at 0.10 (M2 at 0.20)
      - 0 router markers; DRC clean on the sampled windows
-     - 106,021 / {int("121161"):,}
+     - 106,021 / 121,161
      - 18,878
    * - decap
      - commit b3c703b (netlist of r18), flow of commit bac698c (spare cells, decoupling fill)
