@@ -27,8 +27,8 @@ Abstract      ``loop_filter_front.lef``            pins on M4 and M5, supply str
 Timing model  ``loop_filter_front_ss.lib``,        one session a corner, written without a
               ``_tt.lib``, ``_ff.lib``             driving cell on the ports
 Netlist       ``loop_filter_front.v``              routed, with the clock tree and hold
-                                                   buffers; fill and tap cells are left out,
-                                                   and the layout has no decap cells
+                                                   buffers; fill, decap and tap cells are
+                                                   left out
 Parasitics    ``loop_filter_front_ss.spef``,       the kit has one rule set, so the three files
               ``_tt.spef``, ``_ff.spef``           hold the same parasitics
 Constraints   ``loop_filter_front_func_ss.sdc``    ``func`` and ``shift`` at each corner, as
@@ -244,6 +244,12 @@ The block takes 121.5 mW in the sustained workload of the bench, from the
 workload's own activity (power check of run r18, at TT): 68.1 mW in the
 macros, 24.1 mW in combinational cells, 19.4 mW in registers, 9.85 mW in the
 clock tree, and 1.6 mW of it leakage.
+
+From release 1.3 the free sites also hold the kit's DECAP cells, beside the
+clock cells, in the densest register bins and along the macros' supply edges
+(36,677 cells, 8,189.1 um2 in run decap). The kit has no Liberty view of them,
+so their leakage is in none of the figures above and their capacitance is in
+no drop or noise figure that you receive. The netlist view leaves them out.
 
 SRAM views
 ----------

@@ -746,6 +746,65 @@ estimate leaves out the stacked vias, the rails and the uneven power of the cell
 specification's 3% is shared with the decoder's top-level grid, and the block aims at
 2.5% at most on each rail, since the SRAMs' power is a stated figure and not a measured one.
 
+Decoupling fill
+~~~~~~~~~~~~~~~
+
+The free sites hold the kit's DECAP cells where the supply current changes fastest, and
+FILLER cells everywhere else. The route stage places the decaps before detailed routing,
+because every DECAP cell has M1 obstructions that the router must see, and the FILLER cells
+after it. The kit has five sizes, DECAPx1 to DECAPx10, 4 to 22 sites wide (0.216 to 1.188
+um), in each threshold flavour. A gap takes the flavour of the cells beside it. Gaps
+narrower than four sites, and the odd site that no sum of DECAP widths fills, get FILLER.
+
+A DECAP cell is kept where it overlaps one of these windows:
+
+===================  ================================================  =====================
+Window               Around                                            Extent
+===================  ================================================  =====================
+Clock cell           every clock gate, and every clock buffer that     2.7 um to each side,
+                     drives a register or SRAM clock pin               one row above and
+                                                                       below
+Dense register bin   each 5.4 x 5.4 um mesh cell, counted from the     the whole bin
+                     core corner, with at least twice the mean count
+                     of clocked registers of the bins that hold any;
+                     spare flops, whose clock is tied low, are not
+                     counted
+Macro edge           the east and west edges of every macro, over      7.4 um outward
+                     its height
+===================  ================================================  =====================
+
+The extents follow from the grid. The rails of a row are the M1 and M2 follow-pins, 0.018 um
+wide, which the kit's wire table gives 70.4 and 46.2 ohm per um, 27.9 ohm per um together.
+Straps of each net cross them every 5.4 um on M5, so no cell stands more than 2.7 um of
+rail (75 ohm) from a strap of its net. A decap farther along the rail reaches the cell only
+through that strap, as the grid does, and adds little. A row shares a rail only with the
+row above and the row below it, so a decap two rows away shares none with the cell. A bin is
+one mesh cell, which a single crossing of M5 and M6 straps of each net feeds. The SRAMs'
+supply pins are M4 bars across their whole width that end at the east and west edges, and
+the 2 um halo plus one mesh pitch beyond it holds the first M5 strap of each net outside
+the macro.
+
+The route and ECO stages log the count of each window, and the final stage writes the
+totals to ``$(BUILD)/final/decap.txt``. It stops when the layout holds no DECAP cell or
+when a DECAP supply pin is not on its net. In run decap:
+
+=======================================================  ===========
+Window                                                   DECAP cells
+=======================================================  ===========
+Clock cells (990)                                        12,073
+Dense register bins (88 bins of 29 or more registers)    5,498
+Macro edges (10 macros)                                  19,106
+Total                                                    36,677
+=======================================================  ===========
+
+A cell in two windows is counted under the first of them in the table. The decaps cover
+8,189.1 um2, 25.9% of the 31,600.1 um2 of free sites, and FILLER the other 23,411.0 um2.
+
+The kit has no Liberty view of the DECAP cells. Their capacitance and their leakage are
+therefore in neither the timing nor the power and IR drop figures, and the views' netlist
+leaves them out with the fill and tap cells. The count and area above are all that the flow
+can report of them.
+
 Clock entry
 ~~~~~~~~~~~
 
@@ -819,6 +878,11 @@ of r18's cells SLVT, most of them with 60 ps or more to spare. A layout that nee
 is kept as it is. The stage also times shift mode before and
 after, and fails on anything left.
 
+Each round removes the fill, DECAP cells included, before its changes, and places the DECAP
+cells again by the rule of the Decoupling fill section after its placement and before its
+detailed routing. FILLER follows the last round. A metal-only change moves no cell, so it
+leaves the decaps and the fill where they stand.
+
 The port budgets count from the register nearest the mean clock arrival, which the timer
 picks when it reads the constraints. The stage reads them again after each extraction, so
 that it picks on extracted wires as the sign-off does.
@@ -882,6 +946,71 @@ ordered from west to east, and the bands are given to chains 0 to 14 in the orde
 their ``scan_in`` pins. Chain 15 holds every ``axi_clk`` flop, also from west to east.
 SDFH has only a QN output, so every chain inverts at each flop. ``scan_en`` reaches every
 SE pin and every clock gate's test enable through a buffer tree that placement builds.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries groups of spare cells, so that a change of function found after the
+base layers are made can be built by a change of metal and vias alone. Each group serves
+one local change of the kinds that this design is likely to need, with room for a second:
+
+* a new control bit written over AXI and applied at the commit takes one ``axi_clk``
+  register near the AXI registers, one ``clk`` register at the commit, and at each of
+  the nine filter units one or two gates that combine the bit with a decision, with
+  buffers to carry it across the core;
+* a changed comparison in a filter decision takes an XOR to turn a bit and two to four
+  NAND, NOR, AOI or OAI gates to form the new term, in each unit where the decision is
+  made;
+* a gate added on the stall path or on a clock gate's enable takes one to three gates
+  in one place.
+
+==========================  =====  ===================================================
+Cell                        Count  Use
+==========================  =====  ===================================================
+INVx1                       3      inversions, and the select of a multiplexer
+BUFx2                       1      a repeater for a bit carried across the core
+NAND2x1, NOR2x1             2, 2   AND and OR terms with an inverter
+AOI21x1, OAI21x1            1, 1   a gated term in one stage
+AOI22x1                     1      a two-term sum of products
+AO22x1                      1      a multiplexer with an inverter on the select, since
+                                   the library has no two-input multiplexer
+XOR2x1                      1      a turned bit, or XNOR with an inverter
+SDFHx1                      2      registers of the kind that the design's registers use
+TIELOx1                     2      ties every input of the group low
+TIEHIx1                     1      a constant one for a change that needs it
+==========================  =====  ===================================================
+
+A group has 18 cells and 2.10 um2, all RVT, since a later change of threshold would
+change the implant layers. Run r19 placed 63 groups, 1,134 cells and 132.3 um2, which is
+1.07% of the 106,021 synthesized cells.
+
+The groups are inserted after the first global placement and the scan stitching, and
+are legalized with the rest. The core is cut into 40 um tiles. A tile with registers gets
+one group, and one more for each further 500 registers in it (three at most), each at the
+centroid of an equal share of its registers from west to east, so that the groups are
+densest where the logic is. A group is then added wherever a register is still more than
+34 um from one, so that every register has a group within 40 um (Manhattan distance to the
+group's centroid) once legalization and the clock tree have moved the cells. No group
+stands over a macro or its 2 um halo, or in the channel that L4 and L5 share, whose pin
+edges were the crowded ones in run r18. A group that would fall there stands 3 um outside
+the edge nearest its registers instead. The capture registers that the placer puts deep in
+that channel are therefore served from its mouth, within 70 um. ``make spare-check`` checks
+the content, ties, open outputs, keep-outs and both reaches on a database.
+
+Every input is tied low through the group's own TIELO cells and every output is open.
+The combinational cells, the tie cells and their nets are marked do-not-touch, so that
+no repair, sizing or buffer removal changes them. The flops are left free, since the
+tree builder stops at a flop that it may not touch. Each spare flop takes the ungated
+clock that most registers within 40 um of its group take (``clk`` or ``axi_clk``), so
+that the tree balances it and a change can use it without an edit of a clock net, which
+would move the arrival of every register on that leaf. The cost is 126 more clock pins
+on the tree, against some 22,000. The spare flops stay out of the scan chains: their
+``SE`` and ``SI`` are tied low, so the chains and their order by clock leaf are as they
+would be without spares, and a flop taken into use later is not scanned.
+
+The flow writes the spare cells with their group, place and orientation to
+``loop_filter_front.spares.txt`` beside the hand-off views. Every figure of cells and
+area in the stage reports counts the spare cells apart from the function's cells.
 
 Test
 ----
