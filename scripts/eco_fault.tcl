@@ -37,7 +37,18 @@ foreach inst [$block getInsts] {
 
 # Give the cells of the worst setup path the slowest threshold voltage of their footprint, and
 # the largest ones the smallest size too, until the timer has the path miss by 20 ps
-set path [lindex [find_timing_paths -path_delay max -sort_by_slack] 0]
+# The worst path may end at an output port, which the check cannot take, so the worst one that
+# ends at a register pin is slowed.
+set path ""
+foreach candidate [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100 -endpoint_path_count 1] {
+  if {[string first / [get_full_name [get_property $candidate endpoint]]] >= 0} {
+    set path $candidate
+    break
+  }
+}
+if {$path eq ""} {
+  error "eco_fault: none of the 100 worst setup paths ends at a register pin"
+}
 set setup_end [get_full_name [get_property $path endpoint]]
 set candidates {}
 foreach point [get_property $path points] {
