@@ -149,6 +149,26 @@ The worst setup and hold ends are the same in both, and so are their slacks
 to within 0.4 ps. The step spends the setup slack of paths that had more than
 they needed, so many more ends now read between 25 and 60 ps at sign-off.
 
+With spare cells and decaps
+---------------------------
+
+The flow of this branch with main's spare cells and decaps merged in was
+built from r18's scan stage at 4 threads. Its route stage again left the
+share high, at 18.0% (10,116 cells changed to SLVT there), and the ECO stage
+brought it to 7.9%::
+
+    eco: SLVT cells by setup slack at their outputs: 5 under 25 ps, 24 under 40 ps, 487 under 60 ps, 3948 under 100 ps, 9255 under 150 ps, 7939 at 150 ps or more
+    eco: 18845 SLVT cells tried at a higher threshold: 7923 RVT, 5404 LVT, 5518 kept SLVT
+    eco: thresholds slow  setup    23.9 ps (0 ends below 15), hold   18.2 ps (0 ends below 7)
+    eco: thresholds fast  setup   256.8 ps (0 ends below 15), hold    7.8 ps (0 ends below 7)
+
+It kept 1,572 hold buffers and no router marker. The worst setup path of its
+ECO output ended at the output port ``out_data[232]``, where the planted-fault
+script stopped, since the check reads each planted end as a pin. The script
+now slows the worst path that ends at a register pin, and ``make eco-fault``
+then mended its 5 hold faults and its -46.5 ps setup fault and kept an
+unchanged copy as it was. The sign-off was not run on this build.
+
 Failing inputs
 --------------
 
@@ -163,9 +183,9 @@ alone, stopped it::
 Not checked
 -----------
 
-- The step was built on r18's routed layout only. A full build from synthesis
-  and a whole sign-off were not run, and neither was the power check at the
-  workload.
+- The step was built on r18's routed layout, and on r18's placement with
+  main's spare cells and decaps. A full build from synthesis and a whole
+  sign-off were not run, and neither was the power check at the workload.
 - The place, tree and route stages still change flavours freely. The layout
   tool can be told to leave flavours alone in its setup repair, or to change
   only the cells of failing paths; neither was tried, since the ECO stage's
