@@ -133,7 +133,10 @@ build mended its 8 hold faults and its setup fault and kept an unchanged copy
 as it was.
 
 The sign-off command's timing group on the final layouts of both builds
-(``--only timing``) passed slack, electrical, parasitics and corners:
+(``--only timing``) passed all eight of its checks. With the step it gave::
+
+    figures: period_ns=1 setup_slack_ns=0.024701 hold_slack_ns=0.003169 timed_endpoints=93256 exceptions=2 excepted_endpoints=0
+
 
 ==============================================  ====================  ====================
 Sign-off figure                                 Before                After
