@@ -64,6 +64,7 @@ foreach clock {clk axi_clk} {
     continue
   }
   set arrivals {}
+  set named {}
   set macros 0
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
@@ -72,6 +73,7 @@ foreach clock {clk axi_clk} {
       continue
     }
     lappend arrivals $arrival
+    lappend named [list [get_full_name $pin] $arrival]
     if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
       incr macros
       lappend macro_lines [list $clock [get_full_name $pin] $arrival]
@@ -92,6 +94,12 @@ foreach clock {clk axi_clk} {
     lappend faults [format "%s: skew %.1f ps is over %.0f ps" $clock $skew $skew_limit]
   }
   dict set means $clock $mean
+  set named [lsort -real -index 1 $named]
+  foreach {tag entries} [list earliest [lrange $named 0 2] latest [lrange $named end-2 end]] {
+    foreach entry $entries {
+      puts [format "clock_report: %s %s sink %s at %.1f ps" $clock $tag {*}$entry]
+    }
+  }
 }
 
 # List the macro clock pins against their clock's mean
@@ -155,12 +163,12 @@ if {![llength $stall]} {
   }
 }
 # Count the buffers and inverters between scan_en and each scan flop's SE pin
-# The walk goes back from each SE pin through single-input cells, so that logic that also
+# The spare flops have SE tied low, and are left out. The walk goes back from each SE pin through single-input cells, so that logic that also
 # reads scan_en through an inverter is not counted.
 set depth 0
 set enable_net [[$block findBTerm scan_en] getNet]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm SE] getNet]
