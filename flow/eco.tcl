@@ -396,36 +396,6 @@ proc repair_clock_slews {} {
   return $repeaters
 }
 
-# Size up each clock tree driver whose output slew passes the tree's own target at SS
-# The tree is built to 60 ps at its sinks, but extracted wires left nine drivers at 61 to 90 ps
-# in run r19. The worst fed four clock gates of the vertical pass's luma filter, whose registers
-# were the latest of clk (335.7 ps) and set the skew (74.9 ps).
-set clock_slew_target 60.0
-
-proc size_up_clock_drivers {} {
-  global clock_slew_target
-  set sized 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-      continue
-    }
-    set inst [[$net getFirstOutput] getInst]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $::clock_upsizes $master] || [$inst isDoNotTouch]} {
-      continue
-    }
-    set pin [get_pins [$inst getName]/[[[$net getFirstOutput] getMTerm] getName]]
-    set slew [get_property $pin slew_max]
-    if {$slew > $clock_slew_target} {
-      replace_cell [get_cells [$inst getName]] [get_lib_cells [dict get $::clock_upsizes $master]]
-      puts [format "eco: %s sized up to %s, its output slew %.1f ps over %.0f" [$inst getName] \
-        [dict get $::clock_upsizes $master] $slew $clock_slew_target]
-      incr sized
-    }
-  }
-  return $sized
-}
-
 # Return the worst setup slack at a cell's outputs
 proc output_slack {inst} {
   set worst 1e30
@@ -695,7 +665,6 @@ proc eco_round {tag spare repair {downsize 0} {thresholds 0}} {
     puts $::report $line
   }
   if {$repair} {
-    size_up_clock_drivers
     repair_clock_slews
     repair_design -slew_margin $slew_margin_eco
     repair_timing -setup -setup_margin $setup_margin_eco
