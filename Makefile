@@ -387,3 +387,48 @@ congestion:
 	@mkdir -p $(BUILD)/congestion
 	@CONGESTION_REPORT=$(BUILD)/congestion/report.txt CONGESTION_POINTS="$(CONGESTION_POINTS)" \
 		$(call layout_check,tools/congestion.tcl,$(CONGESTION_DATABASE))
+
+# Metal-only change of the final layout from an edit list, into a folder laid out like a build
+# METAL_ECO_BASE names the build that holds the base layout; its synthesis folder is linked, so
+# that the sign-off command can judge the changed folder with -D build=$(METAL_ECO_DIR).
+METAL_ECO_BASE ?= $(BUILD)
+METAL_ECO_DIR ?= $(dir $(BUILD))metal-eco
+METAL_ECO_MODES := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
+
+.PHONY: metal-eco equivalence-metal check-base-layers
+metal-eco:
+	@test -n "$(EDITS)" || { echo "metal-eco: name the edit list, e.g. EDITS=runs/metal-eco-trial.edits"; exit 1; }
+	@test -f $(METAL_ECO_BASE)/final/$(TOP).odb || { echo "metal-eco: no final layout in $(METAL_ECO_BASE)"; exit 1; }
+	@rm -rf $(METAL_ECO_DIR)
+	@mkdir -p $(METAL_ECO_DIR)/final
+	@ln -s $(abspath $(METAL_ECO_BASE)/synth) $(METAL_ECO_DIR)/synth
+	@set -o pipefail; EDITS=$(abspath $(EDITS)) \
+		$(call layout,scripts/metal_eco.tcl,$(METAL_ECO_BASE)/final/$(TOP).odb,$(METAL_ECO_DIR)/final) 2>&1 \
+		| tee $(METAL_ECO_DIR)/final/log.txt
+	@set -o pipefail; $(KLAYOUT) -zz -rd files=$(METAL_ECO_DIR)/final/stream.txt -rd def_file=$(METAL_ECO_DIR)/final/$(TOP).def \
+		-rd top=$(TOP) -rd gds_file=$(METAL_ECO_DIR)/final/$(TOP).gds -r scripts/stream_gds.py 2>&1 \
+		| tee $(METAL_ECO_DIR)/final/stream.log
+	@status=0; for session in $(METAL_ECO_MODES); do \
+		mode=$${session%%:*}; sdc=$${session#*:}; \
+		echo "metal-eco: timing in $$mode mode"; \
+		$(call layout_mode,scripts/metal_eco_timing.tcl,$(METAL_ECO_DIR)/final/$(TOP).odb,$(METAL_ECO_DIR)/final,$$sdc,$$mode,metal-eco) \
+			> $(METAL_ECO_DIR)/final/timing_$$mode.log 2>&1 \
+			|| { status=1; echo "metal-eco: $$mode timing failed, see $(METAL_ECO_DIR)/final/timing_$$mode.log"; }; \
+		cat $(METAL_ECO_DIR)/final/timing_$$mode.txt || status=1; \
+	done; exit $$status
+
+# Equivalence of the changed netlist with the RTL, guided by the base build's synthesis stages
+equivalence-metal: BUILD := $(METAL_ECO_DIR)
+equivalence-metal:
+	@$(call equivalence,$(METAL_ECO_DIR)/final/$(TOP).v,$(METAL_ECO_DIR)/equivalence)
+
+# Check that a changed layout differs from its base only in M1 and above, and that its cells stand
+# as they did: make check-base-layers BASE=stage folder CHANGED=stage folder
+BASE ?= $(BUILD)/final
+CHANGED ?= $(METAL_ECO_DIR)/final
+LAYER_MAP ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+
+check-base-layers:
+	$(PYTHON_EXE) scripts/base_layers_check.py --layers $(LAYER_MAP) \
+		--base-gds $(BASE)/$(TOP).gds --changed-gds $(CHANGED)/$(TOP).gds \
+		--base-def $(BASE)/$(TOP).def --changed-def $(CHANGED)/$(TOP).def

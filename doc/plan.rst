@@ -936,6 +936,50 @@ Sizing down, from / kept / slew bound  150 / 60  from 80 ps with 25 ps kept, set
                                                  again
 =====================================  ========  ===============================================
 
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change to a released layout can be made in the metal layers alone, so that every mask
+below M1 is kept. Such a change uses the spare cells that the place stage leaves in the
+layout (instances named ``spare_*``, inputs tied, outputs open) and is written as an edit
+list, one edit a line, with names as the DEF writes them and ``#`` starting a comment:
+
+===============================  ==============================================
+Line                             Effect
+===============================  ==============================================
+``net NET``                      creates a net
+``disconnect INSTANCE PIN``      takes the pin off its net
+``connect INSTANCE PIN NET``     puts an unconnected pin on the net
+``spare INSTANCE FUNCTION``      records the function that a spare cell takes
+===============================  ==============================================
+
+You apply the list with ``make metal-eco EDITS=FILE``. It reads the final database of the
+build (``METAL_ECO_BASE`` names another), applies the edits, routes again only the nets
+whose pins changed and writes the changed layout with its DEF, netlist, SDC and GDS into
+``build/metal-eco/final``, beside a link to the base build's synthesis folder. The script
+refuses any other kind of line, a supply pin or net, a pin that is already connected and a
+net left with two drivers or with loads and no driver. It fails if the router leaves a
+marker, or if any cell has been placed, moved, sized or removed or has lost a supply
+connection. It then times the changed layout on extracted wires at SS and FF in both modes,
+lists every path through each changed net (the worst one of each end) with the design's
+worst slacks, and fails if such a path has less than +15 ps of setup or +3 ps of hold
+slack. The flow reads hold up to 3 ps above the sign-off at FF, so a path within that of
+the target must be confirmed by the sign-off.
+
+The changed folder is then judged like a build:
+
+* ``make equivalence-metal`` proves the changed netlist equal to the RTL.
+* ``make check-base-layers BASE=build/flow/final CHANGED=build/metal-eco/final`` checks
+  that the two layouts differ only in M1 and above and their vias. Every other layer of
+  the kit's layer properties file counts as a base layer. The check compares the top
+  cell's instances of cells that hold base layers, by cell name and transformation, the
+  base-layer shapes and instances of each such cell, and the top cell's own base-layer
+  shapes. In the DEFs it compares the cell, location, orientation and placement status of
+  every component. It fails on any difference and on a file, layer or component that it
+  cannot read.
+* The sign-off command judges the folder with ``-D build=build/metal-eco``, for example
+  ``--only drc,lvs``.
+
 Scan
 ~~~~
 

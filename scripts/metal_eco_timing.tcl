@@ -1,0 +1,69 @@
+# Timing of a metal-only change
+
+set clock_tree_built 1
+source [file dirname [info script]]/../flow/setup.tcl
+set mode $::env(LAYOUT_MODE)
+set block [ord::get_db_block]
+
+# Margins of the specification at sign-off
+set setup_target 15.0
+set hold_target 3.0
+
+# Time the extracted wires
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+reread_constraints
+set report [open $stage_dir/timing_$mode.txt w]
+proc say {line} {
+  puts $line
+  puts $::report $line
+}
+
+# Report the design's worst slacks
+foreach corner [dict keys $corner_kit] {
+  say [format "%s %-4s design: setup %7.1f ps, hold %6.1f ps" $mode [dict get $corner_kit $corner] \
+    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+
+# Report every path through each changed net, its worst for each end
+set misses 0
+set file [open $stage_dir/changed_nets.txt]
+set changed [split [string trim [read $file]] \n]
+close $file
+foreach entry $changed {
+  set net [lindex [regexp -all -inline {\S+} $entry] 0]
+  set driver [lindex [regexp -all -inline {\S+} $entry] 3]
+  if {$driver eq "loads"} {
+    say "$mode net $net: no driver"
+    continue
+  }
+  if {[string first / $driver] < 0} {
+    set through [get_ports $driver]
+  } else {
+    set through [get_pins $driver]
+  }
+  set timed 0
+  foreach corner [dict keys $corner_kit] {
+    foreach {delay check target} [list max setup $setup_target min hold $hold_target] {
+      set paths [find_timing_paths -through $through -path_delay $delay -corner $corner \
+        -group_path_count 1000 -endpoint_path_count 1]
+      foreach path $paths {
+        set slack [sta::time_sta_ui [$path slack]]
+        set flag [expr {$slack < $target ? "MISS" : "met"}]
+        if {$slack < $target} {
+          incr misses
+        }
+        say [format "%s %-4s %-5s %7.1f ps %-4s net %s, %s to %s" $mode [dict get $corner_kit $corner] $check \
+          $slack $flag $net [get_full_name [$path startpoint]] [get_full_name [$path pin]]]
+        incr timed
+      }
+    }
+  }
+  if {!$timed} {
+    say "$mode net $net: no timed path through $driver"
+  }
+}
+say "$mode: $misses paths through the changed nets below +$setup_target ps setup or +$hold_target ps hold"
+close $report
+if {$misses} {
+  error "metal eco timing: $misses paths through the changed nets miss in $mode mode, see $stage_dir/timing_$mode.txt"
+}
