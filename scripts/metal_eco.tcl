@@ -68,6 +68,23 @@ proc edit_pin {number name pin} {
   return $iterm
 }
 
+# Run an edit on a pin with the dont_touch marks of its cell and net lifted, and set them again
+# Spare cells carry dont_touch against repair, and the database refuses a connection to such a cell.
+proc unguarded {iterm net body} {
+  set objects [list [$iterm getInst]]
+  if {$net ne "NULL"} {
+    lappend objects $net
+  }
+  set marks [lmap object $objects {$object isDoNotTouch}]
+  foreach object $objects {
+    $object setDoNotTouch 0
+  }
+  uplevel 1 $body
+  foreach object $objects mark $marks {
+    $object setDoNotTouch $mark
+  }
+}
+
 # Check the spare cells that the list names
 foreach spare $spares {
   lassign $spare name function
@@ -118,7 +135,9 @@ foreach edit $edits {
         error "metal eco: line $number: $name/$pin is not connected"
       }
       dict set touched [$net getName] 1
-      $iterm disconnect
+      unguarded $iterm $net {
+        $iterm disconnect
+      }
     }
     connect {
       lassign $args name pin net_name
@@ -133,7 +152,9 @@ foreach edit $edits {
       if {[$net getSigType] in {POWER GROUND}} {
         error "metal eco: line $number: $net_name is a supply net"
       }
-      $iterm connect $net
+      unguarded $iterm $net {
+        $iterm connect $net
+      }
       dict set touched $net_name 1
     }
   }
