@@ -100,3 +100,16 @@ The sign-off command's own checks are not listed here.
        then the mended planting on r18's layout with at least nine misses
        asked of eight removed buffers
      - the check failed on the unplanted end; the planting stopped
+   * - base-layer check (``make check-base-layers``)
+     - the ECO stage's output on r18's planted faults (``make eco-fault``),
+       streamed, against r18's final layout; a missing DEF; a DEF component
+       without parentheses around its place
+     - failed on 100 components removed, 112 added and 57 changed in the DEF,
+       and on 157 top instances missing and 169 new below M1 in the GDS; each
+       of the others stopped. r18's final layout against itself passed
+   * - metal-only ECO (``make metal-eco``)
+     - edit lists with a ``move`` line and with a pin connected to VDD; on a
+       copy of r18's layout, an edit that takes a hold buffer out of the path
+       to ``u_tables.pivot[83]``
+     - each list was refused before any change; the timing step failed on the
+       path at FF (+1.7 ps hold) in both modes

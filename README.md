@@ -218,6 +218,16 @@ flow's hold slack with the sign-off's on the sign-off's 200 worst ends of each
 mode and corner, `make clock-levels` reads both clock trees level by level,
 and `make congestion` gives the router's reading of the tightest area.
 
+    make metal-eco EDITS=FILE
+    make equivalence-metal
+    make check-base-layers BASE=build/flow/final CHANGED=build/metal-eco/final
+
+apply a metal-only change, written as an edit list, to the final layout in
+`build/metal-eco`, prove its netlist equal to the RTL and check that no layer
+below M1 and no cell has changed. The specification describes the edit list
+under Metal-only changes, and the sign-off command judges the changed folder
+with `-D build=build/metal-eco`.
+
     make picture PICTURE_RUN=r18
 
 draws the final layout in `$(BUILD)/final` twice: the cells by unit, with the
