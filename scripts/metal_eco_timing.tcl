@@ -63,7 +63,13 @@ foreach entry $changed {
   }
 }
 say "$mode: $misses paths through the changed nets below +$setup_target ps setup or +$hold_target ps hold"
+
+# Count the slew, capacitance and fanout violations, of which the base layout has none
+set limits [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+say [format "%s: limits: %d slew, %d capacitance, %d fanout violations" $mode {*}$limits]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits_$mode.txt
 close $report
-if {$misses} {
-  error "metal eco timing: $misses paths through the changed nets miss in $mode mode, see $stage_dir/timing_$mode.txt"
+if {$misses || [tcl::mathop::+ {*}$limits]} {
+  error "metal eco timing: $misses paths through the changed nets miss in $mode mode, and [tcl::mathop::+ {*}$limits]\
+    limit violations, see $stage_dir/timing_$mode.txt"
 }
