@@ -400,7 +400,7 @@ metal-eco:
 	@test -n "$(EDITS)" || { echo "metal-eco: name the edit list, e.g. EDITS=runs/metal-eco-trial.edits"; exit 1; }
 	@test -f $(METAL_ECO_BASE)/final/$(TOP).odb || { echo "metal-eco: no final layout in $(METAL_ECO_BASE)"; exit 1; }
 	@rm -rf $(METAL_ECO_DIR)
-	@mkdir -p $(METAL_ECO_DIR)/final
+	@mkdir -p $(METAL_ECO_DIR)/final $(METAL_ECO_DIR)/base
 	@ln -s $(abspath $(METAL_ECO_BASE)/synth) $(METAL_ECO_DIR)/synth
 	@set -o pipefail; EDITS=$(abspath $(EDITS)) \
 		$(call layout,scripts/metal_eco.tcl,$(METAL_ECO_BASE)/final/$(TOP).odb,$(METAL_ECO_DIR)/final) 2>&1 \
@@ -410,11 +410,16 @@ metal-eco:
 		| tee $(METAL_ECO_DIR)/final/stream.log
 	@status=0; for session in $(METAL_ECO_MODES); do \
 		mode=$${session%%:*}; sdc=$${session#*:}; \
-		echo "metal-eco: timing in $$mode mode"; \
-		$(call layout_mode,scripts/metal_eco_timing.tcl,$(METAL_ECO_DIR)/final/$(TOP).odb,$(METAL_ECO_DIR)/final,$$sdc,$$mode,metal-eco) \
+		echo "metal-eco: timing of the base and the changed layout in $$mode mode"; \
+		CHANGED_NETS=$(METAL_ECO_DIR)/final/changed_nets.txt \
+			$(call layout_mode,scripts/metal_eco_timing.tcl,$(METAL_ECO_BASE)/final/$(TOP).odb,$(METAL_ECO_DIR)/base,$$sdc,$$mode,base) \
+			> $(METAL_ECO_DIR)/base/timing_$$mode.log 2>&1 \
+			|| { status=1; echo "metal-eco: $$mode timing of the base failed, see $(METAL_ECO_DIR)/base/timing_$$mode.log"; }; \
+		CHANGED_NETS=$(METAL_ECO_DIR)/final/changed_nets.txt \
+			$(call layout_mode,scripts/metal_eco_timing.tcl,$(METAL_ECO_DIR)/final/$(TOP).odb,$(METAL_ECO_DIR)/final,$$sdc,$$mode,changed) \
 			> $(METAL_ECO_DIR)/final/timing_$$mode.log 2>&1 \
 			|| { status=1; echo "metal-eco: $$mode timing failed, see $(METAL_ECO_DIR)/final/timing_$$mode.log"; }; \
-		cat $(METAL_ECO_DIR)/final/timing_$$mode.txt || status=1; \
+		cat $(METAL_ECO_DIR)/base/timing_$${mode}_base.txt $(METAL_ECO_DIR)/final/timing_$${mode}_changed.txt || status=1; \
 	done; exit $$status
 
 # Equivalence of the changed netlist with the RTL, guided by the base build's synthesis stages

@@ -963,7 +963,8 @@ marker, or if any cell has been placed, moved, sized or removed or has lost a su
 connection. It then times the changed layout on extracted wires at SS and FF in both modes,
 lists every path through each changed net (the worst one of each end) with the design's
 worst slacks, and fails if such a path has less than +15 ps of setup or +3 ps of hold
-slack, or if any slew, capacitance or fanout limit is broken. The flow reads hold up to 3 ps above the sign-off at FF, so a path within that of
+slack, or if any slew, capacitance or fanout limit is broken. The same paths are timed on
+the base layout, into ``build/metal-eco/base``, to give their slack before the change. The flow reads hold up to 3 ps above the sign-off at FF, so a path within that of
 the target must be confirmed by the sign-off.
 
 The changed folder is then judged like a build:

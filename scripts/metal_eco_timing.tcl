@@ -3,6 +3,7 @@
 set clock_tree_built 1
 source [file dirname [info script]]/../flow/setup.tcl
 set mode $::env(LAYOUT_MODE)
+set tag $::env(REPORT_TAG)
 set block [ord::get_db_block]
 
 # Margins of the specification at sign-off
@@ -12,10 +13,10 @@ set hold_target 3.0
 # Time the extracted wires
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 reread_constraints
-set report [open $stage_dir/timing_$mode.txt w]
+set report [open $stage_dir/timing_${mode}_$tag.txt w]
 proc say {line} {
-  puts $line
-  puts $::report $line
+  puts "$::tag $line"
+  puts $::report "$::tag $line"
 }
 
 # Report the design's worst slacks
@@ -25,13 +26,19 @@ foreach corner [dict keys $corner_kit] {
 }
 
 # Report every path through each changed net, its worst for each end
+# On the base layout the nets that the change created are missing, and the others give the
+# slacks from before the change.
 set misses 0
-set file [open $stage_dir/changed_nets.txt]
+set file [open $::env(CHANGED_NETS)]
 set changed [split [string trim [read $file]] \n]
 close $file
 foreach entry $changed {
   set net [lindex [regexp -all -inline {\S+} $entry] 0]
   set driver [lindex [regexp -all -inline {\S+} $entry] 3]
+  if {[$block findNet $net] eq "NULL"} {
+    say "$mode net $net: not in this layout"
+    continue
+  }
   if {$driver eq "loads"} {
     say "$mode net $net: no driver"
     continue
@@ -67,9 +74,9 @@ say "$mode: $misses paths through the changed nets below +$setup_target ps setup
 # Count the slew, capacitance and fanout violations, of which the base layout has none
 set limits [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 say [format "%s: limits: %d slew, %d capacitance, %d fanout violations" $mode {*}$limits]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits_$mode.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits_${mode}_$tag.txt
 close $report
 if {$misses || [tcl::mathop::+ {*}$limits]} {
   error "metal eco timing: $misses paths through the changed nets miss in $mode mode, and [tcl::mathop::+ {*}$limits]\
-    limit violations, see $stage_dir/timing_$mode.txt"
+    limit violations, see $stage_dir/timing_${mode}_$tag.txt"
 }
