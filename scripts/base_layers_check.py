@@ -202,6 +202,20 @@ def compare_gds(base_path, changed_path, layer_map):
           f"{sum(missing.values())} missing, {sum(new.values())} new")
     faults += sum(missing.values()) + sum(new.values())
 
+    # Count the top cells' shapes and via instances on M1 and above, which a change may alter
+    def upper_counts(layout, top, holding):
+        shapes = 0
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            if UPPER_LAYER.match(layer_map[(info.layer, info.datatype)].split()[0]):
+                shapes += top.shapes(index).size()
+        vias = sum(1 for instance in top.each_inst() if layout.cell(instance.cell_index).name not in holding)
+        return shapes, vias
+
+    print("base layers: M1 and above in the top cells: {} shapes and {} other instances in the base, "
+          "{} and {} in the changed GDS".format(*upper_counts(base_layout, base_top, base_holding),
+                                                 *upper_counts(changed_layout, changed_top, changed_holding)))
+
     # Compare every cell that holds base layers, the top's own shapes included
     cells = sorted(base_holding | changed_holding)
     differing = []
