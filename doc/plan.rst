@@ -940,9 +940,9 @@ Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
 A change to a released layout can be made in the metal layers alone, so that every mask
-below M1 is kept. Such a change uses the spare cells that the place stage leaves in the
-layout (instances named ``spare_*``, inputs tied, outputs open) and is written as an edit
-list, one edit a line, with names as the DEF writes them and ``#`` starting a comment:
+below M1 is kept. Such a change uses the spare cells described below (instances named
+``spare_*``) and is written as an edit list, one edit a line, with names as the DEF writes
+them and ``#`` starting a comment:
 
 ===============================  ==============================================
 Line                             Effect
@@ -964,8 +964,10 @@ connection. It then times the changed layout on extracted wires at SS and FF in 
 lists every path through each changed net (the worst one of each end) with the design's
 worst slacks, and fails if such a path has less than +15 ps of setup or +3 ps of hold
 slack, or if any slew, capacitance or fanout limit is broken. The same paths are timed on
-the base layout, into ``build/metal-eco/base``, to give their slack before the change. The flow reads hold up to 3 ps above the sign-off at FF, so a path within that of
-the target must be confirmed by the sign-off.
+the base layout, into ``build/metal-eco/base``, to give their slack before the change. The
+flow reads hold up to 3 ps above the sign-off at FF, so a path within that of the target
+must be confirmed by the sign-off. The do-not-touch marks of a spare cell and its tie net
+are lifted for each edit and set again after it.
 
 The changed folder is then judged like a build:
 
