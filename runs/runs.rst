@@ -209,6 +209,17 @@ before routing, so those columns stay empty until a routed run exists.
      - 0 router markers; DRC clean on the sampled windows
      - 106,021 / 121,087 and 1,278 spare
      - 19,027
+   * - metal-eco-trial
+     - commit b3c703b (netlist of r18), layout of commit 482b7ae changed by
+       ``runs/metal-eco-trial.edits``
+     - metal-only ECO; equivalence, base-layer check, sign-off drc and lvs, all PASS
+     - +23.3 (flow, extracted)
+     - 0.0
+     - +8.1 (flow, extracted, FF)
+     - not measured (15 nets routed again)
+     - 0 router markers; DRC clean on the sampled windows
+     - as the base, with 6 spare inverters in use
+     - as the base
 
 Each run's record is the document of the same name in this folder ("r01: first
 placement of the full design" and so on); run r13, which gave no verdict, is
