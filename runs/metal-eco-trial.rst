@@ -1,8 +1,9 @@
 Metal-only ECO trial on the 1.3 layout
 ======================================
 
-The trial changed the final layout of release 1.3 in metal alone, to show that a
-change can be made with the spare cells and routed without touching any mask below M1.
+The trial changed the 1.3 layout, with its spare cells and decoupling fill, in metal
+alone, to show that a change can be made with the spare cells and routed without touching
+any mask below M1.
 The base was the final layout built at 16:17 on 24 December 2026 from commit 482b7ae,
 with 71 spare groups of 18 cells each. The change puts a pair of spare inverters before
 the data input of one register in each of three units, so the function stays as it is
@@ -13,17 +14,17 @@ Change
 
 Each pair takes the first two inverters of a spare group, which are tied low through the
 group's TIELO cells. The registers were picked with at least 200 ps of setup slack on a
-data net with a single load, one next to a spare group and one as far from any group as
-the layout allows (the farthest register stands 47.4 um from its nearest group). The edit
-list is ``runs/metal-eco-trial.edits``.
+data net with a single load, one next to a spare group and one 45.4 um from its nearest
+group, close to the largest such distance in the layout (47.4 um). The edit list is
+``runs/metal-eco-trial.edits``.
 
-=====  ====================================================  ===========  ==========
-Unit   Register                                              Spare group  Distance
-=====  ====================================================  ===========  ==========
+=====  ======================================================  ===========  ==========
+Unit   Register                                                Spare group  Distance
+=====  ======================================================  ===========  ==========
 vpass  ``u_vpass.u_luma_filter.g_line[1].u_line.line_s1[45]``  63           0.3 um
-lmcs   ``u_lmcs.g_lane[0].index_s1[0]``                      12           13.1 um
-hpass  ``u_hpass.merged_block[0][172]``                      27           45.4 um
-=====  ====================================================  ===========  ==========
+lmcs   ``u_lmcs.g_lane[0].index_s1[0]``                        12           13.1 um
+hpass  ``u_hpass.merged_block[0][172]``                        27           45.4 um
+=====  ======================================================  ===========  ==========
 
 The run was::
 
@@ -55,8 +56,9 @@ hpass  769.1 → 551.7  864.8 → 775.6   72.4 → 222.1   25.8 → 101.2
 
 All slacks are in ps, before and after the change. Every path meets +15 ps of setup and +3
 ps of hold. The pair far from its register costs 217 ps of setup at SS, because the data
-now runs about 45 um to the pair and 45 um back, the second half driven by an INVx1. The design's worst slacks did not move (setup +23.3 ps at
-SS, hold +8.1 ps at FF), and no slew, capacitance or fanout limit is broken::
+now runs about 45 um to the pair and 45 um back, the second half driven by an INVx1. The
+design's worst slacks did not move (setup +23.3 ps at SS, hold +8.1 ps at FF), and no
+slew, capacitance or fanout limit is broken::
 
     changed func SS   design: setup    23.3 ps, hold   18.2 ps
     changed func FF   design: setup   284.6 ps, hold    8.1 ps
@@ -69,7 +71,7 @@ Checks
 ------
 
 The changed netlist was proved equal to the RTL from the state after both resets, as the
-routed netlist is (about one minute)::
+routed netlist is, in about a minute::
 
     equivalence check: proving build/metal-eco/final/loop_filter_front.v equal to the RTL
     equivalence check: PASS
@@ -109,9 +111,18 @@ path to ``u_tables.pivot[83]`` (+1.7 ps of hold at FF).
 Not checked
 -----------
 
-The DRC deck ran on 180 of the die's 900 windows. Those of the default draw hold every
-wire of the lmcs change and none of the other two. The vpass change, at the north edge of
-the core, lay in no window of four draws (the default and seeds 2 to 4), so its wires were
-checked only by the router, which left no marker. The sign-off's timing, electrical, power and IR checks and the gate-level
-bench were not run on the changed folder, and the timing above is the flow's, which reads
-hold up to 3 ps above the sign-off at FF.
+The DRC deck runs on 180 of the die's 900 windows. Those of the default draw hold every
+wire of the lmcs change and none of the other two, so the deck was run again with
+``--seed 3``, the one of three draws tried (seeds 2 to 4) whose windows hold the hpass
+pair. It passed with the pair, its tie nets and part of the wires to and from the register
+in its windows::
+
+    PASS  drc          3 of 3 items passed, 1334 s
+
+The vpass change, at the north edge of the core, lies in no window of the four draws, so
+its wires and the rest of the hpass wires were checked only by the router, which left no
+marker.
+
+The sign-off's timing, electrical, power and IR checks and the gate-level bench were not
+run on the changed folder, and the timing above is the flow's, which reads hold up to 3 ps
+above the sign-off at FF.
