@@ -7,13 +7,15 @@ fakeram7_256x256 macros and one fakeram7_2048x39 inside. It runs ``clk`` at
 decoder's bumps. The ports, beats and registers are specified in the Interface
 document and the function in the Loop-filter front end specification. Figures
 below come from the routed layout of run r18 and its views, which that run
-built, read back and signed off, unless a figure names another run.
+built, read back and signed off, unless a figure names another run. Release 1.3
+(run r20) adds spare cells, decaps and a metal-only change path to that layout;
+its figures are in the README and the record of r20.
 
 Views
 -----
 
-You take every view from the one build that passes sign-off, release 1.2,
-which is commit 4b17c2f (run r18, layout and views of commit 61b1b0c). The
+You take every view from the one build that passes sign-off, release 1.3,
+which is the commit that records run r20 (layout and views of commit 29c6dff). The
 views are written to
 ``build/flow/views/``:
 
@@ -26,13 +28,16 @@ Abstract      ``loop_filter_front.lef``            pins on M4 and M5, supply str
                                                    obstructions on M1 to M9
 Timing model  ``loop_filter_front_ss.lib``,        one session a corner, written without a
               ``_tt.lib``, ``_ff.lib``             driving cell on the ports
-Netlist       ``loop_filter_front.v``              routed, with the clock tree and hold
-                                                   buffers; fill, decap and tap cells are
-                                                   left out
+Netlist       ``loop_filter_front.v``              routed, with the clock tree, hold buffers
+                                                   and spare cells; fill, decap and tap
+                                                   cells are left out
 Parasitics    ``loop_filter_front_ss.spef``,       the kit has one rule set, so the three files
               ``_tt.spef``, ``_ff.spef``           hold the same parasitics
 Constraints   ``loop_filter_front_func_ss.sdc``    ``func`` and ``shift`` at each corner, as
               and five more                        plain numbers, with no file sourced
+Spare cells   ``loop_filter_front.spares.txt``     every spare cell with its master, group,
+                                                   place, orientation and the tie or clock net
+                                                   of its first input, for a metal-only change
 ============  ===================================  ==============================================
 
 You build and check them with three targets:

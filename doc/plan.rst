@@ -767,8 +767,7 @@ Clock cell           every clock gate, and every clock buffer that     2.7 um to
 Dense register bin   each 5.4 x 5.4 um mesh cell, counted from the     the whole bin
                      core corner, with at least twice the mean count
                      of clocked registers of the bins that hold any;
-                     spare flops, whose clock is tied low, are not
-                     counted
+                     the spare flops take the clock and are counted
 Macro edge           the east and west edges of every macro, over      7.4 um outward
                      its height
 ===================  ================================================  =====================
@@ -1028,8 +1027,8 @@ TIEHIx1                     1      a constant one for a change that needs it
 ==========================  =====  ===================================================
 
 A group has 18 cells and 2.10 um2, all RVT, since a later change of threshold would
-change the implant layers. Run r19 placed 63 groups, 1,134 cells and 132.3 um2, which is
-1.07% of the 106,021 synthesized cells.
+change the implant layers. Run r20 placed 71 groups, 1,278 cells and 149.1 um2, which is
+1.21% of the 106,021 synthesized cells and 0.8% of the function's cell area.
 
 The groups are inserted after the first global placement and the scan stitching, and
 are legalized with the rest. The core is cut into 40 um tiles. A tile with registers gets
@@ -1050,8 +1049,10 @@ no repair, sizing or buffer removal changes them. The flops are left free, since
 tree builder stops at a flop that it may not touch. Each spare flop takes the ungated
 clock that most registers within 40 um of its group take (``clk`` or ``axi_clk``), so
 that the tree balances it and a change can use it without an edit of a clock net, which
-would move the arrival of every register on that leaf. The cost is 126 more clock pins
-on the tree, against some 22,000. The spare flops stay out of the scan chains: their
+would move the arrival of every register on that leaf. The cost is 142 more clock pins
+on the tree, against some 22,000, and 0.17 mW at the workload, the spare flops' own
+internal power in the sign-off's power table of run r20; the rest of the spare cells draw
+only their leakage, 0.1 uW in all. The spare flops stay out of the scan chains: their
 ``SE`` and ``SI`` are tied low, so the chains and their order by clock leaf are as they
 would be without spares, and a flop taken into use later is not scanned.
 

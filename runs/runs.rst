@@ -221,6 +221,37 @@ before routing, so those columns stay empty until a routed run exists.
      - as the base, with 6 spare inverters in use
      - as the base
 
+   * - r19
+     - commit b3c703b, flow of commit 482b7ae (spare cells, decoupling fill, SRAM-input hold floor)
+     - whole sign-off, SIGNOFF PASS (record in r20's)
+     - +27.3 (sign-off)
+     - 0.0
+     - +5.3 (sign-off)
+     - 2 edges one track over at 0.10 (M2 at 0.20)
+     - 0 router markers; DRC clean on the sampled windows
+     - 106,021 / 121,087 and 1,278 spare
+     - 19,027 (spare cells included)
+   * - r20
+     - commit b3c703b, flow of commit 29c6dff (as r19, with the ECO threshold step)
+     - whole sign-off, SIGNOFF PASS
+     - +25.4 (sign-off)
+     - 0.0
+     - +5.3 (sign-off)
+     - 2 edges one track over at 0.10 (M2 at 0.20)
+     - 0 router markers; DRC clean on the sampled windows
+     - 106,021 / 121,087 and 1,278 spare
+     - 19,027 (spare cells included)
+   * - r21
+     - commit b3c703b, flow of commit d0384d7 (r20 with slow clock drivers sized up in the ECO stage)
+     - ECO stage and clock report only
+     - +23.0 (flow, extracted)
+     - 0.0
+     - +8.0 (flow, extracted, FF)
+     - as r20
+     - 0 router markers
+     - as r20
+     - as r20
+
 Each run's record is the document of the same name in this folder ("r01: first
 placement of the full design" and so on); run r13, which gave no verdict, is
 described in the record of r14.
