@@ -1,7 +1,7 @@
 Metal-only ECO trial on the 1.3 layout
 ======================================
 
-The trial changed the 1.3 layout, with its spare cells and decoupling fill, in metal
+The trial changed the layout of release 1.3, with its spare cells and decoupling fill, in metal
 alone, to show that a change can be made with the spare cells and routed without touching
 any mask below M1.
 The base was the final layout built at 16:17 on 24 December 2026 from commit 482b7ae,
@@ -126,3 +126,25 @@ marker.
 The sign-off's timing, electrical, power and IR checks and the gate-level bench were not
 run on the changed folder, and the timing above is the flow's, which reads hold up to 3 ps
 above the sign-off at FF.
+
+Repeated on the r20 layout
+--------------------------
+
+Release 1.3 is the layout of run r20, which differs from the base above only in the ECO
+stage's threshold step (13,327 cells swapped to another threshold, none moved). The same
+edit list applied to r20's final layout unchanged, since the nets and cells it names
+are the same::
+
+    metal eco: 30 edits, 6 spare cells named in runs/metal-eco-trial.edits
+    metal eco: 15 nets routed again, 0 router markers
+    changed func: 0 paths through the changed nets below +15.0 ps setup or +3.0 ps hold
+    changed shift: 0 paths through the changed nets below +15.0 ps setup or +3.0 ps hold
+    base layers: 285 cells with base layers compared, 0 differ
+    base layers: PASS, the changed layout differs from its base only in M1 and above and their vias
+    equivalence check: PASS
+    PASS  lvs          7 of 7 items passed, 353 s
+    PASS  drc          3 of 3 items passed, 2061 s
+
+The changed layout has 85 more shapes and 64 more vias on M1 and above than its base.
+The DRC ran with the sign-off's default draw only, so of the three changes its windows
+can hold only the lmcs one, as on the first base; the seed-3 draw was not repeated.
