@@ -113,3 +113,24 @@ The sign-off command's own checks are not listed here.
        to ``u_tables.pivot[83]``
      - each list was refused before any change; the timing step failed on the
        path at FF (+1.7 ps hold) in both modes
+   * - spare cells (``make spare-check``)
+     - the first spare layout, whose insertion kept out of every pin channel;
+       the same with ``SPARE_REACH=20``
+     - failed on 719 registers with no group within 40 um (worst 107.9 um) and
+       on three groups in a keep-out; with the lower reach on 5,707 registers
+   * - spare cells at overflowing edges (``make overflow-spares``)
+     - the first spare layout with a clearance of 12 um
+     - failed on the edge at L5's south-west corner, 10.9 um from group 27
+   * - spare cells' power (``scripts/spare_power.py``)
+     - r18's power table, which holds no spare cell
+     - stopped
+   * - scan flush, spare flops
+     - a layout with 142 spare flops, before the count left them out
+     - failed on the flop count (22,066 against 21,924 on the chains)
+   * - decap step and final count
+     - r18's ECO database without decaps; a decap with its VDD pin loose; rows
+       already filled; a fill command that places nothing
+     - each stopped
+   * - SRAM-input hold floor
+     - the ECO stage with the clock's own hold uncertainty given as 10 ps
+     - stopped, since every macro input lost 9.3 ps rather than 7.3 ps
