@@ -15,7 +15,7 @@ Views
 -----
 
 You take every view from the one build that passes sign-off, release 1.3,
-which is the commit that records run r20 (layout and views of commit 29c6dff). The
+which is commit a04d6ad (run r20, layout and views of commit 29c6dff). The
 views are written to
 ``build/flow/views/``:
 

@@ -9,7 +9,11 @@ its own on the SRAM inputs, and an ECO step that raises the threshold of SLVT ce
 with setup slack to spare. Run r19 is the same flow without that step (commit
 482b7ae), and run r21 a trial of the ECO stage that sized up slow clock drivers.
 
-The sign-off passed (28 checks, none open). Setup, hold, the crossing tolerance, the
+The sign-off passed (28 checks, none open). Its record is commit a04d6ad, and the
+release run on the same build ended SIGNOFF PASS with 29 checks and the record
+matched (17 of 17). The release run emptied the record run's report folder, so the
+excerpts below are taken from the record run's log and from its report as read
+before the release run. Setup, hold, the crossing tolerance, the
 ``scan_en`` depth, the hold-buffer count, the SLVT share, the function's cells, cell
 area and power against r18, IR drop, DRC, LVS, equivalence and the scan flush meet
 their targets. The ``clk`` insertion delay and skew miss theirs, and the power and

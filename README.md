@@ -33,9 +33,12 @@ mostly buffers and inverters that connect only through such nets.
 ## Targets and results
 
 Run r20 (`make signoff` from a clean checkout of commit 29c6dff, RTL of commit
-b3c703b) ended **SIGNOFF PASS** with 28 checks passed and none open. Release 1.3
-is the commit that records it, with the release run on the same build (see
-Releases). Against release 1.2 the layout carries 71 groups of spare cells
+b3c703b) ended **SIGNOFF PASS** with 28 checks passed and none open (record
+commit a04d6ad). The release run on the same build (the sign-off command with
+`--release`, as `make release` runs it, at commit a04d6ad) ended SIGNOFF PASS with
+29 checks passed and the record matched (17 of 17), so the block is **released as
+1.3**. CI passed on a clean clone of commit 2245cb0 with an empty HOME (about 14
+minutes). Against release 1.2 the layout carries 71 groups of spare cells
 (1,278 cells), DECAP cells in a quarter of the free sites, a hold floor of its
 own on the SRAM inputs, and an ECO step that raises the threshold of SLVT cells
 with setup slack to spare; a metal-only change path is proved on a trial of the
@@ -83,7 +86,7 @@ the records are in `runs/`.
 | Power, functional workload | less than r14's 118.6 mW; at most r18's 121.5 mW plus the spare cells' own | 121.5 mW, of which the spare cells 0.17 mW; **missed** against 118.6 mW, met against r18; listed in `signoff/pending` | r20 sign-off `power` |
 | Clock power, functional workload | at most r14's 9.2 mW | 10.18 mW, **missed** | r20 sign-off `power` |
 | Views read back, model against block | 2 ps | all 15 views and the spare list read; models at most 1.41 ps from the block, stand-alone SDC within 0.10 ps | r20 `check-views` |
-| Sign-off (all checks) | SIGNOFF PASS | SIGNOFF PASS, 28 passed, none open | r20 |
+| Sign-off (all checks) | SIGNOFF PASS | SIGNOFF PASS, 28 passed, none open; release run SIGNOFF PASS, 29 passed, record 17 of 17 | r20 |
 
 ## What is closed and what is open
 
@@ -153,14 +156,14 @@ Open, each with its reason in the run records:
 
 ## Releases
 
-Release 1.3 is the commit that records run r20; its layout and views are those of
+Release 1.3 is commit a04d6ad, which records run r20; its layout and views are those of
 commit 29c6dff, since the commits between add the record, the metal-only change
 scripts and the clock report's reading of spare flops, and leave every input of
 the layout stages as it was. Release 1.2 is commit 4b17c2f (run r18, layout of
 commit 61b1b0c), release 1.1 is commit 243f14d (run r17, layout of commit
 6eacc3b), and release 1.0 is commit 52d4106 (run r14).
 
-| Figure | Release 1.0 (r14, commit 52d4106) | Release 1.1 (r17, commit 243f14d) | Release 1.2 (r18, commit 4b17c2f) | Release 1.3 (r20, layout of commit 29c6dff) |
+| Figure | Release 1.0 (r14, commit 52d4106) | Release 1.1 (r17, commit 243f14d) | Release 1.2 (r18, commit 4b17c2f) | Release 1.3 (r20, commit a04d6ad) |
 |---|---|---|---|---|
 | Setup slack, worst mode and corner | +32.9 ps | +36.6 ps | +24.8 ps | +25.4 ps |
 | Hold slack, worst mode and corner | +7.5 ps | +0.1 ps | +4.1 ps (FF), +16.0 ps (SS) | +5.3 ps (FF), +17.9 ps (SS) |
@@ -176,7 +179,7 @@ commit 61b1b0c), release 1.1 is commit 243f14d (run r17, layout of commit
 | axi_clk insertion / skew, SS | 301.6 / 17.0 ps | 299.7 / 12.4 ps | 295.0 / 22.9 ps | 298.6 / 17.0 ps |
 | scan_en depth | 9 | 11 | 5 | 5 |
 | Global-route edges over | 0 | 0 | 4, one track each | 2, one track each |
-| Sign-off | SIGNOFF PASS, release PASS | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS (28 checks); release run below |
+| Sign-off | SIGNOFF PASS, release PASS | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) |
 
 The views of each release are in `build/flow/views/` after a build of its
 commit:
@@ -192,7 +195,7 @@ commit:
 | Spare cells | `loop_filter_front.spares.txt`: name, master, group, place, orientation and first input's net of each spare cell (from release 1.3) |
 
 To rebuild a release, check out its commit (52d4106 for 1.0, 243f14d for 1.1,
-4b17c2f for 1.2, the record of r20 for 1.3) with `build/` empty, and run `make signoff` (layout, views,
+4b17c2f for 1.2, a04d6ad for 1.3) with `build/` empty, and run `make signoff` (layout, views,
 the recorded sign-off and the project's checks), then `make release`. Builds
 repeat at a fixed thread count: the layout of this run's commit, built twice at
 8 threads, gave the same ECO report line for line. `doc/integration.rst` tells
