@@ -95,7 +95,8 @@ foreach net [$block getNets] {
 }
 
 # Count the clocked registers in each mesh cell
-# Spare flops have their clock tied low and clock gates drive a clock net, so neither counts.
+# A register counts when a clock net reaches it. Clock gates drive a clock net and do not count;
+# the spare flops take the clock and count.
 set bin [expr {round($decap_bin * $dbu)}]
 set registers [dict create]
 foreach inst [$block getInsts] {
