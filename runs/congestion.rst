@@ -57,7 +57,7 @@ read "over" where the layout is clean.
 Builds read
 -----------
 
-The brief behind this record named r15b as the do-not-touch scan_en tree and
+The first notes on these builds named r15b as the do-not-touch scan_en tree and
 r15c as the tree built without the 120 ps clock limit. The stage inputs say
 otherwise. r15b's tree stage ran another ``flow/cts.tcl``, whose log reads
 ``cts: clock gates with only crossing captures behind them``, which is the
@@ -82,7 +82,7 @@ r18             ``r18-snapshot/route``, odb and DEF, and            horizontal (
                 ``final`` DEF                                       usage 2, after the incremental route
 ==============  ==================================================  =======================================
 
-The r18 layout does not have the floorplan that the brief described (L5 at
+The r18 layout does not have the floorplan that those notes described (L5 at
 55.728 um, C2 facing east at 89.424 um, C0 at 142.992 um, L0 at 176.688 um).
 Its north row holds, from west to east, C2 (pins west) at 16.416 um, L4 (pins
 east) at 50.112 um, L5 (pins west) at 103.680 um, C0 (pins west) at
