@@ -816,9 +816,14 @@ nets and the ungated registers are balanced by one tree. A tree built on the gat
 alone gave each gated net a tree of its own, 190 ps shorter than the rest (run r04).
 The clock wires are estimated on M5, and the tree builder works to a skew of 60 ps. The
 SRAM clock pins are taken off the net before the tree and each is then driven by a
-buffer of its own from the ungated part of the clk tree, aimed 15 ps before the mean
-register on estimated wires, because the macros' inputs need about 50 ps of hold. On the
-routed wires the macros come 10 to 25 ps before the mean (run r08). The tree is built
+buffer of its own beside its pin, aimed 15 ps before the mean register on estimated
+wires, because the macros' inputs need about 50 ps of hold. That buffer is fed by a
+second one that stands beside the nearest pin of the tapped net of the ungated clk tree
+and drives the long wire to the macro, so that the tree net takes only a short stub; both
+new nets are clock nets. Up to run r20 the macro buffers were tapped straight from the
+tree: in r20 the net that fed L0's and L3's carried 200 um of their wire, its stage took
+47.6 ps, and the registers of the vertical pass's luma filter behind it came last, at
+335.8 ps, 74.9 ps after L5's clock pin. The tree is built
 from BUFx12f and BUFx16f, since BUFx8 stages were slower on the routed wires than
 estimated and took the last register to 380 ps. The clock gates are
 ICGx2 so that the deepest register stays under the 350 ps limit. ``axi_clk`` is padded

@@ -121,8 +121,8 @@ set dbu [$block getDbUnitsPerMicron]
 set macro_buffer [$db findMaster BUFx6f_ASAP7_75t_SL]
 set tries_per_macro 12
 # Feeds longer than this took the tree nets they tapped over the 120 ps clock limit, and the ECO
-# stage's repeaters there put the last register 56 ps later (run r18). A macro with no suitable
-# net in reach takes the nearest ones.
+# stage's repeaters there put the last register 56 ps later (run r18). The reach now counts from
+# the tapped pin to the macro's buffer. A macro with no suitable net in reach takes the nearest ones.
 set macro_feed_reach 120.0
 puts [format "cts: registers of clk at %.1f ps on average, macros aimed at %.1f ps" $register_mean $macro_target]
 foreach {pin root} $macro_clocks {
@@ -136,27 +136,53 @@ foreach {pin root} $macro_clocks {
     set buffer_x [expr {[$box xMax] + 3 * $dbu}]
   }
 
-  # Place the buffer and drive the pin from it
+  # Place the buffer beside the pin and drive the pin from it
   set buffer [odb::dbInst_create $block $macro_buffer ${name}_clkbuf]
   $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
+  # Both new nets are clock nets, so that they are estimated and routed as the tree's are. As
+  # signal nets the feeds were estimated at the signal layers' resistance, and the macros came
+  # 16 ps earlier than aimed on average (trial of this stage).
   set leaf [odb::dbNet_create $block ${name}_clk]
+  $leaf setSigType CLOCK
   $pin connect $leaf
   [$buffer findITerm Y] connect $leaf
-  set input [$buffer findITerm A]
 
-  # Rank the free-running nets by the distance of their driver
+  # Feed that buffer from a buffer of its own at the tapped net
+  # The feed buffer stands beside the tapped net's pin nearest the macro, so that the net takes a
+  # short stub and the feed buffer drives the long wire. In run r20 the macros' buffers were tapped
+  # straight from the tree: the net that fed L0's and L3's took 200 um of their wire, its stage
+  # took 47.6 ps with 86 fF, and the 900 registers of the vertical pass's luma filter behind it
+  # came last, 74.9 ps after L5's clock pin.
+  set feed [odb::dbInst_create $block $macro_buffer ${name}_clkfeed]
+  $feed setLocation $buffer_x $y
+  $feed setPlacementStatus PLACED
+  set feed_net [odb::dbNet_create $block ${name}_clkfeed]
+  $feed_net setSigType CLOCK
+  [$feed findITerm Y] connect $feed_net
+  [$buffer findITerm A] connect $feed_net
+  set input [$feed findITerm A]
+
+  # Rank the free-running nets by the distance of their nearest pin to the macro's buffer
   set candidates {}
   foreach {net driver} [ungated_tree [$block findNet $root]] {
     if {![regexp {^BUFx(8|12f|16f|24)_} [[$driver getMaster] getName]]} {
       continue
     }
+    # The window lies 20 to 50 ps earlier than for a single buffer, for the second stage.
     set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
-    if {$arrival < $macro_target - 200.0 || $arrival > $macro_target - 30.0} {
+    if {$arrival < $macro_target - 250.0 || $arrival > $macro_target - 50.0} {
       continue
     }
-    lassign [$driver getLocation] driver_x driver_y
-    lappend candidates [list [expr {abs($driver_x - $buffer_x) + abs($driver_y - $y)}] $net]
+    set nearest ""
+    foreach net_pin [$net getITerms] {
+      lassign [[$net_pin getInst] getLocation] pin_x pin_y
+      set distance [expr {abs($pin_x - $buffer_x) + abs($pin_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $net $pin_x $pin_y]
+      }
+    }
+    lappend candidates $nearest
   }
   if {![llength $candidates]} {
     error "cts: no net of the $root tree suits $name"
@@ -170,19 +196,23 @@ foreach {pin root} $macro_clocks {
   set best ""
   set best_error 1e30
   foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$tries_per_macro - 1}]] {
-    set net [lindex $candidate 1]
+    lassign $candidate distance net tap_x tap_y
+    $feed setLocation $tap_x $tap_y
     $input connect $net
     estimate_parasitics -placement
     set arrival [get_property [get_pins $name/clk] arrival_max_rise]
     if {abs($arrival - $macro_target) < $best_error} {
-      set best $net
+      set best $candidate
       set best_error [expr {abs($arrival - $macro_target)}]
       set best_arrival $arrival
     }
     $input disconnect
   }
-  $input connect $best
-  puts [format "cts: %s fed from %s, clock pin at %.1f ps" $name [$best getName] $best_arrival]
+  lassign $best distance net tap_x tap_y
+  $feed setLocation $tap_x $tap_y
+  $input connect $net
+  puts [format "cts: %s fed from %s at %.1f um from its buffer, clock pin at %.1f ps" $name [$net getName] \
+    [expr {double($distance) / $dbu}] $best_arrival]
 }
 
 # Delay axi_clk at its port until it is balanced to clk

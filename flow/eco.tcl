@@ -349,10 +349,10 @@ proc eco_hold_classes {tag} {
 
 # Size up the driver of each clock net that breaks the slew limit at a load, or put a repeater
 # halfway along it where the driver is already the largest
-# repair_design leaves clock nets alone. The SRAM clock buffers are fed from tree nets up to
-# 250 um away, whose far end reached 185 ps on extracted wires. A repeater on a tree net delays
-# every register behind it, by 56 ps in a trial of run r18, where a larger driver makes them
-# earlier by a few ps.
+# repair_design leaves clock nets alone. Up to run r20 the SRAM clock buffers were fed from tree
+# nets up to 250 um away, whose far end reached 185 ps on extracted wires; each now has a feed
+# buffer of its own that drives that wire. A repeater on a tree net delays every register behind
+# it, by 56 ps in a trial of run r18, where a larger driver makes them earlier by a few ps.
 proc repair_clock_slews {} {
   global stage_dir
   report_check_types -max_slew -violators > $stage_dir/slews.txt
