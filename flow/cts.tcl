@@ -157,7 +157,8 @@ foreach {pin root} $macro_clocks {
   set feed [odb::dbInst_create $block $macro_buffer ${name}_clkfeed]
   $feed setLocation $buffer_x $y
   $feed setPlacementStatus PLACED
-  set feed_net [odb::dbNet_create $block ${name}_clkfeed]
+  # The net takes a name of its own: a netlist may not give a wire its buffer's name.
+  set feed_net [odb::dbNet_create $block ${name}_feed]
   $feed_net setSigType CLOCK
   [$feed findITerm Y] connect $feed_net
   [$buffer findITerm A] connect $feed_net
