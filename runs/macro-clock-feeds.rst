@@ -77,4 +77,16 @@ input 37; r20: 1,572), one gcell edge one track over after global routing (r20: 
 up to 37 ps later than in r20 (C2), which costs hold at their inputs: the SRAM-input class took 37 hold buffers
 (r20: 6).
 
-The sign-off of this flow is run r22.
+Sign-off
+--------
+
+Run r22 signed off the flow of commit c363a9b from a clean checkout and failed. Each
+feed net had the name of its buffer, which the layout database allows and a Verilog
+netlist does not: the sign-off's netlist reader stopped on the routed netlist ("Cannot
+add cell ... because a signal with the same name was already created"), so rtl,
+structure, crossings, equiv, power, ir and gatesim could not run, and the ten feed
+nets were read without parasitics. Its timing read setup +4.6 ps into L0's write data,
+with the L0 clock pin early by the unextracted feed wire. The project's own
+equivalence job and scan flush passed on the same netlist, whose readers accept the
+clash; no own check looks for it. Commit bfd5123 names the feed nets apart; run r23
+is the sign-off of that flow.

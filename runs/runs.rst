@@ -251,6 +251,16 @@ before routing, so those columns stay empty until a routed run exists.
      - 0 router markers
      - as r20
      - as r20
+   * - r22
+     - commit b3c703b, flow of commit c363a9b (SRAM clock buffers fed by buffers of their own)
+     - whole sign-off, SIGNOFF FAIL: each feed net had its buffer's name, so the sign-off's netlist reader stopped (rtl, structure, crossings, equiv, power, ir, gatesim) and the feed nets had no parasitics; record in ``runs/macro-clock-feeds.rst``
+     - +4.6 (sign-off, into L0's write data, with the feed nets unextracted)
+     - 0.0
+     - +4.2 (sign-off, FF)
+     - 1 edge one track over
+     - 0 router markers; DRC clean on the sampled windows
+     - 106,021 / 121,087 and 1,278 spare
+     - 18,822 (sign-off)
 
 Each run's record is the document of the same name in this folder ("r01: first
 placement of the full design" and so on); run r13, which gave no verdict, is
