@@ -823,7 +823,8 @@ and drives the long wire to the macro, so that the tree net takes only a short s
 new nets are clock nets. Up to run r20 the macro buffers were tapped straight from the
 tree: in r20 the net that fed L0's and L3's carried 200 um of their wire, its stage took
 47.6 ps, and the registers of the vertical pass's luma filter behind it came last, at
-335.8 ps, 74.9 ps after L5's clock pin. The tree is built
+335.8 ps, 74.9 ps after L5's clock pin. With the feed buffers the latest register
+came at 315.4 ps and the skew fell to 50.3 ps (run r23). The tree is built
 from BUFx12f and BUFx16f, since BUFx8 stages were slower on the routed wires than
 estimated and took the last register to 380 ps. The clock gates are
 ICGx2 so that the deepest register stays under the 350 ps limit. ``axi_clk`` is padded
@@ -904,7 +905,10 @@ report keep 8 ps, and it stops if a macro's input does not lose exactly 7.3 ps o
 when it is set. The inputs of L0 read up to 20.5 ps apart, from a feed that the extractions
 time 14.6 ps apart, but the flow reads them at 53.7 ps or more. If a later layout brings
 the inputs of such a macro within 25 ps of the floor, the floor must be derived again from
-that layout.
+that layout. The separate SRAM clock feeds of run r23 changed the macros' clock wires and
+brought 49 inputs under 25 ps in the flow; derived again on that layout, the floor
+would be 9.9 ps (worst offset 5.88 ps), and the flow keeps 14.3 ps, which covers both
+layouts (hold-offset record, section SRAM inputs on the r23 layout).
 
 =====================================  ========  ===============================================
 Margin                                 Value     Reason

@@ -384,6 +384,53 @@ r17's worst offset of 2.96 ps, and on r18's 200 worst ends a register reached
 5.85 ps (``luma_rows23[71]$_DFF_P_/SI``), so that floor keeps the 3 ps target
 with nothing to spare. It is not changed here.
 
+SRAM inputs on the r23 layout
+-----------------------------
+
+From run r23 each SRAM clock buffer is fed by a buffer of its own that drives
+the long wire from the tree (``runs/macro-clock-feeds.rst``), so the capture
+clock wires of the macros changed, and the SRAM clock pins came closer to the
+register mean. The floor was therefore derived again on that layout, with the
+same command on the r23 build and the record run's reports (func mode, FF and
+SS, every SRAM input). OpenROAD on the sign-off's SPEF again gave the sign-off's
+slack on every end (within 0.001 ps); the summaries are in
+``runs/hold-offsets/r23-sram-func-*.txt``. At FF, by macro:
+
+==========  =====  ==========  =========  ========  ==========
+Macro       Ends   Worst       Mean       Sign-off  Flow worst
+                   offset      offset     worst
+==========  =====  ==========  =========  ========  ==========
+L5          266    +17.7 ps    +6.7 ps    +20.6 ps  +28.3 ps
+L1          265    +15.4 ps    +7.2 ps    +37.5 ps  +39.2 ps
+L4          266    +13.7 ps    +4.4 ps    +14.2 ps  +20.1 ps
+L0          266    +12.0 ps    +1.7 ps    +33.3 ps  +38.4 ps
+C1          253    +11.7 ps    -2.9 ps    +77.3 ps  +79.9 ps
+C0          253    +9.8 ps     -1.2 ps    +30.8 ps  +33.9 ps
+L3          265    +9.7 ps     +3.5 ps    +22.8 ps  +27.6 ps
+L2          266    +9.1 ps     -1.4 ps    +19.0 ps  +22.7 ps
+C2          266    +8.9 ps     +2.6 ps    +12.4 ps  +16.0 ps
+E           44     +7.2 ps     +4.1 ps    +54.3 ps  +57.2 ps
+==========  =====  ==========  =========  ========  ==========
+
+=========================================  =====  ==========  =========  ==========
+SRAM inputs, FF, r23                       Ends   Worst       Mean       Standard
+                                                  offset      offset     deviation
+=========================================  =====  ==========  =========  ==========
+all                                        2,410  +17.66 ps   +2.38 ps   5.88 ps
+read by the flow under 40 ps               230    +8.45 ps    +3.28 ps   3.16 ps
+read by the flow under 25 ps               49     +5.88 ps    +3.49 ps   2.38 ps
+read by the flow under 15 ps               0
+=========================================  =====  ==========  =========  ==========
+
+Derived as before, the r23 layout needs a floor of 3 + 5.88 + 1 = 9.9 ps
+(worst of the inputs under 25 ps: ``u_mem.u_luma4.u_macro/wd_in[36]``, flow
++20.1 ps, sign-off +14.2 ps). The flow keeps 14.3 ps, which covers the offsets
+of both layouts; it costs hold buffers on the SRAM inputs (37 in r23) and
+leaves the worst SRAM input at +12.4 ps at sign-off, where 3 ps would do. The ten
+largest offsets, on L5 and L1, lie on inputs that the flow reads at 87.6 ps
+and more, which the floor does not reach. At SS the SRAM inputs read 80 ps and more
+at sign-off.
+
 Failing inputs
 --------------
 

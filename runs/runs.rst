@@ -261,6 +261,16 @@ before routing, so those columns stay empty until a routed run exists.
      - 0 router markers; DRC clean on the sampled windows
      - 106,021 / 121,087 and 1,278 spare
      - 18,822 (sign-off)
+   * - r23
+     - commit b3c703b, flow of commit bfd5123 (as r22, feed nets named apart from their buffers)
+     - whole sign-off, SIGNOFF PASS; release run SIGNOFF PASS (release 1.3.1)
+     - +23.4 (sign-off)
+     - 0.0
+     - +4.2 (sign-off, FF)
+     - 1 edge one track over (2 after the setup repair)
+     - 0 router markers; DRC clean on the sampled windows
+     - 106,021 / 121,087 and 1,278 spare
+     - 18,822 (sign-off, spare cells included)
 
 Each run's record is the document of the same name in this folder ("r01: first
 placement of the full design" and so on); run r13, which gave no verdict, is
