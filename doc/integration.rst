@@ -8,14 +8,16 @@ decoder's bumps. The ports, beats and registers are specified in the Interface
 document and the function in the Loop-filter front end specification. Figures
 below come from the routed layout of run r18 and its views, which that run
 built, read back and signed off, unless a figure names another run. Release 1.3
-(run r20) adds spare cells, decaps and a metal-only change path to that layout;
-its figures are in the README and the record of r20.
+(run r20) adds spare cells, decaps and a metal-only change path to that layout,
+and release 1.3.1 (run r23) gives each SRAM clock buffer a feed buffer of its own;
+the clock figures below are those of r23, and the rest are in the README and the
+records of r20 and r23.
 
 Views
 -----
 
-You take every view from the one build that passes sign-off, release 1.3,
-which is commit a04d6ad (run r20, layout and views of commit 29c6dff). The
+You take every view from the one build that passes sign-off, release 1.3.1,
+which is commit 6d6fef7 (run r23, layout and views of commit bfd5123). The
 views are written to
 ``build/flow/views/``:
 
@@ -58,7 +60,8 @@ SS and FF, each SDC in a session that cannot source a file, and the GDS in
 KLayout. It fails when a view is missing or does not read, when the model and
 the block differ by more than 2 ps in any port's setup, hold or clock-to-output,
 or when the stand-alone constraints and the flow's own give port slacks more
-than 0.5 ps apart. Run r18 passed with at most 1.21 ps and 0.09 ps.
+than 0.5 ps apart. Run r18 passed with at most 1.21 ps and 0.09 ps, run r23 with
+at most 1.39 ps and 0.10 ps.
 
 Note that the model's input setup and hold include the block's own derates (5%
 on cells and nets, 10% on the SRAMs), and its clock-to-output arcs do not. Apply
@@ -98,23 +101,23 @@ from each clock pin to the register clock pins, without derates:
 =======  =======  ===========  ============  ===========  ==========
 Clock    Corner   Min (ps)     Mean (ps)     Max (ps)     Skew (ps)
 =======  =======  ===========  ============  ===========  ==========
-clk      SS       266.9        296.3         321.4        54.5
-clk      TT       214.5        232.2         251.5        37.0
-clk      FF       183.9        199.6         216.3        32.4
-axi_clk  SS       272.1        286.5         295.0        22.9
-axi_clk  TT       219.5        230.0         236.6        17.0
-axi_clk  FF       191.9        200.3         206.6        14.7
+clk      SS       265.1        292.5         315.4        50.3
+clk      TT       210.9        231.5         250.4        39.6
+clk      FF       182.3        200.8         219.1        36.7
+axi_clk  SS       274.8        283.8         292.3        17.5
+axi_clk  TT       221.5        228.6         235.4        13.9
+axi_clk  FF       193.4        199.6         205.9        12.5
 =======  =======  ===========  ============  ===========  ==========
 
-These come from the clock report of run r18 (``make clock-report`` with
+These come from the clock report of run r23 (``make clock-report`` with
 ``CLOCK_CORNER`` set to each corner, one session a corner, extracted wires).
 The minimum of ``clk`` is at an SRAM clock pin: the macros are clocked from
-29.4 ps to 5.0 ps before the mean register at SS.
+27.4 ps before to 3.3 ps after the mean register at SS.
 
 You must deliver ``axi_clk`` to its pin within 15 ps of ``clk`` at its pin,
 early or late. The block's constraints time every crossing with that much
 inter-clock uncertainty on top of each clock's own 30 ps of setup and 8 ps of
-hold uncertainty, and run r18 meets them at sign-off in both modes and at every
+hold uncertainty, and run r23 meets them at sign-off in both modes and at every
 corner. The specification's Clocks section derives the figure from a divider
 that stands no more than about 100 ps of clock path from the block's pins. If
 your divider stands further out, add margin of your own at 10% of the unshared
@@ -154,9 +157,9 @@ The shared path is the pessimism that the timer takes back on an output check
 against a reference register. It is measured for each output as its slack
 with that credit less its slack without it, stated beside each line, and
 ports whose credits differ get a line of their own. At SS the arrivals are
-271.8 ps early and 315.2 ps late for ``clk``, and the shared path is 15.2 or
-21.7 ps for the outputs. Every port slack under these files equals the flow's
-own to within 0.09 ps (run r18).
+256.6 ps early and 296.3 ps late for ``clk``, derates included, and the shared
+path is 12.3 to 26.3 ps for the outputs. Every port slack under these files
+equals the flow's own to within 0.10 ps (run r23).
 
 Resets
 ------

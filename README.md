@@ -9,8 +9,8 @@ buffer macros and a 2048x39 edge store, built for 1.0 GHz at the SS corner
 
 ![Final layout of the block, cells coloured by unit](doc/figures/layout.png)
 
-The picture shows the final layout of run r20, drawn by `make picture
-PICTURE_RUN=r20`. The standard cells are coloured by the top-level unit they
+The picture shows the final layout of run r23, drawn by `make picture
+PICTURE_RUN=r23`. The standard cells are coloured by the top-level unit they
 belong to, the ten macros are outlined and named by role, and the pins are
 marked on their edges, with the clock entry at the north-east corner. The black
 lines join each cell of the first six levels of the `clk` tree to its driver,
@@ -21,7 +21,7 @@ of the north row above the vertical pass, with C2 facing a channel of its own
 at the core's west edge, U0 (C0, L0, L1) east of it above the horizontal pass,
 U1 (L2, L3, C1) in the south row, and the edge store upright in the south-east
 corner. The input, LMCS, chroma, tables and AXI units share the south-west
-corner. The routed wires of the same layout are drawn in `runs/r20-layout.png`.
+corner. The routed wires of the same layout are drawn in `runs/r23-layout.png`.
 
 Synthesis flattens the design, so only registers, clock gates and macros keep
 their unit in the instance name. Every other cell is given the unit that most
@@ -32,61 +32,57 @@ mostly buffers and inverters that connect only through such nets.
 
 ## Targets and results
 
-Run r20 (`make signoff` from a clean checkout of commit 29c6dff, RTL of commit
+Run r23 (`make signoff` from a clean checkout of commit bfd5123, RTL of commit
 b3c703b) ended **SIGNOFF PASS** with 28 checks passed and none open (record
-commit a04d6ad). The release run on the same build (the sign-off command with
-`--release`, as `make release` runs it, at commit a04d6ad) ended SIGNOFF PASS with
+commit 25a484c). The release run on the same build (the sign-off command with
+`--release`, as `make release` runs it, at commit 6d6fef7) ended SIGNOFF PASS with
 29 checks passed and the record matched (17 of 17), so the block is **released as
-1.3**. CI passed on a clean clone of commit 2245cb0 with an empty HOME (about 14
-minutes). Against release 1.2 the layout carries 71 groups of spare cells
-(1,278 cells), DECAP cells in a quarter of the free sites, a hold floor of its
-own on the SRAM inputs, and an ECO step that raises the threshold of SLVT cells
-with setup slack to spare; a metal-only change path is proved on a trial of the
-same layout. Hold, setup, the crossing tolerance, the `scan_en` tree, the
-hold-buffer count, the SLVT share, and the function's cells, cell area and power
-against release 1.2 meet their targets. The `clk` insertion delay and skew miss
-theirs, and the power and clock power targets of release 1.0 stay missed; all
-are listed below. Figures come from run r20 unless the table names another run;
-the records are in `runs/`.
+1.3.1**. CI passed on a clean clone of commit c183b83 with an empty HOME (11.5
+minutes). Against release 1.3 (run r20) one thing changed: each SRAM clock buffer is
+fed by a buffer of its own at the tapped net of the clock tree, which took the
+`clk` insertion delay from 335.8 to 315.4 ps and the skew from 74.9 to 50.3 ps
+(`runs/macro-clock-feeds.rst`). Every target of release 1.3 is met; the power and
+clock power targets of release 1.0 stay missed and are listed below. Figures come
+from run r23 unless the table names another run; the records are in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Bench against the model, 9 runs | all pass | pass, 13 of 13 bench items | r20 sign-off `bench` |
-| Throughput, `luma_per_lane_cycle` | at least 1.0 | 1.0000 (whole two-cycle slots) | r20 sign-off `bench` (workload) |
-| Chroma scale latency | at most 6 cycles | 4 | r20 sign-off `bench` (workload) |
-| Picture gap | at most 19,467 cycles | 424 (workload); 4,144 for 7,680-wide pictures (own bench) | r20 sign-off `bench`; bench README |
-| Mutants, all modules / control | 26 of 30 / 14 of 20 | pass; the same six survivors as in r14, each listed with its reason in `tb/README.rst` | r20 sign-off `mutants` |
-| Coverage, lines / branches | at least 90% each | 99.6% / 99.4% | r20 sign-off `coverage` |
-| Cells | about 50,000 planned | 106,021 synthesized (no spare cells), 123,668 function cells and 1,278 spare cells in the final layout; planned size corrected | r20 |
-| Function cells, final | at most r18's 123,721, spare cells apart | 123,668 | r20 |
-| Function cell area | at most r18's 18,877.7 um2, spare cells apart | 18,877.4 um2 (spare cells 149.1 um2; the sign-off's 19,026.5 um2 holds both) | r20 sign-off `placement` and spare list |
-| Spare cells | about 1% of the synthesized cells, every register within 40 um of a group, none in the crowded L4/L5 channel | 71 groups, 1,278 cells (1.21%); farthest register 36.1 um; the 524 capture registers in the channel within 46.5 um of a group at its mouth (70 um allowed) | r20 `spare-check` |
-| Spare flops | out of the scan chains, on the clock | 142 flops on `clk` or `axi_clk`, SE and SI tied low; the flush counts them apart | r20 `scan-flush` |
-| Decoupling fill | by the specification's rule | 36,677 DECAP cells, 8,189.1 um2, 25.9% of the free sites; no Liberty view, so in no timing, power or drop figure | r20 final stage |
+| Bench against the model, 9 runs | all pass | pass, 13 of 13 bench items | r23 sign-off `bench` |
+| Throughput, `luma_per_lane_cycle` | at least 1.0 | 1.0000 (whole two-cycle slots) | r23 sign-off `bench` (workload) |
+| Chroma scale latency | at most 6 cycles | 4 | r23 sign-off `bench` (workload) |
+| Picture gap | at most 19,467 cycles | 424 (workload); 4,144 for 7,680-wide pictures (own bench) | r23 sign-off `bench`; bench README |
+| Mutants, all modules / control | 26 of 30 / 14 of 20 | pass; the same six survivors as in r14, each listed with its reason in `tb/README.rst` | r23 sign-off `mutants` |
+| Coverage, lines / branches | at least 90% each | 99.6% / 99.4% | r23 sign-off `coverage` |
+| Cells | about 50,000 planned | 106,021 synthesized (no spare cells), 122,865 function cells and 1,278 spare cells in the final layout; planned size corrected | r23 |
+| Function cells, final | at most r18's 123,721, spare cells apart | 122,865 | r23 |
+| Function cell area | at most r18's 18,877.7 um2, spare cells apart | 18,673.2 um2 (spare cells 149.1 um2; the sign-off's 18,822.3 um2 holds both) | r23 sign-off `placement` and spare list |
+| Spare cells | about 1% of the synthesized cells, every register within 40 um of a group, none in the crowded L4/L5 channel | 71 groups, 1,278 cells (1.21%); farthest register 34.4 um; the 523 capture registers in the channel within 46.5 um of a group at its mouth (70 um allowed) | r23 `spare-check` |
+| Spare flops | out of the scan chains, on the clock | 142 flops on `clk` or `axi_clk`, SE and SI tied low; the flush counts them apart | r23 `scan-flush` |
+| Decoupling fill | by the specification's rule | 37,025 DECAP cells, 8,284.1 um2, 26.0% of the free sites; no Liberty view, so in no timing, power or drop figure | r23 final stage |
 | Metal-only change path | base layers unchanged, equivalent, timing met, DRC and LVS clean | trial of 3 inverter pairs: base-layer check, equivalence, timing at SS and FF in both modes pass on the r20 layout; DRC and LVS in `runs/metal-eco-trial.rst` | metal-eco trial |
-| Starting / final utilization, aspect | 53%, within 1.5:1 | 52.7% / 57.2%, 289.17 x 289.17 um core | r20 |
-| Die area goal | at most 86,200 um2 | 86,136.4 um2 | r20 sign-off `goals` |
-| SLVT share of cells | at most 25% | 7.9% of the final cells and taps (r18: 16.7%, r17: 9.1%); the ECO step raised 13,327 SLVT cells to RVT or LVT | r20 floorplan check |
-| Insertion delay / skew, clk | 335 ps / 60 ps (limits 350 / 80) | 335.8 ps / 74.9 ps at SS, extracted, **missed** (r18: 321.4 / 54.5) | r20 clock report |
-| Insertion delay / skew, axi_clk | 350 ps / 80 ps | 298.6 ps / 17.0 ps at SS, extracted | r20 clock report |
-| Crossing tolerance between clk and axi_clk at the pins | 15 ps either way, timed | timed as inter-clock uncertainty in both modes; every crossing meets setup and hold at sign-off | r20 sign-off `slack` |
-| Stall-path slack at SS | reported | +124.2 ps, extracted | r20 clock report |
-| scan_en tree | five levels | 5 cells from the port to the deepest SE pin; arrival 2,739.1 ps in shift mode, slack 2,391.4 ps | r20 clock report |
-| Setup slack, all modes and corners | at least +15 ps | +25.4 ps (flow, extracted: +23.9 ps) | r20 sign-off `slack` |
-| Hold slack, FF and SS, both modes | at least +3 ps | +5.3 ps at FF, +17.9 ps at SS; SRAM inputs +8.6 ps at FF | r20 sign-off `slack` |
-| Design rules: slew 320 ps data, 120 ps clock; fanout 64 | met | met, 19 of 19 | r20 sign-off `electrical` |
-| Global route overflow | none; no worse than r18's 4 edges, none at a spare group | 2 gcell edges one track over at L5's west pin edge, **missed** against none; the nearest spare cell 10.9 um away | r20 route stage, `overflow-spares` |
-| Router markers | none | 0 after routing and after every ECO round | r20 route and ECO stages |
-| Hold buffers | at most 2,600 | 1,572 (crossing 494, other 279, port 513, scan 280, SRAM input 6) | r20 ECO stage |
-| ECO stage on planted faults | each mended | 6 of 6 planted faults mended (5 hold, 1 setup); the idle copy kept as it was | r20 `eco-fault` |
-| Equivalence, routed netlist to RTL | proved | proved after both resets (own job) and by sign-off `equiv`, spare cells in the netlist | r20 |
-| Scan flush, 16 chains | all pass | 16 of 16 on the routed netlist, the 142 spare flops counted apart | r20 |
-| DRC, LVS (metal traced to cell pins) | clean | clean, 0 violations on 180 of 900 sampled windows; LVS clean | r20 sign-off `drc`, `lvs` |
-| Static IR drop | 3% per rail | VDD 1.55% (10.8 mV), VSS 1.03% (7.2 mV) | r20 sign-off `ir` |
-| Power, functional workload | less than r14's 118.6 mW; at most r18's 121.5 mW plus the spare cells' own | 121.5 mW, of which the spare cells 0.17 mW; **missed** against 118.6 mW, met against r18; listed in `signoff/pending` | r20 sign-off `power` |
-| Clock power, functional workload | at most r14's 9.2 mW | 10.18 mW, **missed** | r20 sign-off `power` |
-| Views read back, model against block | 2 ps | all 15 views and the spare list read; models at most 1.41 ps from the block, stand-alone SDC within 0.10 ps | r20 `check-views` |
-| Sign-off (all checks) | SIGNOFF PASS | SIGNOFF PASS, 28 passed, none open; release run SIGNOFF PASS, 29 passed, record 17 of 17 | r20 |
+| Starting / final utilization, aspect | 53%, within 1.5:1 | 52.7% / 57.0%, 289.17 x 289.17 um core | r23 |
+| Die area goal | at most 86,200 um2 | 86,136.4 um2 | r23 sign-off `goals` |
+| SLVT share of cells | at most 25% | 6.0% of the final cells and taps (r20: 7.9%, r18: 16.7%, r17: 9.1%); the ECO step raised 5,453 SLVT cells to RVT or LVT | r23 floorplan check |
+| Insertion delay / skew, clk | 335 ps / 60 ps (limits 350 / 80) | 315.4 ps / 50.3 ps at SS, extracted (r20: 335.8 / 74.9, missed; r18: 321.4 / 54.5) | r23 clock report |
+| Insertion delay / skew, axi_clk | 350 ps / 80 ps | 292.3 ps / 17.5 ps at SS, extracted | r23 clock report |
+| Crossing tolerance between clk and axi_clk at the pins | 15 ps either way, timed | timed as inter-clock uncertainty in both modes; every crossing meets setup and hold at sign-off | r23 sign-off `slack` |
+| Stall-path slack at SS | reported | +109.4 ps, extracted | r23 clock report |
+| scan_en tree | five levels | 5 cells from the port to the deepest SE pin; arrival 2,731.6 ps in shift mode, slack 2,391.9 ps | r23 clock report |
+| Setup slack, all modes and corners | at least +15 ps | +23.4 ps (flow, extracted: +17.5 ps) | r23 sign-off `slack` |
+| Hold slack, FF and SS, both modes | at least +3 ps | +4.2 ps at FF, +21.0 ps at SS; SRAM inputs +12.4 ps at FF | r23 sign-off `slack` |
+| Design rules: slew 320 ps data, 120 ps clock; fanout 64 | met | met, 19 of 19 | r23 sign-off `electrical` |
+| Global route overflow | none; no worse than r18's 4 edges, none at a spare group | 1 gcell edge one track over after the first global route and 2 after the setup repair, at L5's west pin edge, **missed** against none; the nearest spare cell 30.2 um away | r23 route stage, `overflow-spares` |
+| Router markers | none | 0 after routing and after every ECO round | r23 route and ECO stages |
+| Hold buffers | at most 2,600 | 1,637 (crossing 603, other 133, port 689, scan 175, SRAM input 37) | r23 ECO stage |
+| ECO stage on planted faults | each mended | 8 of 8 planted faults mended (7 hold, 1 setup); the idle copy kept as it was | r23 `eco-fault` |
+| Equivalence, routed netlist to RTL | proved | proved after both resets (own job) and by sign-off `equiv`, spare cells in the netlist | r23 |
+| Scan flush, 16 chains | all pass | 16 of 16 on the routed netlist, the 142 spare flops counted apart | r23 |
+| DRC, LVS (metal traced to cell pins) | clean | clean, 0 violations on the sampled windows; LVS clean | r23 sign-off `drc`, `lvs` |
+| Static IR drop | 3% per rail | VDD 1.53% (10.7 mV), VSS 0.99% (6.9 mV) | r23 sign-off `ir` |
+| Power, functional workload | less than r14's 118.6 mW; at most r18's 121.5 mW plus the spare cells' own | 120.3 mW, of which the spare cells 0.17 mW; **missed** against 118.6 mW, met against r18; listed in `signoff/pending` | r23 sign-off `power` |
+| Clock power, functional workload | at most r14's 9.2 mW | 10.12 mW, **missed** | r23 sign-off `power` |
+| Views read back, model against block | 2 ps | all 15 views and the spare list read; models at most 1.39 ps from the block, stand-alone SDC within 0.10 ps | r23 `check-views` |
+| Sign-off (all checks) | SIGNOFF PASS | SIGNOFF PASS, 28 passed, none open; release run SIGNOFF PASS, 29 passed, record 17 of 17 | r23 |
 
 ## What is closed and what is open
 
@@ -95,7 +91,7 @@ table, the reference model, the RTL, the self-checking testbench with
 coverage and mutants, constraints for both modes with design-rule limits and
 the crossing tolerance, and the flow from synthesis through floorplan, power
 grid, scan, placement with spare cells, clock tree, routing with decoupling
-fill, the ECO stage and GDS, signed off by run r20. Hold is repaired once, on
+fill, the ECO stage and GDS, signed off by run r23. Hold is repaired once, on
 extracted wires, in the ECO stage (`flow/eco.tcl`), to an aim and floor derived
 from the flow's offset over the sign-off, with a floor of their own for the SRAM
 inputs (`runs/hold-offsets.rst`); the stage also sizes up the drivers of clock
@@ -116,29 +112,24 @@ notes describe them.
 
 Open, each with its reason in the run records:
 
-- The `clk` insertion delay is 335.8 ps against 335 ps and the skew 74.9 ps
-  against 60 ps (run r20; r18: 321.4 and 54.5 ps). The latest registers sit
-  behind four clock gates of the vertical pass's luma filter, fed by a leaf
-  buffer that the tree left with 86 fF on a long net, which also carries the
-  SRAM clock buffers of L0 and L3; the earliest sink is L5's SRAM clock pin.
-  One attempt, sizing up the tree's slow drivers in the ECO stage (run r21),
-  made the latest register 6.6 ps later and was taken out. Moving the SRAM
-  clock buffers off that net in the tree stage was not tried. The sign-off's
-  own clock checks pass (port skew 31.7 of 50 ps).
-- Power at the workload is 121.5 mW against the target of less than release
-  1.0's 118.6 mW, and the clock power 10.18 mW against 9.2 mW (run r20). The
-  function's power (121.37 mW, the spare cells' 0.17 mW apart) is under
+- Power at the workload is 120.3 mW against the target of less than release
+  1.0's 118.6 mW, and the clock power 10.12 mW against 9.2 mW (run r23). The
+  function's power (120.1 mW, the spare cells' 0.17 mW apart) is under
   release 1.2's 121.5 mW; the spare flops add 142 clock pins. The best
   signed-off figure is r17's 118.7 mW. The item stands in `signoff/pending`.
-- Two global-route edges stay one track over at L5's west pin edge (four in
-  r18); the route stage lets up to five such edges into detailed routing,
-  which leaves no marker. None lies at a spare group.
+- Global routing leaves one gcell edge one track over at L5's west pin edge,
+  and two after the setup repair on global routes (r20: two and four); the
+  route stage lets up to five such edges into detailed routing, which leaves
+  no marker. None lies at a spare group.
+- The SRAM clock pins now come within 27.4 ps before the register mean, not up
+  to 37.7 ps as in r20, so their inputs take 37 hold buffers (r20: 6); their
+  worst hold at FF is +12.4 ps at sign-off.
 - The decaps have no Liberty view, so their capacitance and leakage are in no
   timing, power or drop figure, and nothing here measures what they do for
   supply noise.
 - The metal-only trial's DRC covers only the changes that fall in the windows
   that the sign-off draws (`runs/metal-eco-trial.rst`).
-- The port hold class keeps 513 of the 1,572 hold buffers. Its cause is
+- The port hold class keeps 689 of the 1,637 hold buffers. Its cause is
   measured (run r16): the input budgets count from the reference register's
   early clock arrival and the check takes the capture register's late one,
   with no credit for a shared clock path.
@@ -150,36 +141,43 @@ Open, each with its reason in the run records:
 - Mutant 97 is shown harmless by a probe, not by a proof.
 - The DRC deck ran on 180 of the 900 windows of the die, as the sign-off command
   draws them.
-- The clock report of the record's commit failed on the spare flops, whose SE
-  pins it expected on the `scan_en` tree; it leaves them out since, and passes
-  on the r20 database. The other own checks of the record run passed: floorplan and scan, spare cells, overflow at spare groups, views, equivalence, scan flush and planted faults.
+- Run r22, the first sign-off of the separate SRAM clock feeds, failed: each
+  feed net had its buffer's name, which the sign-off's netlist reader refuses.
+  The project's own equivalence job and scan flush passed on that netlist, and
+  no own check looks for a name that a netlist declares twice; the sign-off
+  command is what caught it (`runs/macro-clock-feeds.rst`).
+- The metal-only trial was last run in full, DRC and LVS included, on the r20
+  layout of release 1.3 (`runs/metal-eco-trial.rst`).
 
 ## Releases
 
-Release 1.3 is commit a04d6ad, which records run r20; its layout and views are those of
+Release 1.3.1 is commit 6d6fef7, which records run r23; its layout and views are
+those of commit bfd5123, since the commits between add the records and leave every
+input of the layout stages as it was. It is release 1.3 with the SRAM clock feeds of
+their own, which meet the `clk` targets that 1.3 missed. Release 1.3 is commit a04d6ad, which records run r20; its layout and views are those of
 commit 29c6dff, since the commits between add the record, the metal-only change
 scripts and the clock report's reading of spare flops, and leave every input of
 the layout stages as it was. Release 1.2 is commit 4b17c2f (run r18, layout of
 commit 61b1b0c), release 1.1 is commit 243f14d (run r17, layout of commit
 6eacc3b), and release 1.0 is commit 52d4106 (run r14).
 
-| Figure | Release 1.0 (r14, commit 52d4106) | Release 1.1 (r17, commit 243f14d) | Release 1.2 (r18, commit 4b17c2f) | Release 1.3 (r20, commit a04d6ad) |
-|---|---|---|---|---|
-| Setup slack, worst mode and corner | +32.9 ps | +36.6 ps | +24.8 ps | +25.4 ps |
-| Hold slack, worst mode and corner | +7.5 ps | +0.1 ps | +4.1 ps (FF), +16.0 ps (SS) | +5.3 ps (FF), +17.9 ps (SS) |
-| Crossing tolerance timed at the pins | none | none | 15 ps each way | 15 ps each way |
-| Hold buffers | 5,276 | 1,036 | 1,726 | 1,572 |
-| Final cells | 125,414 | 123,592 | 123,721 | 123,668 and 1,278 spare |
-| Cell area | 18,951.4 um2 | 18,706.8 um2 | 18,877.7 um2 | 18,877.4 um2 and 149.1 um2 spare |
-| SLVT share (cells and taps) | 12.1% | 9.1% | 16.7% | 7.9% |
-| Power, workload, TT | 118.6 mW | 118.7 mW | 121.5 mW | 121.5 mW (spare cells 0.17 mW) |
-| Clock power, workload, TT | 9.2 mW | 9.7 mW | 9.85 mW | 10.18 mW |
-| IR drop VDD / VSS | 1.22% / 1.08% | 1.05% / 1.02% | 1.20% / 1.29% | 1.55% / 1.03% |
-| clk insertion / skew, SS | 327.5 / 50.2 ps | 346.6 / 60.7 ps | 321.4 / 54.5 ps | 335.8 / 74.9 ps |
-| axi_clk insertion / skew, SS | 301.6 / 17.0 ps | 299.7 / 12.4 ps | 295.0 / 22.9 ps | 298.6 / 17.0 ps |
-| scan_en depth | 9 | 11 | 5 | 5 |
-| Global-route edges over | 0 | 0 | 4, one track each | 2, one track each |
-| Sign-off | SIGNOFF PASS, release PASS | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) |
+| Figure | Release 1.0 (r14, commit 52d4106) | Release 1.1 (r17, commit 243f14d) | Release 1.2 (r18, commit 4b17c2f) | Release 1.3 (r20, commit a04d6ad) | Release 1.3.1 (r23, commit 6d6fef7) |
+|---|---|---|---|---|---|
+| Setup slack, worst mode and corner | +32.9 ps | +36.6 ps | +24.8 ps | +25.4 ps | +23.4 ps |
+| Hold slack, worst mode and corner | +7.5 ps | +0.1 ps | +4.1 ps (FF), +16.0 ps (SS) | +5.3 ps (FF), +17.9 ps (SS) | +4.2 ps (FF), +21.0 ps (SS) |
+| Crossing tolerance timed at the pins | none | none | 15 ps each way | 15 ps each way | 15 ps each way |
+| Hold buffers | 5,276 | 1,036 | 1,726 | 1,572 | 1,637 |
+| Final cells | 125,414 | 123,592 | 123,721 | 123,668 and 1,278 spare | 122,865 and 1,278 spare |
+| Cell area | 18,951.4 um2 | 18,706.8 um2 | 18,877.7 um2 | 18,877.4 um2 and 149.1 um2 spare | 18,673.2 um2 and 149.1 um2 spare |
+| SLVT share (cells and taps) | 12.1% | 9.1% | 16.7% | 7.9% | 6.0% |
+| Power, workload, TT | 118.6 mW | 118.7 mW | 121.5 mW | 121.5 mW (spare cells 0.17 mW) | 120.3 mW (spare cells 0.17 mW) |
+| Clock power, workload, TT | 9.2 mW | 9.7 mW | 9.85 mW | 10.18 mW | 10.12 mW |
+| IR drop VDD / VSS | 1.22% / 1.08% | 1.05% / 1.02% | 1.20% / 1.29% | 1.55% / 1.03% | 1.53% / 0.99% |
+| clk insertion / skew, SS | 327.5 / 50.2 ps | 346.6 / 60.7 ps | 321.4 / 54.5 ps | 335.8 / 74.9 ps | 315.4 / 50.3 ps |
+| axi_clk insertion / skew, SS | 301.6 / 17.0 ps | 299.7 / 12.4 ps | 295.0 / 22.9 ps | 298.6 / 17.0 ps | 292.3 / 17.5 ps |
+| scan_en depth | 9 | 11 | 5 | 5 | 5 |
+| Global-route edges over | 0 | 0 | 4, one track each | 2, one track each | 1, one track (2 after repair) |
+| Sign-off | SIGNOFF PASS, release PASS | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) |
 
 The views of each release are in `build/flow/views/` after a build of its
 commit:
@@ -195,10 +193,11 @@ commit:
 | Spare cells | `loop_filter_front.spares.txt`: name, master, group, place, orientation and first input's net of each spare cell (from release 1.3) |
 
 To rebuild a release, check out its commit (52d4106 for 1.0, 243f14d for 1.1,
-4b17c2f for 1.2, a04d6ad for 1.3) with `build/` empty, and run `make signoff` (layout, views,
+4b17c2f for 1.2, a04d6ad for 1.3, 6d6fef7 for 1.3.1) with `build/` empty, and run `make signoff` (layout, views,
 the recorded sign-off and the project's checks), then `make release`. Builds
-repeat at a fixed thread count: the layout of this run's commit, built twice at
-8 threads, gave the same ECO report line for line. `doc/integration.rst` tells
+repeat at a fixed thread count: the layouts of runs r22 and r23, each built from a
+clean checkout at 8 threads from commits whose layout inputs differ only in the
+name of ten nets, gave the same ECO report line for line. `doc/integration.rst` tells
 the integration how to use the views.
 
 ## RTL freeze
@@ -220,9 +219,9 @@ four-state reset check.
 
     make signoff
 
-rebuilds the layout from a clean checkout to GDS (about 6 minutes at 8
-threads, the ECO stage included) and the hand-off views, runs the sign-off
-command with `--record` (1 h 25 min with the project's checks at `-j 6` in run r18), then the
+rebuilds the layout from a clean checkout to GDS and the hand-off views (5
+minutes at 8 threads in run r23, the ECO stage included), runs the sign-off
+command with `--record` (57 min with the project's checks at `-j 6` in run r23), then the
 floorplan check of the final layout, the views read-back, the equivalence of
 the routed netlist, the clock report, the scan flush and the ECO stage's
 planted-fault check.
