@@ -148,3 +148,26 @@ are the same::
 The changed layout has 85 more shapes and 64 more vias on M1 and above than its base.
 The DRC ran with the sign-off's default draw only, so of the three changes its windows
 can hold only the lmcs one, as on the first base; the seed-3 draw was not repeated.
+
+Repeated on the r23 layout
+--------------------------
+
+Release 1.3.1 is the layout of run r23, whose place stage and spare groups are those of
+r20 and whose SRAM clock feeds changed in the tree stage. The same edit list applied to
+a copy of r23's final layout unchanged::
+
+    metal eco: 30 edits, 6 spare cells named in runs/metal-eco-trial.edits
+    metal eco: 15 nets routed again, 0 router markers
+    changed func: 0 paths through the changed nets below +15.0 ps setup or +3.0 ps hold
+    changed shift: 0 paths through the changed nets below +15.0 ps setup or +3.0 ps hold
+    base layers: 268 cells with base layers compared, 0 differ
+    base layers: PASS, the changed layout differs from its base only in M1 and above and their vias
+    equivalence check: PASS
+    PASS  lvs          7 of 7 items passed, 251 s
+    PASS  drc          3 of 3 items passed, 1416 s
+
+The changed layout has 80 more shapes and 67 more vias on M1 and above than its base.
+The DRC ran with the sign-off's default draw, which holds only the lmcs change of the
+three, as before; it counted 83,220 markers in the rules that it does not judge, against
+83,218 on the r23 sign-off of the base. The seed-3 draw was not repeated.
+

@@ -141,7 +141,8 @@ On a copy of the r23 build: 15 nets routed again with no router marker; no path
 through a changed net below +15 ps setup or +3 ps hold at SS and FF in either
 mode; the changed netlist proved equal to the RTL; and the base-layer check
 passed (268 cells compared, 0 differ; 80 more shapes and 67 more vias on M1 and
-above). Its DRC and LVS are given in ``runs/metal-eco-trial.rst``.
+above). Its LVS and DRC (the sign-off's default draw) passed; the record is
+``runs/metal-eco-trial.rst``.
 
 Own checks
 ----------

@@ -59,7 +59,7 @@ from run r23 unless the table names another run; the records are in `runs/`.
 | Spare cells | about 1% of the synthesized cells, every register within 40 um of a group, none in the crowded L4/L5 channel | 71 groups, 1,278 cells (1.21%); farthest register 34.4 um; the 523 capture registers in the channel within 46.5 um of a group at its mouth (70 um allowed) | r23 `spare-check` |
 | Spare flops | out of the scan chains, on the clock | 142 flops on `clk` or `axi_clk`, SE and SI tied low; the flush counts them apart | r23 `scan-flush` |
 | Decoupling fill | by the specification's rule | 37,025 DECAP cells, 8,284.1 um2, 26.0% of the free sites; no Liberty view, so in no timing, power or drop figure | r23 final stage |
-| Metal-only change path | base layers unchanged, equivalent, timing met, DRC and LVS clean | trial of 3 inverter pairs: base-layer check, equivalence, timing at SS and FF in both modes pass on the r20 layout; DRC and LVS in `runs/metal-eco-trial.rst` | metal-eco trial |
+| Metal-only change path | base layers unchanged, equivalent, timing met, DRC and LVS clean | trial of 3 inverter pairs: base-layer check, equivalence, timing at SS and FF in both modes, DRC (default draw) and LVS pass on the r23 layout, as on r20's | metal-eco trial on r23 |
 | Starting / final utilization, aspect | 53%, within 1.5:1 | 52.7% / 57.0%, 289.17 x 289.17 um core | r23 |
 | Die area goal | at most 86,200 um2 | 86,136.4 um2 | r23 sign-off `goals` |
 | SLVT share of cells | at most 25% | 6.0% of the final cells and taps (r20: 7.9%, r18: 16.7%, r17: 9.1%); the ECO step raised 5,453 SLVT cells to RVT or LVT | r23 floorplan check |
@@ -146,8 +146,8 @@ Open, each with its reason in the run records:
   The project's own equivalence job and scan flush passed on that netlist, and
   no own check looks for a name that a netlist declares twice; the sign-off
   command is what caught it (`runs/macro-clock-feeds.rst`).
-- The metal-only trial was last run in full, DRC and LVS included, on the r20
-  layout of release 1.3 (`runs/metal-eco-trial.rst`).
+- The metal-only trial's DRC covers only the changes that fall in the windows
+  that the sign-off draws: of the three, the lmcs one (`runs/metal-eco-trial.rst`).
 
 ## Releases
 
