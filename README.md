@@ -128,7 +128,7 @@ Open, each with its reason in the run records:
   timing, power or drop figure, and nothing here measures what they do for
   supply noise.
 - The metal-only trial's DRC covers only the changes that fall in the windows
-  that the sign-off draws (`runs/metal-eco-trial.rst`).
+  that the sign-off draws: of the three, the lmcs one (`runs/metal-eco-trial.rst`).
 - The port hold class keeps 689 of the 1,637 hold buffers. Its cause is
   measured (run r16): the input budgets count from the reference register's
   early clock arrival and the check takes the capture register's late one,
@@ -146,8 +146,6 @@ Open, each with its reason in the run records:
   The project's own equivalence job and scan flush passed on that netlist, and
   no own check looks for a name that a netlist declares twice; the sign-off
   command is what caught it (`runs/macro-clock-feeds.rst`).
-- The metal-only trial's DRC covers only the changes that fall in the windows
-  that the sign-off draws: of the three, the lmcs one (`runs/metal-eco-trial.rst`).
 
 ## Releases
 
