@@ -37,8 +37,8 @@ b3c703b) ended **SIGNOFF PASS** with 28 checks passed and none open (record
 commit 25a484c). The release run on the same build (the sign-off command with
 `--release`, as `make release` runs it, at commit 6d6fef7) ended SIGNOFF PASS with
 29 checks passed and the record matched (17 of 17), so the block is **released as
-1.3.1**. CI passed on a clean clone of commit c183b83 with an empty HOME (11.5
-minutes). Against release 1.3 (run r20) one thing changed: each SRAM clock buffer is
+1.3.1**. CI passed on clean clones of commits c183b83 and 9188299 with an empty HOME
+(11.5 and 10.7 minutes). Against release 1.3 (run r20) one thing changed: each SRAM clock buffer is
 fed by a buffer of its own at the tapped net of the clock tree, which took the
 `clk` insertion delay from 335.8 to 315.4 ps and the skew from 74.9 to 50.3 ps
 (`runs/macro-clock-feeds.rst`). Every target of release 1.3 is met; the power and
