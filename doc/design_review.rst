@@ -175,3 +175,132 @@ Second round
      - COMMIT reads as pending until the copy is done; shadow writes and a
        second commit are refused with SLVERR while it is pending.
      - ``test=axi``
+
+Release 1.4: deblocking disable in metal
+----------------------------------------
+
+The plan of release 1.4 (``CTRL.dbf_disable``, made in metal on the base layers of
+release 1.3.1) was reviewed before the work began (DR-20 to DR-23), and its section of
+the specification was reviewed again before the netlist edits, by working the picture
+boundaries, the stall, both resets, the spare cells' reach and the new paths' timing
+through it (DR-24 to DR-31). The ECO's runs are those of its own sign-off
+configuration, ``loop_filter_front_dbf_disable``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - The three bench files are locked. A patch of the bench in the ECO's copy
+       fails the lock check, or signs off a bench that the lock does not hold.
+     - serious
+     - The bench files stay as they are. The model takes the bit, new case
+       files made by it give the new runs, and a check that case files cannot
+       express goes into a bench of its own in ``eco/``.
+     - the ECO configuration's lock, design and bench checks in CI
+   * - DR-21
+     - Two whole sign-offs, a further DRC draw and a release run in one pass
+       take longer than a working day if run one after another, and each
+       further DRC draw of 180 of 900 windows leaves most windows out.
+     - serious
+     - Both configurations run side by side. The changed layout is judged
+       with the ECO's configuration before the recorded run, one further draw
+       runs beside the release run, and every changed wire that no draw held
+       is listed.
+     - the recorded run's times (run record of release 1.4)
+   * - DR-22
+     - The GDS below M1 is streamed from the kit's cell layouts at each build,
+       and neither ``frozen`` nor the DRC compares it with the released masks,
+       so a changed cell layout would pass every check.
+     - serious
+     - The GDS half of the base-layer check stays, against a committed digest
+       of release 1.3.1's layers below M1. Only the DEF half, which
+       ``frozen`` repeats, is retired.
+     - ``make check-base-layers`` on the rebuilt base and the changed GDS,
+       seen to fail on a moved cell and an added active shape
+   * - DR-23
+     - Spare flops have ``SE`` and ``SI`` tied low. Left out of the chains,
+       the active bit loads from shifting registers during shift and is
+       unknown at capture, and a disable net stuck at 1 passes the flush.
+     - serious
+     - Both new registers join their chains in metal, the shadow bit in
+       chain 15 and the active bit in chain 3, whose band holds it.
+     - the scan flush of the changed netlist at the new chain lengths; shift
+       timing of the new hops in ``make metal-eco``
+   * - DR-24
+     - The first block enters at the ``clk`` edge at which ``rst_n`` is first
+       sampled low, and the next ``clk`` edge is an ``axi_clk`` edge. The core
+       reset undoes the copy, while the AXI side takes the acknowledge and ends
+       the request, so the commit reads as done and is lost.
+     - serious
+     - The specification gives both outcomes (lost, or pending when the next
+       edge is not an ``axi_clk`` edge). The behaviour is that of release
+       1.3.1 for every active register, and software commits again after
+       every core reset, since the reset clears the picture size. The design
+       is not changed.
+     - not aimed at by a run: the resets runs do not place the reset at the
+       copy edge in both phases
+   * - DR-25
+     - The specification said the copy is made when the first block is
+       accepted in one place and when it enters stage 0 in another. With the
+       edge beat accepted at cycle 10, a commit at 14 and the reconstruction
+       beat at 20, the two readings give different pictures.
+     - serious
+     - One rule: the copy is made at the edge at which the first block enters
+       stage 0 with both beats in, and a commit counts if it was written at an
+       earlier ``clk`` edge.
+     - ``test=stalls`` and ``test=resets`` runs of the ECO's new cases (stream
+       skew at picture starts)
+   * - DR-26
+     - An AXI reset clears the request only at the second ``axi_clk`` edge
+       after its pin is sampled low. A first block that enters before then
+       takes the pending commit, against the row that said the commit is
+       dropped.
+     - minor
+     - The row gives the window.
+     - the ECO's resets run
+   * - DR-27
+     - A core reset with the bit set clears the active picture size, so the
+       next picture needs a commit, and that commit copies the kept shadow bit
+       again. The row said the next picture is deblocked.
+     - serious
+     - The row and the specification say that the commit copies the kept bit.
+     - the ECO's resets run and the extra bench ``lff_dbf_tb``
+   * - DR-28
+     - The Spare cells section said that a flop taken into use is not
+       scanned, while the change stitches both new registers into chains.
+     - minor
+     - The section says that a flop taken into use joins the chain of its
+       clock and band.
+     - the scan flush of the changed netlist
+   * - DR-29
+     - The Metal-only changes section described the two-layout base-layer
+       check with its DEF half, which the script no longer has.
+     - minor
+     - The section describes the digest check.
+     - ``make check-base-layers``
+   * - DR-30
+     - Only group 70 holds ``axi_clk`` spare flops, about 80 um from the
+       ``CTRL`` fields and more than 40 um from 800 of the 864 ``axi_clk``
+       registers, while the plan implied one near the AXI registers; the
+       change also needs a read-back gate and 29 cells, not two registers
+       and twelve gates.
+     - minor
+     - The Spare cells and Deblocking disable sections give the facts; the
+       read-back gate and the cell count are in the edit list and its record.
+       ``make spare-check`` still measures the reach to any group, not to a
+       flop of the register's own clock.
+     - the edit table of the release 1.4 record
+   * - DR-31
+     - The metal-only script judges hold at +3 ps on every end, while the
+       flow reads the SRAM inputs up to 5.9 ps optimistic, and six changed
+       nets end at the edge store's write-data pins.
+     - minor
+     - Those ends have +89.9 ps or more at FF in the flow, far above the
+       14.3 ps floor; the sign-off's timing on the changed layout judges them.
+     - the ECO configuration's timing check

@@ -154,7 +154,8 @@ complement.
 ==============  ===============  ====  ============================================
 Address         Name             Acc   Fields
 ==============  ===============  ====  ============================================
-``0x000``       CTRL             RW    0 lmcs_enable, 1 cres_enable
+``0x000``       CTRL             RW    0 lmcs_enable, 1 cres_enable, 2
+                                       dbf_disable (from release 1.4)
 ``0x004``       PIC_SIZE         RW    12:0 width, 28:16 height (luma samples)
 ``0x008``       DBF_OFFSETS      RW    4:0 luma beta_offset_div2, 9:5 luma
                                        tc_offset_div2, 14:10 Cb beta, 19:15 Cb
@@ -171,8 +172,8 @@ Address         Name             Acc   Fields
 
 All RW registers are shadow registers in the AXI domain and read back what was
 written. The core uses its active copy, loaded by a commit. Reset values are
-0, so after both resets mapping and scaling are off, the offsets are 0 and the
-picture size is 0. A picture must not start before a commit has loaded a
+0, so after both resets mapping and scaling are off, deblocking is on, the
+offsets are 0 and the picture size is 0. A picture must not start before a commit has loaded a
 picture size.
 
 Requests that meet
@@ -192,9 +193,12 @@ other way round                                write completes when both are in
 Write to a shadow register or to COMMIT        refused with SLVERR, register
 while a commit is pending                      unchanged
 COMMIT written with 0                          no effect, OKAY
-Commit pending at a picture start              tables copied in the cycle the
-                                               first block is accepted; the
-                                               picture uses the new tables
+Commit pending at a picture start              tables copied at the clock edge
+                                               at which the first block enters
+                                               stage 0 with both beats in; the
+                                               picture uses the new tables. A
+                                               commit written at that edge goes
+                                               to the next picture
 Commit written during a picture                copied at the next picture's start
 Core reset with a commit pending               the commit stays pending and is
                                                carried out at the next picture
@@ -204,6 +208,32 @@ AXI reset with a commit pending                the commit is dropped; the core
 Reset pin falls in the cycle of a transfer     the transfer is taken and then
                                                discarded (its domain resets in
                                                the next cycle)
+Edge beat of a picture's first block           the picture takes the committed
+accepted before, with or after its             ``dbf_disable`` in every block;
+reconstruction beat                            the copy is made when the block
+                                               enters with both beats in
+Pictures sent back to back, with               each picture takes the bit
+``dbf_disable`` changed between them           committed for it; the next
+                                               picture's first block waits for
+                                               the drain, so no picture mixes
+                                               two values
+Core reset with ``dbf_disable`` set            the active bit is cleared and the
+                                               shadow bit kept; the commit that
+                                               the next picture needs for its
+                                               size copies the bit again
+Core reset with a commit of ``dbf_disable``    the commit stays pending; the next
+pending                                        picture takes the committed bit
+Core reset that begins at the copy edge        the copy is undone; the commit is
+                                               lost (reads 0) if the next clk
+                                               edge is an axi_clk edge, else it
+                                               stays pending
+AXI reset with ``dbf_disable`` set, or with a  the shadow bit is cleared and the
+commit of it pending                           commit dropped at the second
+                                               axi_clk edge after the reset pin
+                                               is first sampled low; a first
+                                               block that enters before then
+                                               takes the commit, and otherwise
+                                               the core keeps its active bit
 =============================================  ==================================
 
 The AXI slave holds one write and one read in flight. ``axi_bvalid`` and
