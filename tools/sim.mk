@@ -81,6 +81,9 @@ SCAN_NETLIST ?= build/flow/place/loop_filter_front.v
 SCAN_BUILD ?= build/scan/$(subst /,-,$(patsubst build/%,%,$(patsubst %/,%,$(dir $(SCAN_NETLIST)))))
 SCAN_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_SEED ?= 1
+# A spare list (SCAN_SPARES) names the spare flops that are still spare; without one, every flop
+# named as a spare is taken to be off the chains.
+SCAN_SPARES ?=
 
 .PHONY: scan-flush
 
@@ -91,7 +94,8 @@ scan-flush:
 	@echo "scan-flush: $(SCAN_NETLIST) in $(SCAN_BUILD)"
 	$(PYTHON) scripts/scan_cells.py $(SCAN_NETLIST) $(SCAN_BUILD)/cells.v --models $(SCAN_MODELS) --own rtl/sim/*.v
 	@printf '%s\n' tb/lff_scan_tb.sv $(SCAN_NETLIST) $(SCAN_BUILD)/cells.v rtl/sim/*.v > $(SCAN_BUILD)/flush.f
-	@spares=$$(grep -c -E '^ *SDFH\S* +\\?spare_g[0-9]+_' $(SCAN_NETLIST)); \
+	@if [ -n "$(SCAN_SPARES)" ]; then spares=$$(grep -c -E '^spare_g[0-9]+_\S+ +SDFH' $(SCAN_SPARES)); \
+	else spares=$$(grep -c -E '^ *SDFH\S* +\\?spare_g[0-9]+_' $(SCAN_NETLIST)); fi; \
 	flops=$$(( $$(grep -c -E '^ *SDFH' $(SCAN_NETLIST)) - spares )); \
 	echo "scan-flush: $$flops scan flops on the chains' count, $$spares spare flops left out by plan"; \
 	$(POPPY) sim -f $(SCAN_BUILD)/flush.f --top lff_scan_tb -nospecify --timescale 1ns/1ps --threads $(SIM_JOBS) \
