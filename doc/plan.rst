@@ -189,6 +189,9 @@ leaves out:
   chroma P side is filtered as the clause specifies for a CTB boundary (one
   sample modified, two read).
 * Edges on the picture boundary are never filtered, whatever their fields say.
+* In a picture whose deblocking is disabled (``CTRL.dbf_disable`` at 1 in the
+  active set, from release 1.4) every edge is taken with ``bS = 0`` for luma,
+  Cb and Cr, so no sample is changed by deblocking.
 * ``tC`` and ``beta`` come from the clause's tables with
   ``qP + 2*(bS-1) + 2*tc_offset_div2`` and ``qP + 2*beta_offset_div2`` for
   luma, Cb and Cr, with the offsets of ``DBF_OFFSETS``. Luma-adaptive
@@ -201,6 +204,75 @@ by another edge of the same direction. Every edge of a direction can therefore
 be computed from that direction's input samples, and the order of the edges
 changes no result. The model checks this property on every stream it writes.
 Illegal parameters give unspecified samples but never stop the block.
+
+Deblocking disable
+~~~~~~~~~~~~~~~~~~
+
+A decoder that disables deblocking for a picture sets ``CTRL.dbf_disable`` and
+commits it with the picture's other settings, so it does not have to rewrite
+the boundary strengths of every edge beat. The bit is a shadow register like
+``lmcs_enable`` and ``cres_enable``, and the core uses its active copy, which
+the commit loads with the other active registers. Inverse mapping and chroma
+residual scaling still follow ``CTRL`` bits 0 and 1.
+
+The active bit is applied to the edge fields as a block enters the pipeline.
+Stage 0 holds the block's left field, which travels with the block to the
+vertical pass, and its top field, which is written to the edge store for the
+horizontal pass. While the active bit is 1, the three boundary strengths of
+both fields (``bs``, ``bs_cb`` and ``bs_cr``) leave stage 0 as 0. The filters
+and the drain read nothing else that could change a sample, so every edge of
+the picture, the edges finished in its drain included, is left unfiltered.
+
+The copy is made at the clock edge at which the picture's first block enters
+stage 0, which is the first unstalled slot end at which both of its beats are
+in. A commit counts for that picture if ``COMMIT.request`` was written at an
+earlier ``clk`` edge, that is, if its write response was raised before that
+edge. A commit written at the entry edge itself, or later, goes to the next
+picture. The picture that a commit applies to then follows from the order
+that the input stage already keeps:
+
+* Whether the edge beat of the first block was accepted before, with or after
+  its reconstruction beat changes nothing: the copy waits for the entry, and
+  the first block, and every later block of the picture, is taken with the
+  copied bit. A commit written between the two beats counts for the picture.
+* The first block of a picture is accepted only after the previous picture has
+  been sent in full. No edge of the previous picture is still in the passes
+  when the bit changes, so a picture never mixes two values, even when the
+  source sends the pictures back to back.
+* A stall at the picture start delays the acceptance of the first block, and
+  the copy with it.
+* A core reset clears the active bit and the active picture size, and keeps
+  the shadow bit. The next picture needs a commit for its size, and that
+  commit copies the shadow bit again, so a bit left at 1 disables the next
+  picture too unless software writes it to 0 first. A commit pending at the
+  reset stays pending and is carried out at the next picture start.
+* A copy made at the ``clk`` edge at which ``rst_n`` is first sampled low is
+  undone by the reset in the next cycle. If that next edge is also an
+  ``axi_clk`` edge, the AXI side takes the acknowledge and ends the request,
+  so the commit reads as done and is lost; otherwise it stays pending. This
+  holds for every active register, not only this bit, and software commits
+  again after every core reset in any case, since the reset clears the
+  picture size.
+* An AXI reset clears the shadow bit and the request at the second
+  ``axi_clk`` edge after ``axi_rst_n`` is first sampled low. A first block
+  that enters before then still takes the pending commit; after it the core
+  keeps its active bit, so the next picture is taken as the one before it.
+
+In release 1.4 the bit was added to the layout of release 1.3.1 in the metal
+layers alone, from 29 spare cells (section Spare cells). One spare ``axi_clk``
+register holds the shadow bit and one spare ``clk`` register the active bit.
+Each is loaded on the enable of the clock gate that loads the other bits of
+its set, through a multiplexer in front of its data input, since the spare
+registers take the ungated clock. Both take their reset value through that
+input, as every register of the block does, because the resets are
+synchronous. One gate adds the bit to the read data of ``CTRL``. Twelve NOR
+gates clear the boundary strengths: the six of the left field at the
+stage-0 registers, and the six of the top field at the edge store's write-data
+pins, where each replaces the last inverter of the path. The two registers
+are stitched into the scan chains, the shadow bit into chain 15 and the
+active bit into chain 3, whose band holds it, so chains 3 and 15 are one
+register longer than in release 1.3.1. The edit list and its record give
+each cell.
 
 Block-level architecture
 ------------------------
@@ -563,8 +635,9 @@ came is lost.
 
 The tables and settings cross from the AXI domain by a commit. Software writes
 the shadow registers and then ``COMMIT.request``. The core copies the shadow
-registers into its active set when it accepts the first block of the next
-picture. The commit reads as pending until the copy is done, and while it is
+registers into its active set at the clock edge at which the first block of
+the next picture enters stage 0 (section Deblocking disable gives the rule in
+full). The commit reads as pending until the copy is done, and while it is
 pending the block refuses writes to the shadow registers and to ``COMMIT``
 with SLVERR and leaves them unchanged.
 
@@ -980,14 +1053,19 @@ are lifted for each edit and set again after it.
 The changed folder is then judged like a build:
 
 * ``make equivalence-metal`` proves the changed netlist equal to the RTL.
-* ``make check-base-layers BASE=build/flow/final CHANGED=build/metal-eco/final`` checks
-  that the two layouts differ only in M1 and above and their vias. Every other layer of
-  the kit's layer properties file counts as a base layer. The check compares the top
-  cell's instances of cells that hold base layers, by cell name and transformation, the
-  base-layer shapes and instances of each such cell, and the top cell's own base-layer
-  shapes. In the DEFs it compares the cell, location, orientation and placement status of
-  every component. It fails on any difference and on a file, layer or component that it
-  cannot read.
+* ``make check-base-layers CHANGED_GDS=build/metal-eco/final/loop_filter_front.gds``
+  checks that a GDS keeps every base layer of release 1.3.1, as recorded in the committed
+  digest ``eco/base-layers-1.3.1.digest``, which ``make base-layers-digest`` wrote from the
+  GDS of run r23. Every layer of the kit's layer properties file other than M1 to M9 and V1
+  to V9 counts as a base layer. The digest holds SHA-256 hashes of the merged base-layer
+  shapes of every cell, of the top cell's own base-layer shapes and of the top cell's
+  instances by cell name and transformation (the SRAM abstracts included), also per cell
+  and per 20 um tile, so that a failure names the layer, cell or area that differs. It
+  fails on any difference and on a file, layer or digest line that it cannot read. The
+  GDS below M1 is streamed from the kit's cell layouts at each build, so neither the
+  sign-off's ``frozen`` check, which compares databases, nor its DRC, which holds the GDS
+  to the database, would see a changed cell layout; this check does. The placement of
+  every cell is judged by ``frozen``, and the project no longer compares the DEFs.
 * The sign-off command judges the folder with ``-D build=build/metal-eco``, for example
   ``--only drc,lvs``.
 
@@ -1063,7 +1141,14 @@ on the tree, against some 22,000, and 0.17 mW at the workload, the spare flops' 
 internal power in the sign-off's power table of run r20; the rest of the spare cells draw
 only their leakage, 0.1 uW in all. The spare flops stay out of the scan chains: their
 ``SE`` and ``SI`` are tied low, so the chains and their order by clock leaf are as they
-would be without spares, and a flop taken into use later is not scanned.
+would be without spares. A flop taken into use is stitched into the chain of its clock
+and band in metal, between two registers of that chain next to it.
+
+Only group 70, beside the AXI read registers in the south, holds ``axi_clk`` flops, since
+the active registers of the core stand among the AXI shadow registers and outnumber
+them within 40 um of every other group. A change in the AXI domain therefore takes its
+register from group 70, about 80 um from the ``CTRL`` fields, and ``make spare-check``
+measures the reach to any group, not to a flop of the register's own clock.
 
 The flow writes the spare cells with their group, place and orientation to
 ``loop_filter_front.spares.txt`` beside the hand-off views. Every figure of cells and

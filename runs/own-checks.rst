@@ -100,13 +100,19 @@ The sign-off command's own checks are not listed here.
        then the mended planting on r18's layout with at least nine misses
        asked of eight removed buffers
      - the check failed on the unplanted end; the planting stopped
-   * - base-layer check (``make check-base-layers``)
-     - the ECO stage's output on r18's planted faults (``make eco-fault``),
-       streamed, against r18's final layout; a missing DEF; a DEF component
-       without parentheses around its place
-     - failed on 100 components removed, 112 added and 57 changed in the DEF,
-       and on 157 top instances missing and 169 new below M1 in the GDS; each
-       of the others stopped. r18's final layout against itself passed
+   * - base-layer check (``make check-base-layers``) against the digest of
+       release 1.3.1
+     - a copy of r23's GDS with one INVx1 instance moved by one site; one with
+       a box added on the active layer of NAND2x1; one with ten instances
+       moved and an active box in a via cell; a missing digest, GDS and layer
+       map, a broken layer map, a GDS with an unnamed layer, an unparsable
+       digest line, another database unit and another top cell
+     - failed on each, naming the cell, the layer or the 20 um tile that
+       differs (3, 1 and 218 digest lines); r23's GDS, a second stream of it,
+       a copy with its shapes cut and its instances reordered, and the r23
+       metal-only trial passed. The DEF half of the earlier check, seen to
+       fail on r18's planted faults, is retired, since the sign-off's
+       ``frozen`` check compares the databases
    * - metal-only ECO (``make metal-eco``)
      - edit lists with a ``move`` line and with a pin connected to VDD; on a
        copy of r18's layout, an edit that takes a hold buffer out of the path

@@ -1,16 +1,22 @@
 # Base-layer check of a changed layout
 
 import argparse
+import hashlib
 import re
 import sys
 import xml.etree.ElementTree as ElementTree
-from collections import Counter
+from collections import defaultdict
 
 import klayout.db as db
 
 UPPER_LAYER = re.compile(r"^(M[1-9]|V[1-9])$")
 FILL = re.compile(r"^(FILLER|DECAP)")
 LISTED = 10
+PLAIN = ("dbu", "top", "base-layers")
+COUNTED = ("top-instances", "upper")
+NAMED = ("layer", "cell", "placed", "tile")
+TILE = 20
+SHA = re.compile(r"^[0-9a-f]{64}$")
 
 
 def fail(message):
@@ -43,7 +49,7 @@ def read_gds(path):
     layout = db.Layout()
     try:
         layout.read(path)
-    except RuntimeError as error:
+    except (OSError, RuntimeError) as error:
         fail(f"cannot read {path}: {error}")
     tops = layout.top_cells()
     if len(tops) != 1:
@@ -52,216 +58,339 @@ def read_gds(path):
     return layout
 
 
-# Split a layout's layers into base and upper ones by the layer map
+def layer_text(key):
+    return f"{key[0]}/{key[1]}"
+
+
+# Split a layout's layers into base and upper ones by the layer map, dropping empty ones
 def base_layers(layout, layer_map, path):
     base = {}
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         key = (info.layer, info.datatype)
         if key not in layer_map:
-            fail(f"{path} has layer {info.layer}/{info.datatype}, which the layer map does not name")
-        if not UPPER_LAYER.match(layer_map[key].split()[0]):
+            fail(f"{path} has layer {layer_text(key)}, which the layer map does not name")
+        if UPPER_LAYER.match(layer_map[key].split()[0]):
+            continue
+        if any(not cell.shapes(index).is_empty() for cell in layout.each_cell()):
             base[key] = index
     return base
 
 
 # Return the names of the cells that hold base-layer shapes, themselves or below
+# An empty cell is an abstract whose layout is merged later (the SRAMs), so it counts as one.
 def cells_with_base(layout, base):
     holding = set()
     for cell_index in layout.each_cell_bottom_up():
         cell = layout.cell(cell_index)
-        if any(not cell.shapes(index).is_empty() for index in base.values()) or any(
-            layout.cell(child).name in holding for child in cell.each_child_cell()
+        if (
+            cell.is_empty()
+            or any(not cell.shapes(index).is_empty() for index in base.values())
+            or any(layout.cell(child).name in holding for child in cell.each_child_cell())
         ):
             holding.add(cell.name)
     return holding
 
 
-# Count a cell's instances of base-bearing cells by name and transformation, arrays expanded
-def instance_counts(layout, cell, holding):
-    counts = Counter()
+def sha256(lines):
+    digest = hashlib.sha256()
+    for line in lines:
+        digest.update(line.encode())
+        digest.update(b"\n")
+    return digest.hexdigest()
+
+
+# Return a cell's merged polygons and texts on one layer
+def shape_lines(cell, index):
+    region = db.Region(cell.shapes(index))
+    region.remove_properties()
+    polygons = []
+    for polygon in region.each_merged():
+        polygon = polygon.downcast()
+        polygon.sort_holes()
+        polygons.append(str(polygon))
+    texts = [str(shape.text) for shape in cell.shapes(index).each(db.Shapes.STexts)]
+    return sorted(polygons), sorted(texts)
+
+
+# List a cell's instances of base-bearing cells by name and transformation, arrays expanded
+def placements(layout, cell, holding):
     for instance in cell.each_inst():
-        name = layout.cell(instance.cell_index).name
-        if name not in holding:
+        child = layout.cell(instance.cell_index)
+        if child.name not in holding:
             continue
         for transformation in instance.cell_inst.each_cplx_trans():
-            counts[(name, str(transformation))] += 1
-    return counts
+            yield child, transformation
 
 
-def texts(cell, index):
-    return sorted(str(shape.text) for shape in cell.shapes(index).each(db.Shapes.STexts))
+def tile_span(corner):
+    return [f"{int(value)}..{int(value) + TILE}" for value in corner.split(",")]
 
 
-# Compare a cell's own shapes on one base layer, geometry and text
-def layer_differs(base_cell, changed_cell, base_index, changed_index):
-    base_region = db.Region(base_cell.shapes(base_index)) if base_index is not None else db.Region()
-    changed_region = db.Region(changed_cell.shapes(changed_index)) if changed_index is not None else db.Region()
-    differs = not (base_region ^ changed_region).is_empty()
-    base_texts = texts(base_cell, base_index) if base_index is not None else []
-    changed_texts = texts(changed_cell, changed_index) if changed_index is not None else []
-    return differs or base_texts != changed_texts
+# Digest the layout below M1 as text lines
+def make_digest(layout, layer_map, path):
+    base = base_layers(layout, layer_map, path)
+    keys = sorted(base)
+    top = layout.top_cells()[0]
+    holding = cells_with_base(layout, base)
+    names = ", ".join(f"{layer_text(key)} {layer_map[key]}" for key in keys)
+    print(f"base layers: {len(keys)} base layers ({names})")
+    print(f"base layers: {len(holding) - 1} cells hold base layers below the top")
+    for name in holding:
+        if re.search(r"\s", name):
+            fail(f"cell name {name!r} holds a space")
+    lines = [
+        f"dbu {layout.dbu!r}",
+        f"top {top.name}",
+        "base-layers " + " ".join(layer_text(key) for key in keys),
+    ]
+
+    # Hash the top instances, in all, by cell and by tile
+    everything = []
+    by_cell = defaultdict(list)
+    by_tile = defaultdict(list)
+    boxes = {}
+    tile = round(TILE / layout.dbu)
+    for child, transformation in placements(layout, top, holding):
+        line = f"{child.name} {transformation}"
+        everything.append(line)
+        by_cell[child.name].append(line)
+        if child.name not in boxes:
+            boxes[child.name] = child.bbox()
+        box = boxes[child.name]
+        center = transformation.disp if box.empty() else box.transformed(transformation).center()
+        by_tile[(center.x // tile, center.y // tile)].append(line)
+    everything.sort()
+    lines.append(f"top-instances count={len(everything)} sha256={sha256(everything)}")
+    print(f"base layers: top cell: {len(everything)} instances of {len(by_cell)} cells with base layers, "
+          f"in {len(by_tile)} tiles of {TILE} um")
+
+    # Count the top's shapes and vias on M1 and above
+    upper_shapes = 0
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if UPPER_LAYER.match(layer_map[(info.layer, info.datatype)].split()[0]):
+            upper_shapes += top.shapes(index).size()
+    upper_instances = sum(
+        instance.size() for instance in top.each_inst() if layout.cell(instance.cell_index).name not in holding
+    )
+    lines.append(f"upper shapes={upper_shapes} instances={upper_instances}")
+
+    # Hash the top's own shapes on each base layer
+    for key in keys:
+        polygons, texts = shape_lines(top, base[key])
+        hashed = sha256(polygons + ["text " + text for text in texts])
+        lines.append(f"layer {layer_text(key)} polygons={len(polygons)} texts={len(texts)} sha256={hashed}")
+
+    # Hash every other base-bearing cell, layer by layer
+    for name in sorted(holding - {top.name}):
+        cell = layout.cell(name)
+        counts = []
+        hashed = []
+        text_count = 0
+        for key in keys:
+            polygons, texts = shape_lines(cell, base[key])
+            if polygons or texts:
+                shapes = [f"layer {layer_text(key)}"] + polygons + ["text " + text for text in texts]
+                hashed += shapes
+                counts.append(f"{layer_text(key)}={len(polygons)},{sha256(shapes)[:8]}")
+                text_count += len(texts)
+        instances = sorted(f"{child.name} {transformation}" for child, transformation
+                           in placements(layout, cell, holding))
+        hashed += ["instance " + line for line in instances]
+        fields = " ".join([f"instances={len(instances)}", f"texts={text_count}"] + counts)
+        lines.append(f"cell {name} {fields} sha256={sha256(hashed)}")
+
+    for name in sorted(by_cell):
+        placed = sorted(by_cell[name])
+        lines.append(f"placed {name} count={len(placed)} sha256={sha256(placed)}")
+    for column, row in sorted(by_tile, key=lambda corner: (corner[1], corner[0])):
+        placed = sorted(by_tile[(column, row)])
+        lines.append(f"tile {column * TILE},{row * TILE} count={len(placed)} sha256={sha256(placed)}")
+    return lines
 
 
-# Compare the COMPONENTS section of two DEFs
-def read_components(path):
-    components = {}
-    declared = None
-    statement = ""
-    inside = False
+# Split a digest line into its key and value
+def parse_line(text):
+    words = text.split()
+    fields = words[2:] if words[0] in NAMED else words[1:]
+    if words[0] in PLAIN and len(words) > 1:
+        return (words[0],), " ".join(words[1:])
+    if words[0] not in COUNTED + NAMED or len(words) < (3 if words[0] in NAMED else 2):
+        return None, None
+    if not all(re.fullmatch(r"[^=\s]+=[^=\s]+", field) for field in fields):
+        return None, None
+    if words[0] == "tile" and not re.fullmatch(r"-?\d+,-?\d+", words[1]):
+        return None, None
+    value = dict(field.split("=") for field in fields)
+    if "sha256" in value and not SHA.match(value["sha256"]):
+        return None, None
+    return tuple(words[:2] if words[0] in NAMED else words[:1]), value
+
+
+def read_digest(path):
     try:
         handle = open(path)
     except OSError as error:
-        fail(f"cannot read {path}: {error}")
+        fail(f"cannot read the digest {path}: {error}")
+    header = []
+    entries = {}
     with handle:
-        for line in handle:
-            words = line.split()
-            if not inside:
-                if words[:1] == ["COMPONENTS"]:
-                    declared = int(words[1])
-                    inside = True
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text:
                 continue
-            if words[:2] == ["END", "COMPONENTS"]:
-                break
-            statement += " " + line.strip()
-            if not statement.rstrip().endswith(";"):
+            if text.startswith("#"):
+                header.append(text)
                 continue
-            match = re.match(
-                r"^\s*-\s+(\S+)\s+(\S+)(.*?)\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(F?[NSEW])\b",
-                statement,
-            )
-            unplaced = re.match(r"^\s*-\s+(\S+)\s+(\S+).*\+\s*UNPLACED", statement)
-            if match:
-                name, master, _, status, x, y, orient = match.groups()
-                components[name] = (master, status, int(x), int(y), orient)
-            elif unplaced:
-                components[unplaced.group(1)] = (unplaced.group(2), "UNPLACED", None, None, None)
-            else:
-                fail(f"{path}: cannot parse component {statement.strip()[:200]!r}")
-            statement = ""
-    if declared is None:
-        fail(f"{path} has no COMPONENTS section")
-    if len(components) != declared:
-        fail(f"{path} declares {declared} components and lists {len(components)}")
-    print(f"base layers: read {path}, {declared} components")
-    return components
+            key, value = parse_line(text)
+            if key is None:
+                fail(f"{path} line {number}: cannot parse {text[:120]!r}")
+            if key in entries:
+                fail(f"{path} line {number}: {' '.join(key)} is given twice")
+            entries[key] = value
+    for kind in PLAIN + COUNTED:
+        if (kind,) not in entries:
+            fail(f"{path} has no {kind} line")
+    return header, entries
 
 
-def compare_components(base_def, changed_def):
-    base = read_components(base_def)
-    changed = read_components(changed_def)
-    # List real cells ahead of fill, which a change that moves a cell also moves
-    def order(components):
-        return lambda name: (bool(FILL.match(components[name][0])), name)
-
-    removed = sorted(set(base) - set(changed), key=order(base))
-    added = sorted(set(changed) - set(base), key=order(changed))
-    altered = sorted((name for name in set(base) & set(changed) if base[name] != changed[name]), key=order(base))
-    for name in removed[:LISTED]:
-        print(f"base layers: DEF component {name} ({base[name][0]}) is missing from the changed layout")
-    for name in added[:LISTED]:
-        print(f"base layers: DEF component {name} ({changed[name][0]}) is new in the changed layout")
-    for name in altered[:LISTED]:
-        print(f"base layers: DEF component {name} was {' '.join(map(str, base[name]))}, "
-              f"is {' '.join(map(str, changed[name]))}")
-    faults = len(removed) + len(added) + len(altered)
-    print(f"base layers: DEF components: {len(removed)} removed, {len(added)} added, "
-          f"{len(altered)} changed in cell, place, orientation or status")
-    return faults
+def write_digest(arguments, layer_map):
+    layout = read_gds(arguments.gds)
+    lines = make_digest(layout, layer_map, arguments.gds)
+    header = [
+        "# Base layers below M1, generated by scripts/base_layers_check.py --write-digest",
+        f"# from {arguments.source or arguments.gds}",
+        "# Check a layout against it with scripts/base_layers_check.py --digest FILE --gds GDS --layers LYP",
+    ]
+    text = "\n".join(header + lines) + "\n"
+    try:
+        with open(arguments.write_digest, "w") as handle:
+            handle.write(text)
+    except OSError as error:
+        fail(f"cannot write {arguments.write_digest}: {error}")
+    print(f"base layers: wrote {arguments.write_digest}, {len(lines)} lines, {len(text)} bytes")
 
 
-def compare_gds(base_path, changed_path, layer_map):
-    base_layout = read_gds(base_path)
-    changed_layout = read_gds(changed_path)
-    faults = 0
-    if base_layout.dbu != changed_layout.dbu:
-        print(f"base layers: database unit {base_layout.dbu} against {changed_layout.dbu}")
-        return 1
-    base = base_layers(base_layout, layer_map, base_path)
-    changed = base_layers(changed_layout, layer_map, changed_path)
-    names = ", ".join(sorted({layer_map[key].split()[0] for key in base.keys() | changed.keys()}))
-    print(f"base layers: comparing {len(base.keys() | changed.keys())} base layers ({names})")
+# Describe how one digest line differs from the line of the layout
+def describe(key, stored, found, layer_map):
+    def layer_name(field):
+        match = re.fullmatch(r"(\d+)/(\d+)", field)
+        name = layer_map.get((int(match.group(1)), int(match.group(2)))) if match else None
+        return f"{field} ({name})" if name else field
 
-    # Compare the top cells' instances of cells that hold base layers
-    base_top = base_layout.top_cells()[0]
-    changed_top = changed_layout.top_cells()[0]
-    if base_top.name != changed_top.name:
-        print(f"base layers: top cell {base_top.name} against {changed_top.name}")
-        faults += 1
-    base_holding = cells_with_base(base_layout, base)
-    changed_holding = cells_with_base(changed_layout, changed)
-    base_instances = instance_counts(base_layout, base_top, base_holding)
-    changed_instances = instance_counts(changed_layout, changed_top, changed_holding)
-    missing = base_instances - changed_instances
-    new = changed_instances - base_instances
-    for (name, transformation), count in sorted(missing.items(), key=lambda item: bool(FILL.match(item[0][0])))[:LISTED]:
-        print(f"base layers: instance of {name} at {transformation} is missing from the changed GDS ({count})")
-    for (name, transformation), count in sorted(new.items(), key=lambda item: bool(FILL.match(item[0][0])))[:LISTED]:
-        print(f"base layers: instance of {name} at {transformation} is new in the changed GDS ({count})")
-    print(f"base layers: top instances: {sum(base_instances.values())} in the base, "
-          f"{sum(missing.values())} missing, {sum(new.values())} new")
-    faults += sum(missing.values()) + sum(new.values())
-
-    # Count the top cells' shapes and via instances on M1 and above, which a change may alter
-    def upper_counts(layout, top, holding):
-        shapes = 0
-        for index in layout.layer_indexes():
-            info = layout.get_info(index)
-            if UPPER_LAYER.match(layer_map[(info.layer, info.datatype)].split()[0]):
-                shapes += top.shapes(index).size()
-        vias = sum(1 for instance in top.each_inst() if layout.cell(instance.cell_index).name not in holding)
-        return shapes, vias
-
-    print("base layers: M1 and above in the top cells: {} shapes and {} other instances in the base, "
-          "{} and {} in the changed GDS".format(*upper_counts(base_layout, base_top, base_holding),
-                                                 *upper_counts(changed_layout, changed_top, changed_holding)))
-
-    # Compare every cell that holds base layers, the top's own shapes included
-    cells = sorted(base_holding | changed_holding)
-    differing = []
-    for name in cells:
-        if name not in base_holding or name not in changed_holding:
-            if name not in differing:
-                differing.append(name)
+    kind = key[0]
+    where = {
+        "layer": lambda: f"the top cell's own shapes on {layer_name(key[1])}",
+        "cell": lambda: f"cell {key[1]}",
+        "placed": lambda: f"top instances of {key[1]}",
+        "tile": lambda: "top instances in the tile at x = {0[0]} um, y = {0[1]} um".format(tile_span(key[1])),
+        "top-instances": lambda: "top instances of cells with base layers",
+    }[kind]()
+    holds = " holds base layers" if kind == "cell" else ":"
+    if stored is None:
+        return f"{where}{holds} only in the layout"
+    if found is None:
+        return f"{where}{holds} only in the digest"
+    # Name every count that differs, then every layer whose hash alone differs
+    changes = []
+    for field in list(stored) + [field for field in found if field not in stored]:
+        before = stored.get(field, "0")
+        after = found.get(field, "0")
+        if field == "sha256" or before == after:
             continue
-        base_cell = base_layout.cell(name)
-        changed_cell = changed_layout.cell(name)
-        for key in sorted(base.keys() | changed.keys()):
-            if layer_differs(base_cell, changed_cell, base.get(key), changed.get(key)):
-                print(f"base layers: cell {name} differs on {layer_map[key]} ({key[0]}/{key[1]})")
-                differing.append(name)
-                break
-        if name != base_top.name and name not in differing:
-            if instance_counts(base_layout, base_cell, base_holding) != instance_counts(
-                changed_layout, changed_cell, changed_holding
-            ):
-                print(f"base layers: cell {name} differs in its instances")
-                differing.append(name)
-    for name in differing[:LISTED]:
-        if name not in base_holding:
-            print(f"base layers: cell {name} holds base layers only in the changed GDS")
-        elif name not in changed_holding:
-            print(f"base layers: cell {name} holds base layers only in the base GDS")
-    print(f"base layers: {len(cells)} cells with base layers compared, {len(differing)} differ")
-    return faults + len(differing)
+        before_count = before.split(",")[0]
+        after_count = after.split(",")[0]
+        if before_count != after_count:
+            changes.append(f"{layer_name(field)} {before_count} in the digest, {after_count} in the layout")
+        else:
+            changes.append(f"{layer_name(field)} differs in shape or text, {before_count} polygons in both")
+    if changes:
+        return f"{where}: " + ", ".join(changes)
+    if kind in ("placed", "tile", "top-instances"):
+        return f"{where}: {stored.get('count')} in both, placed differently"
+    return f"{where}: same counts, different geometry"
+
+
+def check_digest(arguments, layer_map):
+    header, stored = read_digest(arguments.digest)
+    source = next((line[len("# from "):] for line in header if line.startswith("# from ")), "an unnamed layout")
+    print(f"base layers: read {arguments.digest}, {len(stored)} lines, made from {source}")
+    layout = read_gds(arguments.gds)
+
+    # Stop at a different database unit or top cell, since every line would then differ
+    if f"{layout.dbu!r}" != stored[("dbu",)]:
+        fail(f"database unit {layout.dbu!r} in {arguments.gds}, {stored[('dbu',)]} in the digest")
+    if layout.top_cells()[0].name != stored[("top",)]:
+        fail(f"top cell {layout.top_cells()[0].name} in {arguments.gds}, {stored[('top',)]} in the digest")
+
+    found = {}
+    for line in make_digest(layout, layer_map, arguments.gds):
+        key, value = parse_line(line)
+        found[key] = value
+    faults = 0
+
+    # Compare the lists of base layers
+    stored_layers = stored[("base-layers",)].split()
+    found_layers = found[("base-layers",)].split()
+    print(f"base layers: comparing {len(stored_layers)} base layers of the digest "
+          f"with {len(found_layers)} of the layout")
+    for field in [layer for layer in found_layers if layer not in stored_layers][:LISTED]:
+        print(f"base layers: layer {field} holds shapes only in the layout")
+    for field in [layer for layer in stored_layers if layer not in found_layers][:LISTED]:
+        print(f"base layers: layer {field} holds shapes only in the digest")
+    if stored_layers != found_layers:
+        faults += 1
+
+    # Show the change on M1 and above, which is allowed
+    print(f"base layers: M1 and above in the top cell: {stored[('upper',)].get('shapes')} shapes and "
+          f"{stored[('upper',)].get('instances')} other instances in the digest, "
+          f"{found[('upper',)].get('shapes')} and {found[('upper',)].get('instances')} in the layout")
+
+    # Compare every other line, kind by kind
+    titles = {
+        "top-instances": "top instance list",
+        "layer": "top-cell layers",
+        "cell": "cells with base layers",
+        "placed": "cells placed in the top",
+        "tile": f"tiles of {TILE} um with top instances",
+    }
+    for kind in ("top-instances", "layer", "cell", "placed", "tile"):
+        keys = sorted(key for key in stored.keys() | found.keys() if key[0] == kind)
+        differing = [key for key in keys if stored.get(key) != found.get(key)]
+        if kind == "placed":
+            differing.sort(key=lambda key: (bool(FILL.match(key[1])), key[1]))
+        if kind == "tile":
+            differing.sort(key=lambda key: tuple(reversed([int(corner) for corner in key[1].split(",")])))
+        for key in differing[:LISTED]:
+            print(f"base layers: {describe(key, stored.get(key), found.get(key), layer_map)}")
+        if len(differing) > LISTED:
+            print(f"base layers: ... and {len(differing) - LISTED} more")
+        print(f"base layers: {titles[kind]}: {len(keys)} compared, {len(differing)} differ")
+        faults += len(differing)
+
+    if faults:
+        fail(f"{faults} digest lines differ below M1")
+    print("base layers: PASS, the layout matches the digest below M1 "
+          "and can differ only in M1 and above and their vias")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--layers", required=True)
-    parser.add_argument("--base-gds", required=True)
-    parser.add_argument("--changed-gds", required=True)
-    parser.add_argument("--base-def", required=True)
-    parser.add_argument("--changed-def", required=True)
+    parser.add_argument("--gds", required=True)
+    mode = parser.add_mutually_exclusive_group(required=True)
+    mode.add_argument("--write-digest", metavar="FILE")
+    mode.add_argument("--digest", metavar="FILE")
+    parser.add_argument("--source", metavar="TEXT")
     arguments = parser.parse_args()
 
     layer_map = read_layer_map(arguments.layers)
     print(f"base layers: {len(layer_map)} layers in {arguments.layers}")
-    faults = compare_components(arguments.base_def, arguments.changed_def)
-    faults += compare_gds(arguments.base_gds, arguments.changed_gds, layer_map)
-    if faults:
-        fail(f"{faults} differences below M1 or in the placed cells")
-    print("base layers: PASS, the changed layout differs from its base only in M1 and above and their vias")
+    if arguments.write_digest:
+        write_digest(arguments, layer_map)
+    else:
+        check_digest(arguments, layer_map)
 
 
 if __name__ == "__main__":

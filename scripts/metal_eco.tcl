@@ -243,3 +243,22 @@ foreach spare $spares {
   puts $record [join $spare " "]
 }
 close $record
+
+# Write the base's spare list without the cells taken into use
+set used [lmap spare $spares {lindex $spare 0}]
+set source [open $base_dir/$top.spares.txt]
+set target [open $stage_dir/$top.spares.txt w]
+set kept 0
+foreach line [split [string trimright [read $source] \n] \n] {
+  set name [lindex [split $line] 0]
+  if {$name in $used} {
+    continue
+  }
+  puts $target $line
+  if {![string match #* $line]} {
+    incr kept
+  }
+}
+close $source
+close $target
+puts "metal eco: [llength $used] spare cells taken into use, $kept left in $top.spares.txt"
