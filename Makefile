@@ -151,7 +151,13 @@ model-test:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 
-ci: model-test signoff-function bench place check-floorplan equivalence early xcheck
+# The ECO's function checks run on the patched copy, with the patched model's own tests
+.PHONY: eco-function
+eco-function: eco-source
+	cd $(ECO_SOURCE) && $(PYTHON) -m pytest -q model/tests
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_eco_function
+
+ci: model-test signoff-function bench place check-floorplan equivalence early xcheck eco-function
 	@echo "ci: all steps passed"
 
 # Clock tree, routing and final layout

@@ -67,7 +67,7 @@ reason = "reserved flag bits of the output beat are driven low, and every read i
 
 # the change is made in metal and vias from the spare cells, on the base layers of release 1.3.1
 [frozen]
-start = "$base/final/loop_filter_front.odb"
+start = "$base/final/loop_filter_front.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 
 [[goal]]
@@ -89,7 +89,7 @@ max = 0
 # the nets that the edit list changes and the router routes again
 [[goal]]
 figure = "nets_rerouted"
-max = 70
+max = 71
 
 [[extra_bench]]
 top = "lff_dbf_tb"

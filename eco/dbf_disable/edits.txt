@@ -1,7 +1,8 @@
 # CTRL.dbf_disable of release 1.4, in metal on the base layers of release 1.3.1
 # Every cell below is a spare cell of the base layout; no cell is placed, moved, sized or removed.
 # Names are as the DEF writes them. SDFH has only a QN output.
-# The edits change 70 nets, which are routed again (the goal nets_rerouted of the ECO configuration).
+# The edits change 70 nets. Routing them again, the router also trims one wire end of a neighbouring
+# net (_056291_), so 71 nets are rerouted, the goal nets_rerouted of the ECO configuration.
 
 # Shadow bit: group 70, the only group with axi_clk registers, 83 um from the CTRL fields
 # D = ctrl_load ? (!axi_rst_q & w_data[2]) : shadow, where ctrl_load is the enable of the CTRL clock gate
@@ -45,18 +46,15 @@ connect spare_g070_buf_0 A eco_shadow
 connect spare_g070_buf_0 Y eco_shadow_far
 
 # Read-back: axi_rdata[2] takes shadow & (source == CTRL) besides its old data
-# _028563_ selects CTRL bits 0 and 1 in the read multiplexer.
+# _028563_ selects CTRL bits 0 and 1 in the read multiplexer. Both A inputs take the old data.
 spare spare_g011_ao22_0 read-back of CTRL bit 2 into axi_rdata[2]
-spare spare_g011_tiehi_0 constant one for the read-back gate
 net eco_rdata2_d
-net eco_one_g011
-connect spare_g011_tiehi_0 H eco_one_g011
 disconnect spare_g011_ao22_0 A1
 disconnect spare_g011_ao22_0 A2
 disconnect spare_g011_ao22_0 B1
 disconnect spare_g011_ao22_0 B2
 connect spare_g011_ao22_0 A1 _063864_
-connect spare_g011_ao22_0 A2 eco_one_g011
+connect spare_g011_ao22_0 A2 _063864_
 connect spare_g011_ao22_0 B1 _028563_
 connect spare_g011_ao22_0 B2 eco_shadow_far
 connect spare_g011_ao22_0 Y eco_rdata2_d
@@ -205,19 +203,17 @@ disconnect spare_g058_nor2_0 B
 connect spare_g058_nor2_0 A net3144
 connect spare_g058_nor2_0 B eco_dbf_disable_east
 connect spare_g058_nor2_0 Y net3145
-# top field bit 14, bs_cb[0], edge store write data: rebuffer3169 replaced by spare_g051_oai21_0
-spare spare_g051_oai21_0 top field bit 14, bs_cb[0], edge store write data
+# top field bit 14, bs_cb[0], edge store write data: rebuffer3169 replaced by spare_g051_aoi21_0
+spare spare_g051_aoi21_0 top field bit 14, bs_cb[0], edge store write data
 disconnect rebuffer3169 Y
-spare spare_g051_tiehi_0 constant one that makes the OAI21 a NOR2
-net eco_one_g051
-connect spare_g051_tiehi_0 H eco_one_g051
-disconnect spare_g051_oai21_0 A1
-disconnect spare_g051_oai21_0 A2
-disconnect spare_g051_oai21_0 B
-connect spare_g051_oai21_0 A1 net3168
-connect spare_g051_oai21_0 A2 eco_dbf_disable_east
-connect spare_g051_oai21_0 B eco_one_g051
-connect spare_g051_oai21_0 Y net3169
+# An AOI21 with both A inputs on the bit is a NOR2, since the group has no third NOR2.
+disconnect spare_g051_aoi21_0 A1
+disconnect spare_g051_aoi21_0 A2
+disconnect spare_g051_aoi21_0 B
+connect spare_g051_aoi21_0 A1 net3168
+connect spare_g051_aoi21_0 A2 net3168
+connect spare_g051_aoi21_0 B eco_dbf_disable_east
+connect spare_g051_aoi21_0 Y net3169
 # top field bit 16, bs_cr[0], edge store write data: rebuffer3173 replaced by spare_g051_nor2_0
 spare spare_g051_nor2_0 top field bit 16, bs_cr[0], edge store write data
 disconnect rebuffer3173 Y
