@@ -288,11 +288,11 @@ configuration, ``loop_filter_front_dbf_disable``.
      - Only group 70 holds ``axi_clk`` spare flops, about 80 um from the
        ``CTRL`` fields and more than 40 um from 800 of the 864 ``axi_clk``
        registers, while the plan implied one near the AXI registers; the
-       change also needs a read-back gate and 29 cells, not two registers
+       change also needs read-back gates and 30 cells, not two registers
        and twelve gates.
      - minor
      - The Spare cells and Deblocking disable sections give the facts; the
-       read-back gate and the cell count are in the edit list and its record.
+       read-back gates and the cell count are in the edit list and its record.
        ``make spare-check`` still measures the reach to any group, not to a
        flop of the register's own clock.
      - the edit table of the release 1.4 record

@@ -259,13 +259,14 @@ that the input stage already keeps:
   keeps its active bit, so the next picture is taken as the one before it.
 
 In release 1.4 the bit was added to the layout of release 1.3.1 in the metal
-layers alone, from 29 spare cells (section Spare cells). One spare ``axi_clk``
+layers alone, from 30 spare cells (section Spare cells). One spare ``axi_clk``
 register holds the shadow bit and one spare ``clk`` register the active bit.
 Each is loaded on the enable of the clock gate that loads the other bits of
 its set, through a multiplexer in front of its data input, since the spare
 registers take the ungated clock. Both take their reset value through that
 input, as every register of the block does, because the resets are
-synchronous. One gate adds the bit to the read data of ``CTRL``. Twelve NOR
+synchronous. Four gates add the bit to the read data of ``CTRL``, since the
+read multiplexer has no select of ``CTRL`` alone. Twelve NOR
 gates clear the boundary strengths: the six of the left field at the
 stage-0 registers, and the six of the top field at the edge store's write-data
 pins, where each replaces the last inverter of the path. The two registers

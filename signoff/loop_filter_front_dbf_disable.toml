@@ -89,7 +89,7 @@ max = 0
 # the nets that the edit list changes and the router routes again
 [[goal]]
 figure = "nets_rerouted"
-max = 71
+max = 74
 
 [[extra_bench]]
 top = "lff_dbf_tb"

@@ -1,8 +1,8 @@
 # CTRL.dbf_disable of release 1.4, in metal on the base layers of release 1.3.1
 # Every cell below is a spare cell of the base layout; no cell is placed, moved, sized or removed.
 # Names are as the DEF writes them. SDFH has only a QN output.
-# The edits change 70 nets. Routing them again, the router also trims one wire end of a neighbouring
-# net (_056291_), so 71 nets are rerouted, the goal nets_rerouted of the ECO configuration.
+# The edits change 73 nets. Routing them again, the router also trims one wire end of a neighbouring
+# net (_056291_), so 74 nets are rerouted, the goal nets_rerouted of the ECO configuration.
 
 # Shadow bit: group 70, the only group with axi_clk registers, 83 um from the CTRL fields
 # D = ctrl_load ? (!axi_rst_q & w_data[2]) : shadow, where ctrl_load is the enable of the CTRL clock gate
@@ -45,18 +45,40 @@ disconnect spare_g070_buf_0 A
 connect spare_g070_buf_0 A eco_shadow
 connect spare_g070_buf_0 Y eco_shadow_far
 
-# Read-back: axi_rdata[2] takes shadow & (source == CTRL) besides its old data
-# _028563_ selects CTRL bits 0 and 1 in the read multiplexer. Both A inputs take the old data.
-spare spare_g011_ao22_0 read-back of CTRL bit 2 into axi_rdata[2]
+# Read-back: axi_rdata[2] takes shadow & (source == CTRL) besides its old data.
+# _028563_ selects CTRL bits 0 and 1 in the read multiplexer, but also three table words (0x060,
+# 0x11c, 0x15c); address bits 5 and 8 at 0 (QN of ar_addr[5] and ar_addr[8]) leave CTRL alone.
+spare spare_g011_nand2_0 shadow bit and the shared CTRL read select, inverted
+spare spare_g011_nand2_1 address bits 5 and 8 not both 0
+spare spare_g011_nor2_0 read select of CTRL bit 2 with the shadow bit
+spare spare_g011_ao22_0 read-back of CTRL bit 2 into axi_rdata[2], both A inputs on the old data
+net eco_read_shadow_n
+net eco_read_high_n
+net eco_read_ctrl
 net eco_rdata2_d
+disconnect spare_g011_nand2_0 A
+disconnect spare_g011_nand2_0 B
+connect spare_g011_nand2_0 A _028563_
+connect spare_g011_nand2_0 B eco_shadow_far
+connect spare_g011_nand2_0 Y eco_read_shadow_n
+disconnect spare_g011_nand2_1 A
+disconnect spare_g011_nand2_1 B
+connect spare_g011_nand2_1 A _000805_
+connect spare_g011_nand2_1 B _000808_
+connect spare_g011_nand2_1 Y eco_read_high_n
+disconnect spare_g011_nor2_0 A
+disconnect spare_g011_nor2_0 B
+connect spare_g011_nor2_0 A eco_read_shadow_n
+connect spare_g011_nor2_0 B eco_read_high_n
+connect spare_g011_nor2_0 Y eco_read_ctrl
 disconnect spare_g011_ao22_0 A1
 disconnect spare_g011_ao22_0 A2
 disconnect spare_g011_ao22_0 B1
 disconnect spare_g011_ao22_0 B2
 connect spare_g011_ao22_0 A1 _063864_
 connect spare_g011_ao22_0 A2 _063864_
-connect spare_g011_ao22_0 B1 _028563_
-connect spare_g011_ao22_0 B2 eco_shadow_far
+connect spare_g011_ao22_0 B1 eco_read_ctrl
+connect spare_g011_ao22_0 B2 eco_read_ctrl
 connect spare_g011_ao22_0 Y eco_rdata2_d
 disconnect u_axi_regs.axi_rdata\[2\]$_DFF_P_ D
 connect u_axi_regs.axi_rdata\[2\]$_DFF_P_ D eco_rdata2_d
