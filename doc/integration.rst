@@ -11,15 +11,39 @@ built, read back and signed off, unless a figure names another run. Release 1.3
 (run r20) adds spare cells, decaps and a metal-only change path to that layout,
 and release 1.3.1 (run r23) gives each SRAM clock buffer a feed buffer of its own;
 the clock figures below are those of r23, and the rest are in the README and the
-records of r20 and r23.
+records of r20 and r23. Release 1.4 (run r24) adds ``CTRL.dbf_disable`` to the
+layout of release 1.3.1 in the metal layers alone; every mask below M1, the pins,
+the outline and the clock tree are those of release 1.3.1.
+
+Release 1.4
+-----------
+
+Release 1.4 is the layout of release 1.3.1 with one metal-only change of function:
+``CTRL`` bit 2, ``dbf_disable``. A picture whose active copy of the bit is 1 leaves
+the block with no sample changed by deblocking, while inverse mapping and chroma
+residual scaling follow ``CTRL`` bits 0 and 1 as before. The bit is a shadow
+register like the other ``CTRL`` bits: it resets to 0, reads back as written, is
+refused with SLVERR while a commit is pending, and takes effect at the picture
+whose first block enters after its commit. With the bit at 0 the block behaves
+exactly as release 1.3.1. The Interface document gives the outcome where a commit
+of the bit meets a picture start, a stall or a reset.
+
+Software that drives release 1.3.1 needs no change: bit 2 of ``CTRL`` was ignored
+on write and read as 0 there, and 0 keeps deblocking on. Note that a core reset
+keeps the shadow bit, so the commit that the next picture needs for its size
+copies it again.
+
+Nothing at the ports changed. The views of release 1.4 come from the changed
+layout, in ``build/dbf_disable/views/``, with the same names as below; the spare
+list there leaves out the 30 spare cells that the change took into use.
 
 Views
 -----
 
-You take every view from the one build that passes sign-off, release 1.3.1,
-which is commit 6d6fef7 (run r23, layout and views of commit bfd5123). The
-views are written to
-``build/flow/views/``:
+You take every view from the one build that passes sign-off. For release 1.3.1,
+which is commit 6d6fef7 (run r23, layout and views of commit bfd5123), the
+views are written to ``build/flow/views/``, and for release 1.4 to
+``build/dbf_disable/views/``:
 
 ============  ===================================  ==============================================
 View          File                                 Notes

@@ -1,47 +1,26 @@
 --- a/rtl/lff_axi_regs.v
 +++ b/rtl/lff_axi_regs.v
-@@ -193,7 +193,18 @@
-     end
-   endgenerate
+@@ -159,7 +159,7 @@
+   // Shadow registers, fields only
+   function integer field_width;
+     input integer number;
+-    field_width = number == 0 ? 2 : number == 1 ? 26 : number == 2 ? 30 : number == 3 ? 8 : number <= 24 ? 11 : 16;
++    field_width = number == 0 ? 3 : number == 1 ? 26 : number == 2 ? 30 : number == 3 ? 8 : number <= 24 ? 11 : 16;
+   endfunction
  
--  assign sh_ctrl        = field_value[0];
-+  // CTRL.dbf_disable, a register without a clock gate of its own
-+  // It is loaded on the enable of the CTRL clock gate, so it follows the other CTRL bits exactly.
-+  wire ctrl_load = (store && target == 6'd0) || axi_rst_q;
-+  reg  sh_dbf_disable;
-+
-+  always @(posedge axi_clk)
-+    if (ctrl_load)
-+      sh_dbf_disable <= !axi_rst_q && w_data[2];
-+
-+  wire [31:0] ctrl_value = {field_value[0][31:3], sh_dbf_disable, field_value[0][1:0]};
-+
-+  assign sh_ctrl        = ctrl_value;
-   assign sh_pic_size    = field_value[1];
-   assign sh_dbf_offsets = field_value[2];
-   assign sh_lmcs_bins   = field_value[3];
-@@ -217,6 +228,8 @@
-       read_value = {31'd0, pending};
-     else if (source == SCALE_LATENCY)
-       read_value = {24'd0, scale_latency};
-+    else if (source == 6'd0)
-+      read_value = ctrl_value;
-     else if (source <= 6'd56)
-       read_value = field_value[source];
-     else
+   wire [31:0] field_value [0:56];
 --- a/rtl/lff_tables.v
 +++ b/rtl/lff_tables.v
-@@ -58,7 +58,14 @@
+@@ -58,7 +58,13 @@
        chroma_scale <= sh_chroma_scale;
      end
  
 -  assign act_ctrl         = {30'd0, ctrl};
-+  // Active CTRL.dbf_disable, on the enable of the copy's clock gate
++  // Active CTRL.dbf_disable, loaded with the other active registers
 +  reg dbf_disable;
 +
-+  always @(posedge clk)
-+    if (copy || rst_q)
-+      dbf_disable <= !rst_q && sh_ctrl[2];
++  always @(posedge gclk_copy)
++    dbf_disable <= rst_q ? 1'b0 : sh_ctrl[2];
 +
 +  assign act_ctrl         = {29'd0, dbf_disable, ctrl};
    assign act_pic_size     = {3'd0, pic_size[25:13], 3'd0, pic_size[12:0]};
