@@ -6,6 +6,9 @@ import re
 import sys
 
 
+OUTPUTS = {"Y", "QN", "Q", "H", "L", "CON", "SN"}
+
+
 def fail(message):
     print(f"eco edit table: FAIL {message}")
     sys.exit(1)
@@ -54,9 +57,9 @@ def main():
                 section = None
                 continue
             if section == "COMPONENTS":
-                match = re.match(r"\s*-\s+(\S+)\s+\S+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
-                if match:
-                    places[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if match and not match.group(2).startswith("fakeram"):
+                    places[match.group(1).replace("\\", "")] = (int(match.group(3)), int(match.group(4)))
             elif section == "NETS":
                 statement += line
                 if ";" not in line:
@@ -65,24 +68,27 @@ def main():
                 name = match.group(1).replace("\\", "") if match else ""
                 if name in wanted:
                     head = statement.split("+")[0]
-                    members[name] = [m.replace("\\", "") for m in re.findall(r"\(\s*(\S+)\s+\S+\s*\)", head)]
+                    members[name] = [(m.replace("\\", ""), pin) for m, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
                 statement = ""
     units = 1000.0
 
-    # Give each spare cell its group and its longest connection
+    # Give each spare cell its group and its longest connection: to the driver of each input
+    # and to each load of its output, from cell origin to cell origin; SRAM pins are left out
     print(".. list-table::\n   :header-rows: 1\n\n   * - Spare cell\n     - Group\n     - Function\n     - Longest connection")
     for name, function in functions.items():
         if name not in places:
             fail(f"{name} is not in {arguments.def_file}")
         x, y = places[name]
         longest = 0.0
-        for _, net in pins.get(name, []):
+        for pin, net in pins.get(name, []):
             if net not in members:
                 fail(f"net {net} of {name} is not in {arguments.def_file}")
-            for member in members[net]:
-                if member in places and member != name:
-                    mx, my = places[member]
-                    longest = max(longest, (abs(mx - x) + abs(my - y)) / units)
+            output = pin in OUTPUTS
+            for member, member_pin in members[net]:
+                if member == name or member not in places or (member_pin in OUTPUTS) == output:
+                    continue
+                mx, my = places[member]
+                longest = max(longest, (abs(mx - x) + abs(my - y)) / units)
         group = re.match(r"spare_g(\d+)_", name).group(1)
         print(f"   * - ``{name}``\n     - {int(group)}\n     - {function}\n     - {longest:.1f} um")
 
