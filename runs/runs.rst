@@ -271,6 +271,16 @@ before routing, so those columns stay empty until a routed run exists.
      - 0 router markers; DRC clean on the sampled windows
      - 106,021 / 121,087 and 1,278 spare
      - 18,822 (sign-off, spare cells included)
+   * - r24
+     - commit b3c703b with the patches of ``eco/dbf_disable`` (commit 0dde76b); base flow as r23, metal-only change of 30 spare cells
+     - whole sign-off of both configurations, SIGNOFF PASS each (28 and 29 checks); release 1.4
+     - +23.4 (sign-off)
+     - 0.0
+     - +4.2 (sign-off, FF)
+     - as r23; the change left 0 router markers
+     - DRC clean on the default draw and on the draw of seed 2
+     - 106,830 (patched RTL) / 121,087 and 1,278 spare, 30 of them in use
+     - 18,822 (sign-off, spare cells included)
 
 Each run's record is the document of the same name in this folder ("r01: first
 placement of the full design" and so on); run r13, which gave no verdict, is

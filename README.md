@@ -32,6 +32,52 @@ mostly buffers and inverters that connect only through such nets.
 
 ## Targets and results
 
+### Release 1.4
+
+Release 1.4 adds `CTRL` bit 2, `dbf_disable`, which passes a picture through with no
+sample changed by deblocking (specification, Deblocking disable; Interface document,
+Registers). It is made as an ECO in the metal layers alone on the layout of release
+1.3.1: the frozen design's RTL and scripts are as they were, `make` rebuilds the base,
+the edit list `eco/dbf_disable/edits.txt` connects 30 spare cells, and the RTL, model
+and test changes are patches in `eco/dbf_disable/` that `make eco-source` applies to a
+copy. The ECO has its own sign-off configuration,
+`signoff/loop_filter_front_dbf_disable.toml`, with the block's locked limits, a
+`[frozen]` table on the base and goals on the frozen figures.
+
+Run r24 (`make signoff` from a clean checkout of commit 0dde76b, both configurations
+side by side at 7 jobs each) ended **SIGNOFF PASS** for both: 28 checks on the base
+(the block's configuration) and 29 on the changed layout (the ECO's), none open, and
+every own check of `make signoff` passed on both layouts (record commit 7b2f2ce). The
+rebuilt base is release 1.3.1's: its ECO report equals r23's line for line and its DEF
+byte for byte. Figures come from r24 (`runs/r24-release-1.4.rst`), and the picture of
+the change is `runs/r24-eco.png`.
+
+| Target of release 1.4 | Limit | Result | Run |
+|---|---|---|---|
+| Bench, 9 runs unchanged and 3 new, and the extra bench | all pass on the patched RTL | 16 of 16 bench items; extra bench `lff_dbf_tb` passes | r24 ECO `bench`, `mutants` |
+| Coverage, lines / branches | 90% each | 99.6% / 99.4% | r24 ECO `coverage` |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20; no mutant of the new logic in the default draw; in other draws 2 caught and 1 that no legal input can show (see open items) | r24 ECO `mutants`; draws 4 and 5 |
+| Throughput, scale latency | as 1.3.1 | 1.0 luma sample per lane per cycle; 4 cycles | r24 ECO `bench` |
+| Equivalence, changed netlist to the patched RTL's synthesis, register by register | proved | proved, 21,926 registers, macro inputs included | r24 ECO `equiv` |
+| Changed netlist to the patched RTL | matches | pass; 1,974 of 68,534 points on random cycles | r24 ECO `rtl` |
+| Frozen: ports, pins, pin order, outline, clock tree, base layers | unchanged | 0 changes each | r24 ECO `frozen` |
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | r24 ECO `goals` |
+| Nets rerouted | at most the edit list's 74 | 74 (73 changed, one neighbour trimmed by the router) | r24 ECO `goals` |
+| Layers below M1 against release 1.3.1 | the same | digest check passes on the base and the changed GDS | r24 `check-base-layers` |
+| Setup slack, all modes and corners | at least +15 ps | +23.4 ps | r24 ECO `slack` |
+| Hold slack, FF and SS, both modes; SRAM inputs | at least +3 ps; floor kept | +4.2 ps at FF, +21.0 ps at SS; SRAM inputs +12.4 ps, edge store write data +54.3 ps | r24 ECO `slack` |
+| Paths through the changed nets | +15 ps setup, +3 ps hold | worst +74.2 ps setup, +11.0 ps hold (flow, extracted) | r24 `eco-layout` |
+| clk insertion / skew | 335 / 60 ps | 315.4 / 50.3 ps | r24 ECO clock report |
+| scan_en depth, SLVT share | 5 levels; at most 25% | 5; 6.0% (no cell changed) | r24 |
+| IR drop per rail | 3% | VDD 1.53%, VSS 0.99% | r24 ECO `ir` |
+| DRC, LVS | clean | clean on the default draw and on a second draw; LVS clean | r24 ECO `drc`, `lvs`; draw of seed 2 |
+| Scan chains | 16, every register in one | 16; 21,926 flops, chains 3 and 15 one longer; flush 16 of 16 | r24 `eco-scan-flush` |
+| Hold buffers, cells, area | as r23, used spares counted with the function | 1,637; 122,895 function and 1,248 spare cells; 18,676.3 and 146.0 um2 | r24 |
+| Power | at most r23's 120.3 mW plus the changed nets' own | 120.28 mW, 0.0025 mW above the base | r24 ECO `power` |
+| Views read back | 2 ps | model 1.39 ps, SDC 0.10 ps from the block | r24 `eco-check-views` |
+
+### Release 1.3.1, the base
+
 Run r23 (`make signoff` from a clean checkout of commit bfd5123, RTL of commit
 b3c703b) ended **SIGNOFF PASS** with 28 checks passed and none open (record
 commit 25a484c). The release run on the same build (the sign-off command with
@@ -103,12 +149,35 @@ section, listed with the views and checked by `make spare-check`. A change of
 function after tape-out is made by `make metal-eco EDITS=...` on a copy of the
 final layout and checked by `make check-base-layers` and `make
 equivalence-metal` (specification, Metal-only changes; trial in
-`runs/metal-eco-trial.rst`). The routed netlist is proved equal to the RTL, the
+`runs/metal-eco-trial.rst`); release 1.4 is such a change. The routed netlist is proved equal to the RTL, the
 scan flush passes through all 16 chains of it, and the hand-off views (GDS,
 abstract LEF, Liberty at SS, TT and FF each from a session of its own,
 netlist, SPEF, SDC of both modes that source no file, and the spare-cell list)
 are built by `make views` and read back by `make check-views`. The integration
 notes describe them.
+
+Release 1.4 is closed: `CTRL.dbf_disable`, specified, reviewed (design review rows
+DR-20 to DR-31), patched into a copy of the RTL and model, tested by new cases and an
+extra bench written from the specification, made in metal from spare cells and
+signed off in both configurations by run r24. Open from it, with reasons in
+`runs/r24-release-1.4.rst`:
+
+- The sign-off's DRC deck ran on the 180 windows of its default draw and on those
+  of one further draw (seed 2); the changed wires that neither draw held are listed
+  in the record and were checked only by the router, which left no marker.
+- The project's own equivalence job (`make eco-equivalence`) did not conclude on
+  the changed netlist within its budget in any trial, so it is not part of `make
+  signoff`; the sign-off's `equiv` (against the patched RTL's synthesis) and `rtl`
+  (against the patched RTL) checks judge the changed netlist.
+- The default mutant draw holds no mutant of the new logic. Draws 4 and 5 of the
+  first form of the RTL patch held three: two were caught, and one (the active bit
+  not cleared by a core reset) survives because no legal input can show it: every
+  picture after a core reset needs a commit, which loads the bit again.
+- A commit carried out at the clock edge at which a core reset begins can be lost
+  (design review DR-24). This is the behaviour of release 1.3.1 for every active
+  register; the specification states it and the design is not changed.
+- `make spare-check` measures each register's reach to any spare group, not to a
+  spare flop of its own clock; only group 70 holds `axi_clk` flops (DR-30).
 
 Open, each with its reason in the run records:
 
@@ -149,7 +218,10 @@ Open, each with its reason in the run records:
 
 ## Releases
 
-Release 1.3.1 is commit 6d6fef7, which records run r23; its layout and views are
+Release 1.4 is commit 7b2f2ce, which records run r24; its layouts and views are those
+of commit 0dde76b. It is release 1.3.1 with `CTRL.dbf_disable` made in metal: the base
+layout is release 1.3.1's, rebuilt, and the changed layout's views are in
+`build/dbf_disable/views/`. Release 1.3.1 is commit 6d6fef7, which records run r23; its layout and views are
 those of commit bfd5123, since the commits between add the records and leave every
 input of the layout stages as it was. It is release 1.3 with the SRAM clock feeds of
 their own, which meet the `clk` targets that 1.3 missed. Release 1.3 is commit a04d6ad, which records run r20; its layout and views are those of
@@ -159,26 +231,26 @@ the layout stages as it was. Release 1.2 is commit 4b17c2f (run r18, layout of
 commit 61b1b0c), release 1.1 is commit 243f14d (run r17, layout of commit
 6eacc3b), and release 1.0 is commit 52d4106 (run r14).
 
-| Figure | Release 1.0 (r14, commit 52d4106) | Release 1.1 (r17, commit 243f14d) | Release 1.2 (r18, commit 4b17c2f) | Release 1.3 (r20, commit a04d6ad) | Release 1.3.1 (r23, commit 6d6fef7) |
-|---|---|---|---|---|---|
-| Setup slack, worst mode and corner | +32.9 ps | +36.6 ps | +24.8 ps | +25.4 ps | +23.4 ps |
-| Hold slack, worst mode and corner | +7.5 ps | +0.1 ps | +4.1 ps (FF), +16.0 ps (SS) | +5.3 ps (FF), +17.9 ps (SS) | +4.2 ps (FF), +21.0 ps (SS) |
-| Crossing tolerance timed at the pins | none | none | 15 ps each way | 15 ps each way | 15 ps each way |
-| Hold buffers | 5,276 | 1,036 | 1,726 | 1,572 | 1,637 |
-| Final cells | 125,414 | 123,592 | 123,721 | 123,668 and 1,278 spare | 122,865 and 1,278 spare |
-| Cell area | 18,951.4 um2 | 18,706.8 um2 | 18,877.7 um2 | 18,877.4 um2 and 149.1 um2 spare | 18,673.2 um2 and 149.1 um2 spare |
-| SLVT share (cells and taps) | 12.1% | 9.1% | 16.7% | 7.9% | 6.0% |
-| Power, workload, TT | 118.6 mW | 118.7 mW | 121.5 mW | 121.5 mW (spare cells 0.17 mW) | 120.3 mW (spare cells 0.17 mW) |
-| Clock power, workload, TT | 9.2 mW | 9.7 mW | 9.85 mW | 10.18 mW | 10.12 mW |
-| IR drop VDD / VSS | 1.22% / 1.08% | 1.05% / 1.02% | 1.20% / 1.29% | 1.55% / 1.03% | 1.53% / 0.99% |
-| clk insertion / skew, SS | 327.5 / 50.2 ps | 346.6 / 60.7 ps | 321.4 / 54.5 ps | 335.8 / 74.9 ps | 315.4 / 50.3 ps |
-| axi_clk insertion / skew, SS | 301.6 / 17.0 ps | 299.7 / 12.4 ps | 295.0 / 22.9 ps | 298.6 / 17.0 ps | 292.3 / 17.5 ps |
-| scan_en depth | 9 | 11 | 5 | 5 | 5 |
-| Global-route edges over | 0 | 0 | 4, one track each | 2, one track each | 1, one track (2 after repair) |
-| Sign-off | SIGNOFF PASS, release PASS | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) |
+| Figure | Release 1.0 (r14, commit 52d4106) | Release 1.1 (r17, commit 243f14d) | Release 1.2 (r18, commit 4b17c2f) | Release 1.3 (r20, commit a04d6ad) | Release 1.3.1 (r23, commit 6d6fef7) | Release 1.4 (r24, commit 7b2f2ce) |
+|---|---|---|---|---|---|---|
+| Setup slack, worst mode and corner | +32.9 ps | +36.6 ps | +24.8 ps | +25.4 ps | +23.4 ps | +23.4 ps |
+| Hold slack, worst mode and corner | +7.5 ps | +0.1 ps | +4.1 ps (FF), +16.0 ps (SS) | +5.3 ps (FF), +17.9 ps (SS) | +4.2 ps (FF), +21.0 ps (SS) | +4.2 ps (FF), +21.0 ps (SS) |
+| Crossing tolerance timed at the pins | none | none | 15 ps each way | 15 ps each way | 15 ps each way | 15 ps each way |
+| Hold buffers | 5,276 | 1,036 | 1,726 | 1,572 | 1,637 | 1,637 |
+| Final cells | 125,414 | 123,592 | 123,721 | 123,668 and 1,278 spare | 122,865 and 1,278 spare | 122,895 and 1,248 spare |
+| Cell area | 18,951.4 um2 | 18,706.8 um2 | 18,877.7 um2 | 18,877.4 um2 and 149.1 um2 spare | 18,673.2 um2 and 149.1 um2 spare | 18,676.3 um2 and 146.0 um2 spare |
+| SLVT share (cells and taps) | 12.1% | 9.1% | 16.7% | 7.9% | 6.0% | 6.0% |
+| Power, workload, TT | 118.6 mW | 118.7 mW | 121.5 mW | 121.5 mW (spare cells 0.17 mW) | 120.3 mW (spare cells 0.17 mW) | 120.3 mW (the change 0.0025 mW) |
+| Clock power, workload, TT | 9.2 mW | 9.7 mW | 9.85 mW | 10.18 mW | 10.12 mW | 10.12 mW |
+| IR drop VDD / VSS | 1.22% / 1.08% | 1.05% / 1.02% | 1.20% / 1.29% | 1.55% / 1.03% | 1.53% / 0.99% | 1.53% / 0.99% |
+| clk insertion / skew, SS | 327.5 / 50.2 ps | 346.6 / 60.7 ps | 321.4 / 54.5 ps | 335.8 / 74.9 ps | 315.4 / 50.3 ps | 315.4 / 50.3 ps |
+| axi_clk insertion / skew, SS | 301.6 / 17.0 ps | 299.7 / 12.4 ps | 295.0 / 22.9 ps | 298.6 / 17.0 ps | 292.3 / 17.5 ps | 292.4 / 17.5 ps |
+| scan_en depth | 9 | 11 | 5 | 5 | 5 | 5 |
+| Global-route edges over | 0 | 0 | 4, one track each | 2, one track each | 1, one track (2 after repair) | as 1.3.1 (metal-only change, router left no marker) |
+| Sign-off | SIGNOFF PASS, release PASS | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS on both configurations (28 and 29 checks); release run: see below |
 
 The views of each release are in `build/flow/views/` after a build of its
-commit:
+commit; those of release 1.4 are in `build/dbf_disable/views/`, with the same names:
 
 | View | File in `build/flow/views/` |
 |---|---|
@@ -191,8 +263,13 @@ commit:
 | Spare cells | `loop_filter_front.spares.txt`: name, master, group, place, orientation and first input's net of each spare cell (from release 1.3) |
 
 To rebuild a release, check out its commit (52d4106 for 1.0, 243f14d for 1.1,
-4b17c2f for 1.2, a04d6ad for 1.3, 6d6fef7 for 1.3.1) with `build/` empty, and run `make signoff` (layout, views,
-the recorded sign-off and the project's checks), then `make release`. Builds
+4b17c2f for 1.2, a04d6ad for 1.3, 6d6fef7 for 1.3.1, 7b2f2ce for 1.4) with `build/` empty, and run `make signoff` (layout, views,
+the recorded sign-off and the project's checks), then `make release`. For release 1.4
+`make signoff` builds the base, applies the patches to `build/dbf_disable/source` and
+synthesizes them, applies the edit list to the base's final layout into
+`build/dbf_disable/final`, writes the views of both layouts and runs both
+configurations side by side (`SIGNOFF_JOBS` each, 7 in run r24), and `make release`
+judges the ECO's configuration. Builds
 repeat at a fixed thread count: the layouts of runs r22 and r23, each built from a
 clean checkout at 8 threads from commits whose layout inputs differ only in the
 name of ten nets, gave the same ECO report line for line. `doc/integration.rst` tells
@@ -217,12 +294,24 @@ four-state reset check.
 
     make signoff
 
-rebuilds the layout from a clean checkout to GDS and the hand-off views (5
-minutes at 8 threads in run r23, the ECO stage included), runs the sign-off
-command with `--record` (57 min with the project's checks at `-j 6` in run r23), then the
-floorplan check of the final layout, the views read-back, the equivalence of
-the routed netlist, the clock report, the scan flush and the ECO stage's
-planted-fault check.
+rebuilds the base layout from a clean checkout to GDS and the hand-off views,
+applies the release 1.4 change to a copy (patches, their synthesis, the edit list,
+the changed layout's views), runs both sign-off configurations side by side with
+`--record`, then the floorplan check of the final layout, the spare check, the views
+read-back of both layouts, the equivalence of the routed base netlist, the clock
+reports, the scan flushes, the base-layer digest check of both GDS and the ECO
+stage's planted-fault check. Run r24 took 85 minutes at 8 threads and `-j 7` for
+each configuration, 10 of them to the views of both layouts.
+
+    make eco-source
+    make eco-layout
+    make eco-views
+
+apply the patches of `eco/dbf_disable/` to a copy in `build/dbf_disable/source`,
+apply the edit list to the base's final layout into `build/dbf_disable/final`
+(with the timing of every path through the changed nets, before and after), and
+write the changed layout's views. `make eco-function` runs the ECO configuration's
+function checks, as CI does.
 
     make eco
     make eco-fault
@@ -237,11 +326,11 @@ and `make congestion` gives the router's reading of the tightest area.
 
     make metal-eco EDITS=FILE
     make equivalence-metal
-    make check-base-layers BASE=build/flow/final CHANGED=build/metal-eco/final
+    make check-base-layers CHANGED_GDS=build/metal-eco/final/loop_filter_front.gds
 
 apply a metal-only change, written as an edit list, to the final layout in
 `build/metal-eco`, prove its netlist equal to the RTL and check that no layer
-below M1 and no cell has changed. The specification describes the edit list
+below M1 differs from release 1.3.1's digest. The specification describes the edit list
 under Metal-only changes, and the sign-off command judges the changed folder
 with `-D build=build/metal-eco`.
 
@@ -253,7 +342,8 @@ wires into `runs/r18-layout.png`.
 
     make release
 
-runs the sign-off command with the release bars on the same build, after a
+runs the sign-off command with the release bars on the same build (the ECO's
+configuration, since release 1.4 is the changed layout), after a
 recorded `make signoff` whose record is committed; the command refuses the two
 together.
 `UNIT_PICTURE` and `WIRE_PICTURE` set other paths.
