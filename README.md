@@ -56,7 +56,7 @@ the change is `runs/r24-eco.png`.
 |---|---|---|---|
 | Bench, 9 runs unchanged and 3 new, and the extra bench | all pass on the patched RTL | 16 of 16 bench items; extra bench `lff_dbf_tb` passes | r24 ECO `bench`, `mutants` |
 | Coverage, lines / branches | 90% each | 99.6% / 99.4% | r24 ECO `coverage` |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20; no mutant of the new logic in the default draw; in other draws 2 caught and 1 that no legal input can show (see open items) | r24 ECO `mutants`; draws 4 and 5 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20; no mutant of the new logic in the default draw; draws 4 and 6 hold one each (bits of the boundary-strength clear), both caught | r24 ECO `mutants`; draws 4 to 6 |
 | Throughput, scale latency | as 1.3.1 | 1.0 luma sample per lane per cycle; 4 cycles | r24 ECO `bench` |
 | Equivalence, changed netlist to the patched RTL's synthesis, register by register | proved | proved, 21,926 registers, macro inputs included | r24 ECO `equiv` |
 | Changed netlist to the patched RTL | matches | pass; 1,974 of 68,534 points on random cycles | r24 ECO `rtl` |
@@ -169,10 +169,11 @@ signed off in both configurations by run r24. Open from it, with reasons in
   the changed netlist within its budget in any trial, so it is not part of `make
   signoff`; the sign-off's `equiv` (against the patched RTL's synthesis) and `rtl`
   (against the patched RTL) checks judge the changed netlist.
-- The default mutant draw holds no mutant of the new logic. Draws 4 and 5 of the
-  first form of the RTL patch held three: two were caught, and one (the active bit
-  not cleared by a core reset) survives because no legal input can show it: every
-  picture after a core reset needs a commit, which loads the bit again.
+- The default mutant draw holds no mutant of the new logic; draws 4 and 6 hold one
+  each, both caught. Draws 4 and 5 of the first form of the RTL patch held three: two
+  were caught, and one (the active bit not cleared by a core reset) survived because
+  no legal input can show it: every picture after a core reset needs a commit, which
+  loads the bit again.
 - A commit carried out at the clock edge at which a core reset begins can be lost
   (design review DR-24). This is the behaviour of release 1.3.1 for every active
   register; the specification states it and the design is not changed.
