@@ -50,7 +50,8 @@ side by side at 7 jobs each) ended **SIGNOFF PASS** for both: 28 checks on the b
 every own check of `make signoff` passed on both layouts (record commit 7b2f2ce). The
 rebuilt base is release 1.3.1's: its ECO report equals r23's line for line and its DEF
 byte for byte. Figures come from r24 (`runs/r24-release-1.4.rst`), and the picture of
-the change is `runs/r24-eco.png`.
+the change is `runs/r24-eco.png`. CI passed on a clean clone of commit 0b03bfb with an empty HOME
+(19.0 minutes), the ECO configuration's function checks included.
 
 | Target of release 1.4 | Limit | Result | Run |
 |---|---|---|---|
