@@ -339,3 +339,16 @@ Not checked
   aimed at by any run.
 * The sign-off's timing, power and drop checks take the SRAMs' typical-only views, as
   for every release; the new paths to the edge store are estimates in the same way.
+
+Release run
+-----------
+
+``make release`` on the same build judges the ECO's configuration with the release
+bars. Its first attempt stopped when the machine's disk filled (a Python error in the
+sign-off command, the same hour as a CI run that stopped in the placement stage with
+``ODB-0172``); space was freed and both were run again. CI then passed on a clean clone
+of commit 0b03bfb in 19.0 minutes. The second release run had passed 21 checks (lock,
+size, structure, bench, design, placement, crossings, coverage, equiv, frozen, mutants,
+lvs, grid, gatesim, macros, rtl, parasitics, electrical, slack, corners, drc) and was
+still running its power, drop, routing and timing-audit checks when this record was
+committed, so its verdict is not recorded here.

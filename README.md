@@ -221,7 +221,10 @@ Open, each with its reason in the run records:
 ## Releases
 
 Release 1.4 is commit 7b2f2ce, which records run r24; its layouts and views are those
-of commit 0dde76b. It is release 1.3.1 with `CTRL.dbf_disable` made in metal: the base
+of commit 0dde76b. Its release run (`make release` on the same build) has not
+completed: the first attempt stopped when the machine's disk filled, and the second
+had passed 21 of its checks when this commit was made, so release 1.4 is signed off
+and recorded but its release bars are not yet confirmed. It is release 1.3.1 with `CTRL.dbf_disable` made in metal: the base
 layout is release 1.3.1's, rebuilt, and the changed layout's views are in
 `build/dbf_disable/views/`. Release 1.3.1 is commit 6d6fef7, which records run r23; its layout and views are
 those of commit bfd5123, since the commits between add the records and leave every
@@ -249,7 +252,7 @@ commit 61b1b0c), release 1.1 is commit 243f14d (run r17, layout of commit
 | axi_clk insertion / skew, SS | 301.6 / 17.0 ps | 299.7 / 12.4 ps | 295.0 / 22.9 ps | 298.6 / 17.0 ps | 292.3 / 17.5 ps | 292.4 / 17.5 ps |
 | scan_en depth | 9 | 11 | 5 | 5 | 5 | 5 |
 | Global-route edges over | 0 | 0 | 4, one track each | 2, one track each | 1, one track (2 after repair) | as 1.3.1 (metal-only change, router left no marker) |
-| Sign-off | SIGNOFF PASS, release PASS | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS on both configurations (28 and 29 checks); release run: see below |
+| Sign-off | SIGNOFF PASS, release PASS | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS on both configurations (28 and 29 checks); release run not completed |
 
 The views of each release are in `build/flow/views/` after a build of its
 commit; those of release 1.4 are in `build/dbf_disable/views/`, with the same names:
