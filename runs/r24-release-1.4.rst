@@ -347,8 +347,8 @@ Release run
 bars. Its first attempt stopped when the machine's disk filled (a Python error in the
 sign-off command, the same hour as a CI run that stopped in the placement stage with
 ``ODB-0172``); space was freed and both were run again. CI then passed on a clean clone
-of commit 0b03bfb in 19.0 minutes. The second release run had passed 21 checks (lock,
-size, structure, bench, design, placement, crossings, coverage, equiv, frozen, mutants,
-lvs, grid, gatesim, macros, rtl, parasitics, electrical, slack, corners, drc) and was
-still running its power, drop, routing and timing-audit checks when this record was
-committed, so its verdict is not recorded here.
+of commit 0b03bfb in 19.0 minutes. The second release run had passed 26 checks (lock, size, structure, bench, design,
+placement, crossings, coverage, equiv, frozen, mutants, lvs, grid, gatesim, macros, rtl,
+parasitics, electrical, slack, corners, drc, exceptions, constrained, clocks, sdc,
+power) and was still running ir, routing, goals and the comparison with the record when
+this record was committed, so its verdict is not recorded here.

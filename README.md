@@ -223,7 +223,7 @@ Open, each with its reason in the run records:
 Release 1.4 is commit 7b2f2ce, which records run r24; its layouts and views are those
 of commit 0dde76b. Its release run (`make release` on the same build) has not
 completed: the first attempt stopped when the machine's disk filled, and the second
-had passed 21 of its checks when this commit was made, so release 1.4 is signed off
+had passed 26 of its checks when this commit was made (ir, routing, goals and the record comparison were still running), so release 1.4 is signed off
 and recorded but its release bars are not yet confirmed. It is release 1.3.1 with `CTRL.dbf_disable` made in metal: the base
 layout is release 1.3.1's, rebuilt, and the changed layout's views are in
 `build/dbf_disable/views/`. Release 1.3.1 is commit 6d6fef7, which records run r23; its layout and views are
