@@ -347,8 +347,19 @@ Release run
 bars. Its first attempt stopped when the machine's disk filled (a Python error in the
 sign-off command, the same hour as a CI run that stopped in the placement stage with
 ``ODB-0172``); space was freed and both were run again. CI then passed on a clean clone
-of commit 0b03bfb in 19.0 minutes. The second release run had passed 26 checks (lock, size, structure, bench, design,
-placement, crossings, coverage, equiv, frozen, mutants, lvs, grid, gatesim, macros, rtl,
-parasitics, electrical, slack, corners, drc, exceptions, constrained, clocks, sdc,
-power) and was still running ir, routing, goals and the comparison with the record when
-this record was committed, so its verdict is not recorded here.
+of commit 0b03bfb in 19.0 minutes. The second release run had passed 26 checks when the
+machine's session ended and stopped it. The third, ``make release THREADS=8
+SIGNOFF_JOBS=8`` in a clone of commit 7b2f2ce on the recorded build (no stage was
+redone: every stage's inputs matched), ran for 76 minutes and passed::
+
+    PASS  frozen       6 of 6 items passed, 663 s
+    PASS  ir           2 of 2 items passed, 4088 s
+    PASS  routing      5 of 5 items passed, 4548 s
+    PASS  goals        8 of 8 items passed, 0 s
+            note: the design's goal.claimed (1.0) is not judged; this run gives 1
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... power_mw=120.28 period_ns=1 setup_slack_ns=0.023442 hold_slack_ns=0.004232 timed_endpoints=93264 ...
+    SIGNOFF PASS loop_filter_front_dbf_disable: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.4 is therefore commit 7b2f2ce, signed off on one build in both
+configurations and released on the ECO's.

@@ -273,7 +273,7 @@ before routing, so those columns stay empty until a routed run exists.
      - 18,822 (sign-off, spare cells included)
    * - r24
      - commit b3c703b with the patches of ``eco/dbf_disable`` (commit 0dde76b); base flow as r23, metal-only change of 30 spare cells
-     - whole sign-off of both configurations, SIGNOFF PASS each (28 and 29 checks); release 1.4
+     - whole sign-off of both configurations, SIGNOFF PASS each (28 and 29 checks); release run SIGNOFF PASS (30 checks, record 17 of 17); release 1.4
      - +23.4 (sign-off)
      - 0.0
      - +4.2 (sign-off, FF)

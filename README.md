@@ -48,6 +48,8 @@ Run r24 (`make signoff` from a clean checkout of commit 0dde76b, both configurat
 side by side at 7 jobs each) ended **SIGNOFF PASS** for both: 28 checks on the base
 (the block's configuration) and 29 on the changed layout (the ECO's), none open, and
 every own check of `make signoff` passed on both layouts (record commit 7b2f2ce). The
+release run on the same build (`make release` at commit 7b2f2ce) ended SIGNOFF PASS with
+30 checks and the record matched, 17 of 17: release 1.4 is released. The
 rebuilt base is release 1.3.1's: its ECO report equals r23's line for line and its DEF
 byte for byte. Figures come from r24 (`runs/r24-release-1.4.rst`), and the picture of
 the change is `runs/r24-eco.png`. CI passed on a clean clone of commit 0b03bfb with an empty HOME
@@ -76,6 +78,7 @@ the change is `runs/r24-eco.png`. CI passed on a clean clone of commit 0b03bfb w
 | Hold buffers, cells, area | as r23, used spares counted with the function | 1,637; 122,895 function and 1,248 spare cells; 18,676.3 and 146.0 um2 | r24 |
 | Power | at most r23's 120.3 mW plus the changed nets' own | 120.28 mW, 0.0025 mW above the base | r24 ECO `power` |
 | Views read back | 2 ps | model 1.39 ps, SDC 0.10 ps from the block | r24 `eco-check-views` |
+| Sign-off (all checks) | SIGNOFF PASS on both configurations, then the release bars | SIGNOFF PASS, 28 checks (block) and 29 (ECO); release run SIGNOFF PASS, 30 checks, record 17 of 17 | r24; release run at 7b2f2ce |
 
 ### Release 1.3.1, the base
 
@@ -221,10 +224,12 @@ Open, each with its reason in the run records:
 ## Releases
 
 Release 1.4 is commit 7b2f2ce, which records run r24; its layouts and views are those
-of commit 0dde76b. Its release run (`make release` on the same build) has not
-completed: the first attempt stopped when the machine's disk filled, and the second
-had passed 26 of its checks when this commit was made (ir, routing, goals and the record comparison were still running), so release 1.4 is signed off
-and recorded but its release bars are not yet confirmed. It is release 1.3.1 with `CTRL.dbf_disable` made in metal: the base
+of commit 0dde76b. The release run (`make release`, the ECO configuration with the
+release bars, on the same build at commit 7b2f2ce, 8 jobs, 76 minutes) ended **SIGNOFF
+PASS** with 30 checks passed and the record matched (17 of 17), so the block is
+**released as 1.4**. Two earlier attempts of that run did not finish: the first stopped
+when the machine's disk filled, and the second ended with the working session after 26
+passed checks. It is release 1.3.1 with `CTRL.dbf_disable` made in metal: the base
 layout is release 1.3.1's, rebuilt, and the changed layout's views are in
 `build/dbf_disable/views/`. Release 1.3.1 is commit 6d6fef7, which records run r23; its layout and views are
 those of commit bfd5123, since the commits between add the records and leave every
@@ -252,7 +257,7 @@ commit 61b1b0c), release 1.1 is commit 243f14d (run r17, layout of commit
 | axi_clk insertion / skew, SS | 301.6 / 17.0 ps | 299.7 / 12.4 ps | 295.0 / 22.9 ps | 298.6 / 17.0 ps | 292.3 / 17.5 ps | 292.4 / 17.5 ps |
 | scan_en depth | 9 | 11 | 5 | 5 | 5 | 5 |
 | Global-route edges over | 0 | 0 | 4, one track each | 2, one track each | 1, one track (2 after repair) | as 1.3.1 (metal-only change, router left no marker) |
-| Sign-off | SIGNOFF PASS, release PASS | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS on both configurations (28 and 29 checks); release run not completed |
+| Sign-off | SIGNOFF PASS, release PASS | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS on both configurations (28 and 29 checks), release PASS (30 checks, record 17 of 17) |
 
 The views of each release are in `build/flow/views/` after a build of its
 commit; those of release 1.4 are in `build/dbf_disable/views/`, with the same names:
