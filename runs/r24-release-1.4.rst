@@ -294,15 +294,27 @@ before this run, and four faults were found and mended:
 The project's own equivalence job (``make eco-equivalence``) did not conclude on the
 changed netlist in any trial: its search for a relation between the registers ran out
 of its budget (30 to 60 minutes, against 39 s for the base), listing registers of the
-AXI unit without partner. It is not part of ``make signoff``; the sign-off's equiv and
-rtl checks judge the changed netlist.
+AXI unit without partner. After the release run, four trials on the recorded changed
+netlist (budget 3,600 s each, 2 to 4 threads) varied the job: with clock gates taken as
+enables (``clock_gates: as_enables``, since the spare registers hold their value by a
+multiplexer on a free clock where the RTL's registers sit behind their set's clock
+gate); that and the two used spare registers renamed, in the job's copy of the netlist,
+to the names of the RTL registers they stand for; and those two with the base
+synthesis's stages as hints, beside the patched synthesis's and alone. All four ended
+``INCONCLUSIVE (exit 2)``: the search for a relation between the registers used its
+share (2,438 to 2,689 s) without finding one, 412 to 416 registers of the reference
+(unnamed registers of the AXI unit) had no partner, and the first outputs it could not
+match were the AXI handshakes (``axi_arready``, ``axi_awready``, ``axi_bvalid``,
+``axi_rvalid``). A fifth trial, the job as ``make eco-equivalence`` writes it, was
+stopped after 13 minutes to free memory for the release run. The job is not part of
+``make signoff``; the sign-off's equiv and rtl checks judge the changed netlist.
 
 DRC of the changed wires
 ------------------------
 
 The router left no marker on the changed nets, and the sign-off's DRC passed. Its deck
 runs on 180 of the die's 900 windows, so one further draw (``--seed 2``, its own
-``--out``) ran beside the release run and passed as well (``PASS  drc  3 of 3 items
+``--out``) ran beside the second release run and passed as well (``PASS  drc  3 of 3 items
 passed, 1890 s``). ``scripts/eco_drc_windows.py`` finds which changed wires lay in the
 windows of each draw::
 
@@ -311,15 +323,32 @@ windows of each draw::
     eco drc windows: any run: of 73 nets 16 lie fully, 36 partly and 21 not at all in the windows; 1374.332 of 2426.406 um of wire (56.6%), 782 of 1633 vias, 249 of 575 pins
 
 The read-back gates of group 11 (``eco_read_shadow_n``, ``eco_read_high_n``,
-``eco_read_ctrl``) and the left-field gates of groups 5 and 14 lay fully in a window.
-No window of either draw held any wire of these 21 nets: the shadow register and its
-gates in group 70 (``eco_shadow_d``, ``eco_shadow_n``, ``eco_shadow``,
-``eco_ctrl_load_n``, the group's tie nets, ``scan_en_tree_leaf_45_net`` and the scan
-hop ``_000034_``), the active register and its gates in group 23 (``eco_active_d``,
-``eco_active_n``, ``eco_active_set_n``, ``eco_copy_load_n``, ``eco_active_scan``, the
-group's tie nets, ``scan_en_tree_leaf_123_net`` and the scan hop ``_014555_``), and the
-tie nets of groups 13 and 51. Those, and the parts of 36 more nets outside both draws
-(1,052.1 um of the 2,426.4 um of changed wire), were checked only by the router.
+``eco_read_ctrl``) and the left-field gates of groups 5 and 14 lay fully in a window of
+those two draws; 21 nets lay in no window of either.
+
+Eight more draws (``--seed 3`` to ``--seed 10``, each ``--only drc`` with its own
+``--out`` and 3 jobs, on the recorded build after the release run) all passed, each
+``PASS  drc  3 of 3 items passed`` in 1,811 to 2,769 s. The same script over all ten
+draws::
+
+    eco drc windows: run seed7 (180 windows): of 73 nets 9 lie fully, 32 partly and 32 not at all in the windows; 612.852 of 2426.406 um of wire (25.3%), 421 of 1633 vias, 132 of 575 pins
+    eco drc windows: run seed10 (180 windows): of 73 nets 2 lie fully, 24 partly and 47 not at all in the windows; 430.706 of 2426.406 um of wire (17.8%), 231 of 1633 vias, 69 of 575 pins
+    eco drc windows: any run: of 73 nets 51 lie fully, 13 partly and 9 not at all in the windows; 2192.344 of 2426.406 um of wire (90.4%), 1388 of 1633 vias, 460 of 575 pins
+    eco drc windows: 22 of 73 nets have wire outside every run's windows
+
+Seed 7 held the active register's group 23. No draw held any wire of these nine nets:
+the shadow register and its gates in group 70 (``eco_shadow_d``, ``eco_shadow_n``,
+``eco_shadow``, ``eco_ctrl_load_n``, the group's tie nets ``spare_g070_tie_0`` and
+``spare_g070_tie_1``, and the scan hop ``_000034_``) and the tie nets of group 13
+(``spare_g013_tie_0``, ``spare_g013_tie_1``). Group 70 stands at y = 3.0 um, by the die's
+south edge, in the bottom row of the deck's 30 by 30 windows. Thirteen more nets keep
+part of their wire outside every draw: ``eco_shadow_far`` (40.0 um),
+``scan_en_tree_leaf_45_net`` (29.5 um), ``net3143`` (31.9 um), ``net4141`` (26.3 um),
+``_063677_`` (20.2 um), ``net3145`` (15.6 um), ``eco_dbf_disable`` (7.5 um),
+``_028563_`` (5.9 um), ``eco_dbf_disable_west``, ``_027262_``, ``_019668_``,
+``_027579_`` and ``_019669_`` (under 3 um each). These 234.1 um of the 2,426.4 um of
+changed wire, 245 of its 1,633 vias, were checked only by the router, which left no
+marker on them.
 
 Not checked
 -----------
@@ -327,6 +356,8 @@ Not checked
 * The project's own equivalence job on the changed netlist did not conclude in the
   trials and is not part of ``make signoff`` (see above); the sign-off's equiv and rtl
   checks stand for it.
+* 234.1 um of the changed wire (22 nets, 9 of them wholly) lay in no window of the ten
+  DRC draws and was checked only by the router (see DRC of the changed wires).
 * The default mutant draw of the ECO's configuration holds no mutant of the new logic.
   Draws 4, 5 and 6 of the final patch (``--seed``, each with its own ``--out``, all
   passing) held two, each a bit of the boundary-strength clear in

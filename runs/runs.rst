@@ -278,7 +278,7 @@ before routing, so those columns stay empty until a routed run exists.
      - 0.0
      - +4.2 (sign-off, FF)
      - as r23; the change left 0 router markers
-     - DRC clean on the default draw and on the draw of seed 2
+     - DRC clean on the default draw and on the draws of seeds 2 to 10
      - 106,830 (patched RTL) / 121,087 and 1,278 spare, 30 of them in use
      - 18,822 (sign-off, spare cells included)
 

@@ -73,7 +73,7 @@ the change is `runs/r24-eco.png`. CI passed on a clean clone of commit 0b03bfb w
 | clk insertion / skew | 335 / 60 ps | 315.4 / 50.3 ps | r24 ECO clock report |
 | scan_en depth, SLVT share | 5 levels; at most 25% | 5; 6.0% (no cell changed) | r24 |
 | IR drop per rail | 3% | VDD 1.53%, VSS 0.99% | r24 ECO `ir` |
-| DRC, LVS | clean | clean on the default draw and on a second draw; LVS clean | r24 ECO `drc`, `lvs`; draw of seed 2 |
+| DRC, LVS | clean | clean on the default draw and on nine further draws, which held 90.4% of the changed wire; LVS clean | r24 ECO `drc`, `lvs`; draws of seeds 2 to 10 |
 | Scan chains | 16, every register in one | 16; 21,926 flops, chains 3 and 15 one longer; flush 16 of 16 | r24 `eco-scan-flush` |
 | Hold buffers, cells, area | as r23, used spares counted with the function | 1,637; 122,895 function and 1,248 spare cells; 18,676.3 and 146.0 um2 | r24 |
 | Power | at most r23's 120.3 mW plus the changed nets' own | 120.28 mW, 0.0025 mW above the base | r24 ECO `power` |
@@ -167,11 +167,14 @@ signed off in both configurations by run r24. Open from it, with reasons in
 `runs/r24-release-1.4.rst`:
 
 - The sign-off's DRC deck ran on the 180 windows of its default draw and on those
-  of one further draw (seed 2); the changed wires that neither draw held are listed
-  in the record and were checked only by the router, which left no marker.
+  of nine further draws (seeds 2 to 10), all clean. They held 90.4% of the changed
+  wire; nine nets lay in no window (the shadow register's group 70 at the die's south
+  edge, and group 13's ties), and 234.1 um of wire in 22 nets, listed in the record,
+  was checked only by the router, which left no marker.
 - The project's own equivalence job (`make eco-equivalence`) did not conclude on
-  the changed netlist within its budget in any trial, so it is not part of `make
-  signoff`; the sign-off's `equiv` (against the patched RTL's synthesis) and `rtl`
+  the changed netlist within its budget in any trial (the four after the release
+  run varied its settings; each ended inconclusive, with 412 to 416 unnamed
+  registers of the AXI unit without partner), so it is not part of `make signoff`; the sign-off's `equiv` (against the patched RTL's synthesis) and `rtl`
   (against the patched RTL) checks judge the changed netlist.
 - The default mutant draw holds no mutant of the new logic; draws 4 and 6 hold one
   each, both caught. Draws 4 and 5 of the first form of the RTL patch held three: two
