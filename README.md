@@ -52,8 +52,9 @@ release run on the same build (`make release` at commit 7b2f2ce) ended SIGNOFF P
 30 checks and the record matched, 17 of 17: release 1.4 is released. The
 rebuilt base is release 1.3.1's: its ECO report equals r23's line for line and its DEF
 byte for byte. Figures come from r24 (`runs/r24-release-1.4.rst`), and the picture of
-the change is `runs/r24-eco.png`. CI passed on a clean clone of commit 0b03bfb with an empty HOME
-(19.0 minutes), the ECO configuration's function checks included.
+the change is `runs/r24-eco.png`. CI passed on clean clones of commits 0b03bfb and 69cfa41 with an
+empty HOME (19.0 and 13.5 minutes), the ECO configuration's function checks included;
+the commits after 69cfa41 change documents only.
 
 | Target of release 1.4 | Limit | Result | Run |
 |---|---|---|---|
