@@ -93,46 +93,28 @@ spare-check:
 overflow-spares: $(BUILD)/final/$(TOP).gds
 	$(PYTHON) scripts/overflow_spares.py --absent-ok $(BUILD)/route/congestion.rpt $(BUILD)/final/$(TOP).spares.txt
 
-# Equivalence of the routed netlist, clock gates as the tree left them, with the RTL
-.PHONY: equivalence-final
-equivalence-final: views
-	@$(call equivalence,$(BUILD)/views/$(TOP).v,$(BUILD)/equivalence-final)
-
-# Both configurations run side by side, the block's on the base and the ECO's on the changed layout,
-# SIGNOFF_JOBS each; the project's own checks follow for both layouts.
-signoff: $(BUILD)/final/$(TOP).gds views eco-synth eco-views
+# The sign-off's equiv and rtl checks judge the routed netlist; the project's own checks follow.
+signoff: $(BUILD)/final/$(TOP).gds views
 	@mkdir -p $(dir $(BUILD))signoff
 	@status=0; \
-	echo "signoff: $(SIGNOFF_CONFIG) and $(ECO_CONFIG), $(SIGNOFF_JOBS) jobs each"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record > $(dir $(BUILD))signoff/block.log 2>&1 & block=$$!; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record > $(dir $(BUILD))signoff/eco.log 2>&1 & eco=$$!; \
-	wait $$block || status=1; \
-	wait $$eco || status=1; \
-	tail -n 40 $(dir $(BUILD))signoff/block.log $(dir $(BUILD))signoff/eco.log; \
+	echo "signoff: $(SIGNOFF_CONFIG), $(SIGNOFF_JOBS) jobs"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record > $(dir $(BUILD))signoff/block.log 2>&1 || status=1; \
+	tail -n 40 $(dir $(BUILD))signoff/block.log; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory spare-check || status=1; \
 	$(MAKE) --no-print-directory overflow-spares || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
-	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DATABASE=$(BUILD)/final/$(TOP).odb || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(BUILD)/views/$(TOP).v || status=1; \
 	$(MAKE) --no-print-directory eco-fault || status=1; \
-	$(MAKE) --no-print-directory check-base-layers CHANGED_GDS=$(BUILD)/final/$(TOP).gds || status=1; \
-	$(MAKE) --no-print-directory check-base-layers CHANGED_GDS=$(ECO_BUILD)/final/$(TOP).gds || status=1; \
-	$(MAKE) --no-print-directory eco-check-views || status=1; \
-	$(MAKE) --no-print-directory eco-clock-report || status=1; \
-	$(MAKE) --no-print-directory eco-scan-flush || status=1; \
 	exit $$status
 
 # The release run applies the release bars, under which no item may be open, and compares the
 # figures with runs/signoff.csv; the sign-off command refuses it together with --record, so it
-# follows a recorded make signoff of the same build, with that record committed. Release 1.4 is
-# the changed layout, so the release run judges the ECO's configuration.
-RELEASE_CONFIG ?= $(ECO_CONFIG)
-
+# follows a recorded make signoff of the same build, with that record committed.
 .PHONY: release
-release: $(BUILD)/final/$(TOP).gds views eco-synth eco-views
-	signoff run $(RELEASE_CONFIG) -j $(SIGNOFF_JOBS) --release
+release: $(BUILD)/final/$(TOP).gds views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release
 
 flow-clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/equivalence \
@@ -150,13 +132,7 @@ model-test:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 
-# The ECO's function checks run on the patched copy, with the patched model's own tests
-.PHONY: eco-function
-eco-function: eco-source
-	cd $(ECO_SOURCE) && $(PYTHON) -m pytest -q model/tests
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_eco_function
-
-ci: model-test signoff-function bench place check-floorplan equivalence early xcheck eco-function
+ci: model-test signoff-function bench place check-floorplan equivalence early xcheck
 	@echo "ci: all steps passed"
 
 # Clock tree, routing and final layout
@@ -191,16 +167,12 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
 	@set -o pipefail; $(call layout_mode,flow/mode_report.tcl,$@,$(@D),$(SHIFT_SDC),shift,eco) \
 		2>&1 | tee $(@D)/shift_eco.log || { rm -f $@; exit 1; }
 
-# A build whose final layout came from a metal-only change (FINAL_FROM_FLOW=0) takes it as it stands
-FINAL_FROM_FLOW ?= 1
-ifeq ($(FINAL_FROM_FLOW),1)
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
 	@set -o pipefail; $(call layout,flow/final.tcl,$(BUILD)/eco/$(TOP).odb,$(@D)) 2>&1 | tee $(@D)/log.txt
 
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb scripts/stream_gds.py
 	@set -o pipefail; $(KLAYOUT) -zz -rd files=$(@D)/stream.txt -rd def_file=$(@D)/$(TOP).def -rd top=$(TOP) \
 		-rd gds_file=$@ -r scripts/stream_gds.py 2>&1 | tee $(@D)/stream.log
-endif
 
 # The ECO stage on a copy of the routed layout with planted hold and setup faults
 ECO_FAULT_DIR ?= $(BUILD)/eco-fault
@@ -422,7 +394,7 @@ METAL_ECO_DIR ?= $(dir $(BUILD))metal-eco
 METAL_ECO_MODES := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
 METAL_ECO_SYNTH_LINK ?= 1
 
-.PHONY: metal-eco equivalence-metal check-base-layers
+.PHONY: metal-eco check-base-layers
 metal-eco:
 	@test -n "$(EDITS)" || { echo "metal-eco: name the edit list, e.g. EDITS=runs/metal-eco-trial.edits"; exit 1; }
 	@test -f $(METAL_ECO_BASE)/final/$(TOP).odb || { echo "metal-eco: no final layout in $(METAL_ECO_BASE)"; exit 1; }
@@ -449,11 +421,6 @@ metal-eco:
 		cat $(METAL_ECO_DIR)/base/timing_$${mode}_base.txt $(METAL_ECO_DIR)/final/timing_$${mode}_changed.txt || status=1; \
 	done; exit $$status
 
-# Equivalence of the changed netlist with the RTL, guided by the base build's synthesis stages
-equivalence-metal: BUILD := $(METAL_ECO_DIR)
-equivalence-metal:
-	@$(call equivalence,$(METAL_ECO_DIR)/final/$(TOP).v,$(METAL_ECO_DIR)/equivalence)
-
 # Check a changed GDS against the base-layer digest of a release
 # make check-base-layers CHANGED_GDS=build/metal-eco/final/loop_filter_front.gds
 # make base-layers-digest BASE_GDS=gds SOURCE="release, run and commit" DIGEST=eco/base-layers-VERSION.digest
@@ -469,69 +436,3 @@ base-layers-digest:
 
 check-base-layers:
 	$(PYTHON_EXE) scripts/base_layers_check.py --layers $(LAYER_MAP) --gds $(CHANGED_GDS) --digest $(DIGEST)
-
-# Functional ECO of release 1.4: CTRL.dbf_disable, made in metal on the layout of release 1.3.1
-# The RTL, model and test changes are patches that apply to a copy; the frozen design stays as it is.
-ECO_NAME := dbf_disable
-ECO_FILES := eco/$(ECO_NAME)
-ECO_BUILD ?= $(dir $(BUILD))$(ECO_NAME)
-ECO_SOURCE := $(ECO_BUILD)/source
-ECO_PATCHES := $(sort $(wildcard $(ECO_FILES)/*.patch))
-ECO_CONFIG := signoff/$(TOP)_$(ECO_NAME).toml
-
-.PHONY: eco-source
-eco-source:
-	@rm -rf $(ECO_SOURCE)
-	@mkdir -p $(ECO_SOURCE)
-	@cp -r rtl tb model tests $(ECO_SOURCE)/
-	@set -e; for file in $(ECO_PATCHES); do \
-		echo "eco-source: applying $$file"; \
-		patch -s -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch < $$file; \
-	done
-
-# Synthesis of the patched RTL, which the ECO's equivalence and sign-off compare with
-ECO_RTL_LIST = LC_ALL=C ls $(ECO_SOURCE)/rtl/*.v $(ECO_SOURCE)/rtl/*.sv | sort | tr '\n' ' '
-
-.PHONY: eco-synth eco-layout eco-views eco-equivalence eco-scan-flush eco-clock-report eco-check-views
-eco-synth: eco-source
-	@$(MAKE) --no-print-directory $(ECO_BUILD)/synth/$(TOP).v BUILD=$(ECO_BUILD) FINAL_FROM_FLOW=0 SYNTH_RTL="$$($(ECO_RTL_LIST))"
-
-# The metal-only change on the final layout of the base, redone when its inputs' content changes
-ECO_LAYOUT_INPUTS = $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).spares.txt $(ECO_FILES)/edits.txt \
-	scripts/metal_eco.tcl scripts/metal_eco_timing.tcl scripts/stream_gds.py $(FLOW_COMMON) $(SHIFT_SDC)
-
-ifeq ($(FINAL_FROM_FLOW),1)
-$(ECO_BUILD)/layout.sha: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_LAYOUT_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco-layout: inputs changed"; fi
-
-$(ECO_BUILD)/layout.sha: $(BUILD)/final/$(TOP).gds
-
-$(ECO_BUILD)/final/$(TOP).gds: $(ECO_BUILD)/layout.sha
-	@$(MAKE) --no-print-directory metal-eco EDITS=$(ECO_FILES)/edits.txt METAL_ECO_BASE=$(BUILD) \
-		METAL_ECO_DIR=$(ECO_BUILD) METAL_ECO_SYNTH_LINK=0 || { rm -f $@; exit 1; }
-
-endif
-
-eco-layout: $(ECO_BUILD)/final/$(TOP).gds
-
-# Hand-off views of the changed layout
-eco-views: eco-layout
-	@$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD) FINAL_FROM_FLOW=0
-
-# Own checks of the changed layout: equivalence with the patched RTL, scan flush, clocks and views
-# The equivalence job stays out of make signoff: on the changed netlist its search found no relation
-# between the registers within an hour in trials, and the sign-off's equiv and rtl checks compare it.
-eco-equivalence: eco-synth eco-views
-	@$(MAKE) --no-print-directory equivalence-final BUILD=$(ECO_BUILD) FINAL_FROM_FLOW=0 SYNTH_RTL="$$($(ECO_RTL_LIST))"
-
-eco-scan-flush: eco-views
-	@$(MAKE) --no-print-directory scan-flush FINAL_FROM_FLOW=0 SCAN_NETLIST=$(ECO_BUILD)/views/$(TOP).v \
-		SCAN_SPARES=$(ECO_BUILD)/views/$(TOP).spares.txt
-
-eco-clock-report: eco-layout
-	@$(MAKE) --no-print-directory clock-report CLOCK_DATABASE=$(ECO_BUILD)/final/$(TOP).odb BUILD=$(ECO_BUILD) FINAL_FROM_FLOW=0
-
-eco-check-views: eco-views
-	@$(MAKE) --no-print-directory check-views BUILD=$(ECO_BUILD) FINAL_FROM_FLOW=0

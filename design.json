@@ -23,7 +23,10 @@
       "+test=wide +case=wide",
       "+test=scale +case=scale",
       "+test=resets +case=resets +seed=3 +verilator+rand+reset+2",
-      "+test=axi +case=resets"
+      "+test=axi +case=resets",
+      "+test=stalls +case=dbf_pictures +seed=112",
+      "+test=mapoff +case=dbf_pictures",
+      "+test=resets +case=dbf_pictures +seed=3 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -18,7 +18,7 @@ def register_words(picture):
     offsets = picture.offsets
     tables = picture.tables
     words = [
-        picture.lmcs_enable | picture.cres_enable << 1,
+        picture.lmcs_enable | picture.cres_enable << 1 | picture.dbf_disable << 2,
         picture.width | picture.height << 16,
         (_signed5(offsets.beta) | _signed5(offsets.tc) << 5 | _signed5(offsets.cb_beta) << 10
          | _signed5(offsets.cb_tc) << 15 | _signed5(offsets.cr_beta) << 20 | _signed5(offsets.cr_tc) << 25),
@@ -162,7 +162,8 @@ def decode_pictures(meta, rec, edge):
             top[y_block][x_block] = edge_field(edges >> 32 & 0x7FFFFFFF)
             beat += 1
         pictures.append(Picture(width, height, luma, planes[0], planes[1], planes[2], planes[3], left, top,
-                                cres, ssrc, ctrl & 1, ctrl >> 1 & 1, tables, offsets))
+                                cres, ssrc, ctrl & 1, ctrl >> 1 & 1, tables, offsets,
+                                dbf_disable=ctrl >> 2 & 1))
     if beat != len(rec) or beat != len(edge):
         raise ValueError(f"{len(rec)} rec and {len(edge)} edge beats for {beat} blocks")
     return pictures

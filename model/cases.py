@@ -21,6 +21,7 @@ LEGAL_PAIRS = ((1, 1), (2, 2), (3, 3), (3, 5), (5, 3), (3, 7), (7, 3), (5, 5), (
 FIRED = ("long", "strong", "normal1", "normal2")
 NOISY = Style(field_noise=True)
 PAST_LAST_BIN = ("workload", "scale")
+SMALL_PICTURES = 14
 
 CASES = []
 
@@ -99,6 +100,21 @@ def scale():
 def resets():
     return [make_picture(128, 64, 801, NOISY), make_picture(64, 64, 802, NOISY, lmcs_enable=0),
             make_picture(192, 128, 803, NOISY), make_picture(72, 72, 804, NOISY)]
+
+
+@case("dbf_pictures", "Deblocking disabled in pictures sent back to back with mapping on and off, "
+                      "then small pictures that alternate it.")
+def dbf_pictures():
+    unmapped = dict(lmcs_enable=0, cres_enable=0)
+    pictures = [make_picture(64, 40, 1001, dbf_disable=1, **unmapped),
+                make_picture(64, 40, 1002, dbf_disable=1),
+                make_picture(128, 32, 1003),
+                make_picture(64, 40, 1004, cres_enable=0, dbf_disable=1),
+                make_picture(64, 40, 1001, **unmapped)]
+    for k in range(SMALL_PICTURES):
+        pictures.append(make_picture(64, 8, 1010 + k, NOISY, lmcs_enable=int(k % 3 != 0),
+                                     dbf_disable=1 - k % 2))
+    return pictures
 
 
 # Helpers of the definitions
@@ -442,6 +458,39 @@ even and odd bounds. The rest of its chroma is flat, which no filter changes.
 When you regenerate ``scale``, the generator prints these counts and stops if
 any of them is 0.
 
+The case ``dbf_pictures`` sets ``CTRL.dbf_disable`` (bit 2, from release 1.4).
+Its first five pictures take the bit as 1, 1, 0, 1 and 0, and each is large
+enough that the testbench commits and releases the next one before it has
+drained, so the bit changes between pictures sent back to back. The first and
+the fifth hold the same samples and edge parameters with mapping and scaling
+off, once with deblocking disabled and once with it on. The second has mapping
+and scaling on, and the fourth mapping on with scaling off. The resets test
+uses the first three. It interrupts the first with a core reset while a commit
+of the second is pending, drops a commit of the third with an AXI reset before
+it replays the second, and sweeps both resets around the copy of the second
+picture's commit. The 64x8 pictures that follow alternate the bit, starting at
+1, and carry random values in the ignored fields as ``stalls`` does. Each of
+them after the first is released after the previous one has drained, so the two
+sources draw their gaps at the picture start apart, and the edge beat of the
+first block may be taken before or after its reconstruction beat. When you
+regenerate the case, the generator prints the samples of each plane and the
+segments of each direction that deblocking would change in its disabled
+pictures, and stops if any count is 0. The release 1.4 sign-off sends the case
+in these runs:
+
+==================================================  ==============================================
+Run                                                 What it adds
+==================================================  ==============================================
+``+test=stalls +seed=112``                          random output stalls and source gaps, with the
+                                                    edge beat first at the starts of pictures 10,
+                                                    11 and 14 and last at 13 and 18 (release 1.4
+                                                    RTL)
+``+test=mapoff``                                    steady traffic, each picture entered in the
+                                                    slot that the previous drain frees
+``+test=resets +seed=3 +verilator+rand+reset+2``    both resets from a random start, with the bit
+                                                    set or a commit of it pending
+==================================================  ==============================================
+
 Cases
 -----
 
@@ -577,6 +626,34 @@ def scale_coverage(pictures, stats):
     return missing
 
 
+def disabled_changes(pictures):
+    """Samples that deblocking would change in the disabled pictures, and the segments it would filter."""
+    counts = Counter()
+    for picture in pictures:
+        if not picture.dbf_disable:
+            continue
+        recon = reconstruct(picture)
+        passed = deblock(picture, recon)
+        stats = Counter()
+        filtered = deblock(replace(picture, dbf_disable=0), recon, stats)
+        for name in ("luma", "cb", "cr"):
+            counts[name] += sum(a != b for row, other in zip(getattr(passed, name), getattr(filtered, name))
+                                for a, b in zip(row, other))
+        for key, count in stats.items():
+            if key[0] in ("luma", "chroma") and key[4] in FIRED + ("strong", "weak"):
+                counts[f"{key[0]} {key[1]}"] += count
+    return counts
+
+
+def disable_coverage(pictures):
+    """What the deblocking-disable case must reach: every plane and direction that deblocking changes."""
+    counts = disabled_changes(pictures)
+    names = ("luma", "cb", "cr", "luma ver", "luma hor", "chroma ver", "chroma hor")
+    print("  left unfiltered by dbf_disable: " + ", ".join(
+        f"{counts[name]} {name} {'segments' if ' ' in name else 'samples'}" for name in names))
+    return [name for name in names if not counts[name]]
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.cases")
     parser.add_argument("--only", action="append", metavar="NAME", help="generate this case only")
@@ -609,6 +686,10 @@ def main(argv=None):
             missing = scale_coverage(pictures, stats)
             if missing:
                 raise SystemExit(f"scale case misses: {', '.join(missing)}")
+        if name == "dbf_pictures":
+            missing = disable_coverage(pictures)
+            if missing:
+                raise SystemExit(f"dbf_pictures case leaves nothing unfiltered in: {', '.join(missing)}")
         write_case(name, args.out / name, rec, edge, out, meta)
         print(f"  wrote {len(rec)} input and {len(out)} output beats to {args.out / name}", flush=True)
     if not args.only:

@@ -4,7 +4,7 @@ from collections import Counter
 from dataclasses import dataclass, field
 
 from .deblock import chroma_footprint, filter_chroma, filter_luma, luma_footprint
-from .picture import chroma_edge_active, chroma_params, luma_edge_active
+from .picture import chroma_edge_active, chroma_params, deblocking_fields, luma_edge_active
 
 CONTEXT_ROWS = 32
 BANK_SLOTS = 16
@@ -59,6 +59,7 @@ class PictureRun:
 
 
 def make_blocks(picture, recon):
+    left, top = deblocking_fields(picture)
     blocks = []
     for y_block in range(picture.hb):
         row = []
@@ -66,8 +67,7 @@ def make_blocks(picture, recon):
             luma = [recon.luma[4 * y_block + r][4 * x_block:4 * x_block + 4] for r in range(4)]
             chroma = [[plane[2 * y_block + r][2 * x_block:2 * x_block + 2] for r in range(2)]
                       for plane in (recon.cb, recon.cr)]
-            row.append(Block(x_block, y_block, luma, chroma,
-                             picture.left[y_block][x_block], picture.top[y_block][x_block]))
+            row.append(Block(x_block, y_block, luma, chroma, left[y_block][x_block], top[y_block][x_block]))
         blocks.append(row)
     return blocks
 
@@ -356,10 +356,11 @@ class Machines:
 def expected_edges(picture):
     """Every edge segment that the clause filters, in the keys that the machines mark."""
     edges = set()
+    left, top = deblocking_fields(picture)
     for y_block in range(picture.hb):
         for x_block in range(picture.wb):
-            for direction, edge, position in (("ver", picture.left[y_block][x_block], x_block),
-                                              ("hor", picture.top[y_block][x_block], y_block)):
+            for direction, edge, position in (("ver", left[y_block][x_block], x_block),
+                                              ("hor", top[y_block][x_block], y_block)):
                 if luma_edge_active(edge, position):
                     edges.add(("luma", direction, x_block, y_block))
                 for component, name in ((0, "cb"), (1, "cr")):

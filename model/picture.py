@@ -38,6 +38,7 @@ class Picture:
     tables: LmcsTables = field(default_factory=LmcsTables)
     offsets: Offsets = field(default_factory=Offsets)
     ssrc_noise: list = None
+    dbf_disable: int = 0
 
     @property
     def wb(self):
@@ -127,6 +128,16 @@ def reconstruct(picture):
 
 # Edge selection shared by the golden passes and the machines
 
+def deblocking_fields(picture):
+    """Left and top edge fields as the filters take them."""
+    if not picture.dbf_disable:
+        return picture.left, picture.top
+
+    # clear the three boundary strengths of both fields, as stage 0 does
+    return tuple([[field._replace(bs=0, bs_cb=0, bs_cr=0) for field in row] for row in fields]
+                 for fields in (picture.left, picture.top))
+
+
 def luma_edge_active(field, position):
     return position > 0 and field.bs > 0
 
@@ -157,11 +168,12 @@ def deblock(picture, recon, stats=None):
     offsets = picture.offsets
     stats = stats if stats is not None else Counter()
     wb, hb = picture.wb, picture.hb
+    left, top = deblocking_fields(picture)
 
     # filter vertical edges
     for y_block in range(hb):
         for x_block in range(1, wb):
-            field = picture.left[y_block][x_block]
+            field = left[y_block][x_block]
             x = 4 * x_block
             if luma_edge_active(field, x_block):
                 lines = [_read_line(luma[4 * y_block + r], x - 8, 16) for r in range(4)]
@@ -195,7 +207,7 @@ def deblock(picture, recon, stats=None):
         y = 4 * y_block
         ctu_boundary = y % CTU == 0
         for x_block in range(wb):
-            field = picture.top[y_block][x_block]
+            field = top[y_block][x_block]
             if luma_edge_active(field, y_block):
                 lines = [[luma[y - 8 + k][4 * x_block + c] if 0 <= y - 8 + k < picture.height else None
                           for k in range(16)] for c in range(4)]
@@ -260,10 +272,11 @@ def _check_line(spans, length, direction, where):
 def check_legality(picture):
     """Reject a picture in which one edge modifies a sample that another edge of its direction reads."""
     wb, hb = picture.wb, picture.hb
+    left, top = deblocking_fields(picture)
     for y_block in range(hb):
         luma_spans, chroma_spans = [], [[], []]
         for x_block in range(1, wb):
-            field = picture.left[y_block][x_block]
+            field = left[y_block][x_block]
             if luma_edge_active(field, x_block):
                 luma_spans.append((4 * x_block,) + luma_footprint(field))
             for component in (0, 1):
@@ -277,7 +290,7 @@ def check_legality(picture):
     for x_block in range(wb):
         luma_spans, chroma_spans = [], [[], []]
         for y_block in range(1, hb):
-            field = picture.top[y_block][x_block]
+            field = top[y_block][x_block]
             ctu_boundary = (4 * y_block) % CTU == 0
             if luma_edge_active(field, y_block):
                 luma_spans.append((4 * y_block,) + luma_footprint(field, ctu_boundary))

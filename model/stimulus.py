@@ -392,7 +392,7 @@ def random_offsets(rng, wide=False):
 
 
 def make_picture(width, height, seed, style=FINE, lmcs_enable=1, cres_enable=1, tables=None,
-                 offsets=None, forced=None, adjust=None):
+                 offsets=None, forced=None, adjust=None, dbf_disable=0):
     rng = random.Random(seed)
     np_rng = np.random.default_rng(rng.getrandbits(64))
     tables = tables if tables is not None else random_tables(rng)
@@ -427,6 +427,6 @@ def make_picture(width, height, seed, style=FINE, lmcs_enable=1, cres_enable=1, 
     picture = Picture(width, height, luma.tolist(), chroma[0].tolist(), chroma[1].tolist(),
                       residuals[0].tolist(), residuals[1].tolist(), left, top, cres,
                       scale_sources(layout, width, height), lmcs_enable, cres_enable, tables,
-                      offsets, ssrc_noise)
+                      offsets, ssrc_noise, dbf_disable)
     picture.units = units
     return picture

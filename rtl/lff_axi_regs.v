@@ -159,7 +159,7 @@ module lff_axi_regs (
   // Shadow registers, fields only
   function integer field_width;
     input integer number;
-    field_width = number == 0 ? 2 : number == 1 ? 26 : number == 2 ? 30 : number == 3 ? 8 : number <= 24 ? 11 : 16;
+    field_width = number == 0 ? 3 : number == 1 ? 26 : number == 2 ? 30 : number == 3 ? 8 : number <= 24 ? 11 : 16;
   endfunction
 
   wire [31:0] field_value [0:56];

@@ -20,13 +20,14 @@ module lff_input (
   input              commit_ack,
   input      [31:0]  sh_pic_size,
   input      [31:0]  act_pic_size,
+  input              dbf_disable,
   output             load,
   input              picture_sent,
 
   // stage 0
   output reg         s0_blk,
   output reg [383:0] s0_rec,
-  output reg [30:0]  s0_left,
+  output     [30:0]  s0_left,
   output reg [10:0]  s0_x,
   output reg [10:0]  s0_y,
   output reg [6:0]   s0_u,
@@ -120,6 +121,7 @@ module lff_input (
   reg  [1:0]   cur_s;
   reg  [10:0]  readout_position;
   reg  [2:0]   gap_left;
+  reg  [30:0]  s0_left_field;
   reg  [30:0]  s0_top;
   reg          s0_n_par;
 
@@ -355,7 +357,7 @@ module lff_input (
 
   always @(posedge gclk_s0_data) begin
     s0_rec  <= rec_hold;
-    s0_left <= left_field;
+    s0_left_field <= left_field;
     s0_top  <= top_field;
   end
 
@@ -399,7 +401,14 @@ module lff_input (
   // Write the top-edge field in phase 0
   assign es_wr_en   = s0_blk & ~phase;
   assign es_wr_addr = {s0_n_par, s0_y[4:0], s0_x[4:0]};
-  assign es_wr_data = s0_top;
+
+  // In a picture whose deblocking is disabled every boundary strength is 0: bs is bits 1:0,
+  // bs_cb bits 15:14 and bs_cr bits 17:16 of both edge fields. The active CTRL changes at the
+  // edge that loads the picture's first block into stage 0, so the mask follows stage 0.
+  wire [30:0] bs_kept = dbf_disable ? 31'h7ffc_3ffc : 31'h7fff_ffff;
+
+  assign s0_left    = s0_left_field & bs_kept;
+  assign es_wr_data = s0_top & bs_kept;
 
   // Line-buffer word steps: one position, 16 positions (half a CTU) and 32 positions
   wire [1:0] slot_next     = (cur_s == 2'd2) ? 2'd0 : cur_s + 2'd1;

@@ -31,7 +31,7 @@ module lff_tables (
 
   clock_gate u_cg_copy (.clk(clk), .en(copy || rst_q), .test_en(scan_en), .gclk(gclk_copy));
 
-  reg [1:0]   ctrl;
+  reg [2:0]   ctrl;
   reg [25:0]  pic_size;
   reg [29:0]  dbf_offsets;
   reg [7:0]   lmcs_bins;
@@ -41,7 +41,7 @@ module lff_tables (
 
   always @(posedge gclk_copy)
     if (rst_q) begin
-      ctrl         <= 2'd0;
+      ctrl         <= 3'd0;
       pic_size     <= 26'd0;
       dbf_offsets  <= 30'd0;
       lmcs_bins    <= 8'd0;
@@ -49,7 +49,7 @@ module lff_tables (
       inv_scale    <= 256'd0;
       chroma_scale <= 256'd0;
     end else begin
-      ctrl         <= sh_ctrl[1:0];
+      ctrl         <= sh_ctrl[2:0];
       pic_size     <= {sh_pic_size[28:16], sh_pic_size[12:0]};
       dbf_offsets  <= sh_dbf_offsets[29:0];
       lmcs_bins    <= sh_lmcs_bins[7:0];
@@ -58,7 +58,7 @@ module lff_tables (
       chroma_scale <= sh_chroma_scale;
     end
 
-  assign act_ctrl         = {30'd0, ctrl};
+  assign act_ctrl         = {29'd0, ctrl};
   assign act_pic_size     = {3'd0, pic_size[25:13], 3'd0, pic_size[12:0]};
   assign act_dbf_offsets  = {2'd0, dbf_offsets};
   assign act_lmcs_bins    = {24'd0, lmcs_bins};

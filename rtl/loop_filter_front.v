@@ -202,6 +202,7 @@ module loop_filter_front (
     .commit_ack     (commit_ack),
     .sh_pic_size    (sh_pic_size),
     .act_pic_size   (act_pic_size),
+    .dbf_disable    (act_ctrl[2]),
     .load           (load),
     .picture_sent   (picture_sent),
     .s0_blk         (s0_blk),

@@ -61,3 +61,10 @@ reason = "reserved bits of the reconstruction and edge beats, and register data 
 what = "constant_output"
 names = ["out_data[255]", "out_data[254]", "out_data[253]", "out_data[252]", "out_data[251]", "out_data[250]", "out_data[249]", "out_data[248]", "out_data[247]", "out_data[246]", "out_data[245]", "out_data[244]", "out_data[243]", "out_data[242]", "axi_rresp[1]", "axi_rresp[0]"]
 reason = "reserved flag bits of the output beat are driven low, and every read is answered OKAY, as the Interface document defines"
+
+# The deblocking-disable bench drives CTRL.dbf_disable over the AXI port and compares the pictures
+# with the bit at 1 and at 0
+[[extra_bench]]
+top = "lff_dbf_tb"
+files = ["tb/lff_dbf_tb.sv"]
+plusargs = ["+seed=1"]

@@ -432,7 +432,7 @@ module lff_dbf_tb;
   endtask
 
   initial begin
-    if (!$value$plusargs("cases=%s", folder)) folder = "build/dbf_disable/source/tests/cases/dbf_pictures/";
+    if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases/dbf_pictures/";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     $display("dbf: case folder %s, seed %0d, clk period %0.3f ns", folder, seed, period_ns);
