@@ -20,6 +20,9 @@ define BENCH_RUNS
 +test=scale +case=scale
 +test=resets +case=resets +seed=3 +verilator+rand+reset+2
 +test=axi +case=resets
++test=stalls +case=dbf_pictures +seed=112
++test=mapoff +case=dbf_pictures
++test=resets +case=dbf_pictures +seed=3 +verilator+rand+reset+2
 endef
 export BENCH_RUNS
 
