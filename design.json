@@ -3,8 +3,8 @@
   "files": ["rtl/*.v", "rtl/*.sv"],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "axi_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "axi_clk", "period_ns": 1.818, "target_ns": 1.818}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": true}],

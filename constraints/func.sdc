@@ -1,13 +1,13 @@
 # Functional mode
 
 # Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 909 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # axi_clk is clk divided by two outside the block with rising edges aligned, so it is
 # timed as synchronous to clk and both clocks start at 0.
-create_clock -name axi_clk -period 2000 [get_ports axi_clk]
+create_clock -name axi_clk -period 1818 [get_ports axi_clk]
 set_clock_uncertainty -setup 30 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
 

@@ -15,7 +15,7 @@ CORNERS = ("ss", "tt", "ff")
 COMPARED_CORNERS = ("ss", "ff")
 MODES = ("func", "shift")
 MACROS = ("fakeram7_256x256", "fakeram7_2048x39")
-PERIODS = {"clk": 1000.0, "axi_clk": 2000.0}
+PERIODS = {"clk": 909.0, "axi_clk": 1818.0}
 AXI_PORT = re.compile(r"^(axi_|scan_(in|out)\[15\]$)")
 
 # The model may differ from the block by its load approximation at the ports (under 1 ps seen).

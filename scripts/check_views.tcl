@@ -44,8 +44,8 @@ proc read_block {with_parasitics} {
 # Time every port from the clock ports alone
 # No derates, uncertainty, drivers or case analysis, because the model leaves them to the top.
 proc neutral_constraints {} {
-  create_clock -name clk -period 1000 [get_ports clk]
-  create_clock -name axi_clk -period 2000 [get_ports axi_clk]
+  create_clock -name clk -period 909 [get_ports clk]
+  create_clock -name axi_clk -period 1818 [get_ports axi_clk]
   set_propagated_clock [all_clocks]
   set axi_ports [lmap port [get_ports {axi_rst_n axi_a* axi_w* axi_b* axi_r* scan_in[15] scan_out[15]}] {
     get_full_name $port

@@ -68,3 +68,17 @@ reason = "reserved flag bits of the output beat are driven low, and every read i
 top = "lff_dbf_tb"
 files = ["tb/lff_dbf_tb.sv"]
 plusargs = ["+seed=1"]
+
+# Goals of the 1.1 GHz grade (Specification, Clocks): the clk period, and the setup and hold
+# margins over every mode and corner
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.003
