@@ -79,7 +79,8 @@ SIGNOFF_JOBS ?= 7
 check-final: $(BUILD)/final/$(TOP).odb
 	@$(call layout_check,scripts/floorplan_check.tcl,$(BUILD)/final/$(TOP).odb)
 
-# Spare groups of a database: content, ties, open outputs, keep-outs and reach from every register
+# Spare groups of a database: content, ties, open outputs, keep-outs, reach from every register
+# and reach to a spare flop of the register's own clock port
 # SPARE_REACH=N on the command line checks another reach.
 SPARE_DATABASE ?= $(BUILD)/final/$(TOP).odb
 

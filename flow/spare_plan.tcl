@@ -2,9 +2,10 @@
 
 # Pattern, reach and content
 # The groups stand on a 40 um pattern, one a tile and one more for each further 500 registers
-# in it, and then wherever a register is still more than 34 um from a group, so that after
-# legalization and the tree every register has one within 40 um. The capture registers that
-# the placer puts deep in the L4/L5 channel are served from its mouth, within 70 um.
+# in it, and then wherever a register is still more than 34 um from a group whose flops take its
+# own clock port, so that after legalization and the tree every register has a spare flop of its
+# clock within 40 um. The capture registers that the placer puts deep in the L4/L5 channel are
+# served from its mouth, within 70 um.
 set spare_pitch 40.0
 set spare_reach 40.0
 set spare_insert_reach 34.0

@@ -8,7 +8,54 @@ set core [$block getCoreArea]
 
 set keepouts [spare_keepouts $block]
 
-# Find the registers and their clocks
+# Resolve the clock nets to the ports' nets, ahead of the tree
+set clock_nets [dict create]
+set clock_ports [dict create]
+foreach port $pins_clock {
+  set net [[$block findBTerm $port] getNet]
+  dict set clock_nets $port $net
+  dict set clock_ports [$net getName] $port
+}
+
+# Return the clock port of a register clock net, through the clock gates
+# A net that leads to no port is taken as clk. Each net is traced once, since a gated net feeds
+# many registers.
+set port_clocks [dict create]
+proc spare_port_clock {name} {
+  global block clock_ports port_clocks
+  if {[dict exists $port_clocks $name]} {
+    return [dict get $port_clocks $name]
+  }
+  set found clk
+  set net [$block findNet $name]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    if {[dict exists $clock_ports [$net getName]]} {
+      set found [dict get $clock_ports [$net getName]]
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  dict set port_clocks $name $found
+  return $found
+}
+
+# Find the registers and their clock ports
 set registers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -16,12 +63,16 @@ foreach inst [$block getInsts] {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]
-  set clock [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
+  set clock [expr {$clock_net eq "NULL" ? "clk" : [spare_port_clock [$clock_net getName]]}]
   set box [$inst getBBox]
   lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $clock]
 }
-puts "spares: [llength $registers] registers"
+set register_counts [dict create]
+foreach register $registers {
+  dict incr register_counts [lindex $register 2]
+}
+puts "spares: [llength $registers] registers ([join [lmap {clock count} $register_counts {format "%s %d" $clock $count}] ", "])"
 
 # Bin the registers on the pattern
 set core_lx [expr {double([$core xMin]) / $dbu}]
@@ -47,53 +98,17 @@ proc spare_place {members} {
   spare_allowed_point $keepouts [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
 }
 
-# Place one group a tile, and more where the tile holds more registers
-# A tile with n registers gets round(n / spare_registers) groups, at least one, each at the
-# centroid of an equal share of its registers taken from west to east.
-set places {}
-foreach key [lsort [dict keys $tiles]] {
-  set members [lsort -real -index 0 [dict get $tiles $key]]
-  set count [expr {max(1, min($spare_tile_max, round(double([llength $members]) / $spare_registers)))}]
-  set share [expr {int(ceil(double([llength $members]) / $count))}]
-  for {set i 0} {$i < [llength $members]} {incr i $share} {
-    set place [spare_place [lrange $members $i [expr {$i + $share - 1}]]]
-    if {$place ne ""} {
-      lappend places $place
-    }
-  }
-}
-set pattern_groups [llength $places]
-
-# Add groups until every register has one within the reach
-proc spare_distance {x y} {
-  global places
-  set nearest 1e9
-  foreach place $places {
-    lassign $place px py
-    set nearest [expr {min($nearest, abs($x - $px) + abs($y - $py))}]
-  }
-  return $nearest
-}
-foreach register $registers {
-  lassign $register x y
-  set point [spare_allowed_point $keepouts $x $y]
-  if {$point ne "" && [spare_distance {*}$point] > $spare_insert_reach} {
-    lappend places $point
-  }
-}
-puts "spares: [llength $places] groups, $pattern_groups on the pattern"
-
 # Return the clock that most registers near a place take
 proc spare_clock {x y} {
   global registers spare_pitch
   set votes [dict create]
   foreach register $registers {
     lassign $register rx ry clock
-    if {$clock ne "" && abs($rx - $x) + abs($ry - $y) <= $spare_pitch} {
+    if {abs($rx - $x) + abs($ry - $y) <= $spare_pitch} {
       dict incr votes $clock
     }
   }
-  set best ""
+  set best clk
   set best_votes 0
   dict for {clock count} $votes {
     if {$count > $best_votes} {
@@ -104,42 +119,49 @@ proc spare_clock {x y} {
   return $best
 }
 
-# Resolve the clock nets to the ports' nets, ahead of the tree
-set clock_nets [dict create]
-foreach port $pins_clock {
-  dict set clock_nets $port [[$block findBTerm $port] getNet]
-}
-
-# Return the port net of a register clock net, through the clock gates
-proc spare_clock_net {name} {
-  global block clock_nets
-  set net [$block findNet $name]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    dict for {port port_net} $clock_nets {
-      if {[$port_net getName] eq [$net getName]} {
-        return $port_net
-      }
+# Place one group a tile, and more where the tile holds more registers
+# A tile with n registers gets round(n / spare_registers) groups, at least one, each at the
+# centroid of an equal share of its registers taken from west to east. Its flops take the clock
+# of most registers around it.
+set places {}
+foreach key [lsort [dict keys $tiles]] {
+  set members [lsort -real -index 0 [dict get $tiles $key]]
+  set count [expr {max(1, min($spare_tile_max, round(double([llength $members]) / $spare_registers)))}]
+  set share [expr {int(ceil(double([llength $members]) / $count))}]
+  for {set i 0} {$i < [llength $members]} {incr i $share} {
+    set place [spare_place [lrange $members $i [expr {$i + $share - 1}]]]
+    if {$place ne ""} {
+      lappend places [list {*}$place [spare_clock {*}$place]]
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    set input [$driver findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$driver findITerm A]
-    }
-    if {$input eq "NULL"} {
-      break
-    }
-    set net [$input getNet]
   }
-  return [dict get $clock_nets clk]
 }
+set pattern_groups [llength $places]
+
+# Add groups until every register has one of its own clock within the reach
+proc spare_distance {x y clock} {
+  global places
+  set nearest 1e9
+  foreach place $places {
+    lassign $place px py place_clock
+    if {$place_clock eq $clock} {
+      set nearest [expr {min($nearest, abs($x - $px) + abs($y - $py))}]
+    }
+  }
+  return $nearest
+}
+foreach register $registers {
+  lassign $register x y clock
+  set point [spare_allowed_point $keepouts $x $y]
+  if {$point ne "" && [spare_distance {*}$point $clock] > $spare_insert_reach} {
+    lappend places [list {*}$point $clock]
+  }
+}
+set group_counts [dict create]
+foreach place $places {
+  dict incr group_counts [lindex $place 2]
+}
+puts "spares: [llength $places] groups, $pattern_groups on the pattern\
+  ([join [lmap {clock count} $group_counts {format "%s %d" $clock $count}] ", "])"
 
 # Create the groups
 # Every input is tied low by the group's tie cells, the flops' clock inputs excepted, and every
@@ -151,8 +173,8 @@ set group 0
 set file [open $stage_dir/spares.txt w]
 puts $file "# name master group x y"
 foreach place $places {
-  lassign $place x y
-  set clock_net [spare_clock_net [spare_clock $x $y]]
+  lassign $place x y clock
+  set clock_net [dict get $clock_nets $clock]
   set tie_nets {}
   set tie_index 0
   set cells {}

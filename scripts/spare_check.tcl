@@ -31,6 +31,56 @@ proc center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
+# Return the clock port that drives a net through the tree and the clock gates, or nothing
+set clock_ports [dict create]
+foreach port $pins_clock {
+  dict set clock_ports [[[$block findBTerm $port] getNet] getName] $port
+}
+set port_clocks [dict create]
+proc port_clock {net} {
+  global clock_ports port_clocks
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set name [$net getName]
+  if {[dict exists $port_clocks $name]} {
+    return [dict get $port_clocks $name]
+  }
+  set found ""
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[dict exists $clock_ports [$net getName]]} {
+      set found [dict get $clock_ports [$net getName]]
+      break
+    }
+    set input "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set input [[$iterm getInst] findITerm CLK]
+        if {$input eq "NULL"} {
+          set input [[$iterm getInst] findITerm A]
+        }
+        break
+      }
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  dict set port_clocks $name $found
+  return $found
+}
+
+# Tell whether the clock tree has been built
+# The tree builder marks the clock nets, so a placed database has none marked yet.
+set tree_built 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    set tree_built 1
+    break
+  }
+}
+
 # Check each group's content, ties, open outputs and protection
 set planned [dict create]
 foreach {kind count} [concat $spare_ties $spare_group] {
@@ -38,10 +88,13 @@ foreach {kind count} [concat $spare_ties $spare_group] {
 }
 set keepouts [spare_keepouts $block]
 set places {}
+set flops [dict create]
+set group_clocks [dict create]
 set kinds [dict create]
 set area 0.0
 dict for {group insts} $groups {
   set content [dict create]
+  set clocks {}
   set sum_x 0.0
   set sum_y 0.0
   foreach inst $insts {
@@ -77,8 +130,14 @@ dict for {group insts} $groups {
       if {$net eq "NULL"} {
         lappend faults "[$inst getName]/$pin is not tied"
       } elseif {$pin eq "CLK"} {
-        if {[$net getSigType] ne "CLOCK"} {
+        set clock [port_clock $net]
+        if {$clock eq ""} {
+          lappend faults "[$inst getName]/CLK is on [$net getName], which no clock port drives"
+        } elseif {$tree_built && [$net getSigType] ne "CLOCK"} {
           lappend faults "[$inst getName]/CLK is on [$net getName], not a clock net"
+        } else {
+          dict lappend flops $clock [list $x $y]
+          lappend clocks $clock
         }
       } elseif {![string match spare_g${group}_tie_* [$net getName]]} {
         lappend faults "[$inst getName]/$pin is on [$net getName], not a tie net of its group"
@@ -91,6 +150,7 @@ dict for {group insts} $groups {
       lappend faults "group $group holds $found $kind, planned $count"
     }
   }
+  dict incr group_clocks [expr {[llength $clocks] ? [join [lsort -unique $clocks] +] : "none"}]
   set place [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
   if {[spare_kept_out $keepouts {*}$place]} {
     lappend faults [format "group %s stands in a macro or channel keep-out at %.1f %.1f" $group {*}$place]
@@ -131,6 +191,65 @@ foreach where {core channel} limit [list $reach $channel_reach] {
   }
 }
 
+# Check that every register has a spare flop of its own clock within the reach
+set flop_worst [dict create]
+set flop_worst_name [dict create]
+set flop_far [dict create]
+set flop_counted [dict create]
+set unclocked {}
+foreach clock $pins_clock {
+  foreach where {core channel} {
+    dict set flop_worst $clock,$where 0.0
+    dict set flop_worst_name $clock,$where ""
+    dict set flop_far $clock,$where 0
+    dict set flop_counted $clock,$where 0
+  }
+}
+foreach inst $registers {
+  set clock_pin [$inst findITerm CLK]
+  set clock [expr {$clock_pin eq "NULL" ? "" : [port_clock [$clock_pin getNet]]}]
+  if {$clock eq ""} {
+    lappend unclocked [$inst getName]
+    continue
+  }
+  lassign [center $inst] x y
+  set where [expr {[spare_kept_out $keepouts $x $y] ? "channel" : "core"}]
+  set limit [expr {$where eq "core" ? $reach : $channel_reach}]
+  set nearest 1e9
+  if {[dict exists $flops $clock]} {
+    foreach flop [dict get $flops $clock] {
+      lassign $flop fx fy
+      set nearest [expr {min($nearest, abs($x - $fx) + abs($y - $fy))}]
+    }
+  }
+  dict incr flop_counted $clock,$where
+  if {$nearest > [dict get $flop_worst $clock,$where]} {
+    dict set flop_worst $clock,$where $nearest
+    dict set flop_worst_name $clock,$where [$inst getName]
+  }
+  if {$nearest > $limit} {
+    dict incr flop_far $clock,$where
+  }
+}
+if {[llength $unclocked]} {
+  lappend faults "[llength $unclocked] registers take no clock port (first [lindex $unclocked 0])"
+}
+foreach clock $pins_clock {
+  foreach where {core channel} limit [list $reach $channel_reach] {
+    if {![dict get $flop_far $clock,$where]} {
+      continue
+    }
+    if {![dict exists $flops $clock]} {
+      lappend faults [format "%d registers on %s in the %s and no spare flop on %s" \
+        [dict get $flop_far $clock,$where] $clock $where $clock]
+    } else {
+      lappend faults [format "%d registers on %s in the %s have no spare flop on %s within %.1f um (worst %.1f um at %s)" \
+        [dict get $flop_far $clock,$where] $clock $where $clock $limit [dict get $flop_worst $clock,$where] \
+        [dict get $flop_worst_name $clock,$where]]
+    }
+  }
+}
+
 # Report
 set cells [tcl::mathop::+ {*}[dict values $kinds]]
 puts [format "spare_check: %d groups, %d cells, %.1f um2" [dict size $groups] $cells $area]
@@ -140,6 +259,22 @@ foreach kind [lsort [dict keys $kinds]] {
 foreach where {core channel} limit [list $reach $channel_reach] {
   puts [format "spare_check: %d registers in the %s, farthest %.1f um from a group (%s), reach %.1f um" \
     [dict get $counted $where] $where [dict get $worst $where] [dict get $worst_name $where] $limit]
+}
+puts "spare_check: groups by flop clock: [join [lmap {clock count} $group_clocks {format "%s %d" $clock $count}] ", "]"
+foreach clock $pins_clock {
+  foreach where {core channel} limit [list $reach $channel_reach] {
+    if {![dict get $flop_counted $clock,$where]} {
+      continue
+    }
+    if {![dict exists $flops $clock]} {
+      puts [format "spare_check: %d registers on %s in the %s, no spare flop on %s" \
+        [dict get $flop_counted $clock,$where] $clock $where $clock]
+      continue
+    }
+    puts [format "spare_check: %d registers on %s in the %s, farthest %.1f um from a spare flop on %s (%s), reach %.1f um" \
+      [dict get $flop_counted $clock,$where] $clock $where [dict get $flop_worst $clock,$where] $clock \
+      [dict get $flop_worst_name $clock,$where] $limit]
+  }
 }
 if {[llength $faults]} {
   foreach fault [lrange $faults 0 19] {
