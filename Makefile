@@ -102,6 +102,7 @@ signoff: $(BUILD)/final/$(TOP).gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record > $(dir $(BUILD))signoff/block.log 2>&1 || status=1; \
 	tail -n 40 $(dir $(BUILD))signoff/block.log; \
 	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory check-pins || status=1; \
 	$(MAKE) --no-print-directory spare-check || status=1; \
 	$(MAKE) --no-print-directory overflow-spares || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
@@ -216,6 +217,18 @@ $(BUILD)/views/$(TOP).gds: $(BUILD)/final/$(TOP).gds
 $(BUILD)/views/$(TOP).spares.txt: $(BUILD)/final/$(TOP).gds
 	@mkdir -p $(@D)
 	cp $(BUILD)/final/$(TOP).spares.txt $@
+
+# Ports, pin layers, positions and order of the abstract against release 1.4's, from which
+# the block must not move: make pin-list writes such a list from another abstract.
+PIN_LIST ?= doc/abstract-pins-1.4.txt
+
+.PHONY: check-pins pin-list
+check-pins: views
+	$(PYTHON) scripts/pin_list.py $(BUILD)/views/$(TOP).lef --against $(PIN_LIST)
+
+pin-list:
+	@test -n "$(ABSTRACT)" -a -n "$(SOURCE)" || { echo "pin-list: give ABSTRACT=lef and SOURCE=text"; exit 1; }
+	$(PYTHON) scripts/pin_list.py $(ABSTRACT) --write $(PIN_LIST) --source "$(SOURCE)"
 
 # Read every view back as the integration would, and compare the model with the block
 # Each session runs even when one before it failed, so that one run lists every fault.
