@@ -285,6 +285,15 @@ port-slacks:
 		done; \
 	done
 
+# Setup slack of one database by path class (ports, crossings, stall, SRAM reads, units)
+# CLASS_DATABASE names another stage's database; routed ones are extracted first.
+CLASS_DATABASE ?= $(BUILD)/place/$(TOP).odb
+
+.PHONY: timing-classes
+timing-classes:
+	@set -o pipefail; $(call layout_mode,scripts/timing_classes.tcl,$(CLASS_DATABASE),$(BUILD)/classes,$(FUNC_SDC),func,classes) \
+		2>&1 | tail -n 16
+
 # Pictures of the final layout: cells by unit for the README, routed wires for the run record
 UNIT_PICTURE ?= doc/figures/layout.png
 WIRE_PICTURE ?= runs/$(PICTURE_RUN)-layout.png
