@@ -13,7 +13,7 @@ include tools/tools.mk
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/save.tcl tools/layout_options.tcl $(FUNC_SDC)
 INPUTS_synth = $(SYNTH_RTL) tools/synth.tcl flow/settings.tcl $(FUNC_SDC)
-INPUTS_floorplan = $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(FLOW_COMMON)
+INPUTS_floorplan = $(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/pins-1.4.txt $(FLOW_COMMON)
 INPUTS_pdn = $(BUILD)/floorplan/$(TOP).odb flow/pdn.tcl $(FLOW_COMMON)
 INPUTS_scan = $(BUILD)/pdn/$(TOP).odb flow/scan.tcl $(FLOW_COMMON)
 INPUTS_place = $(BUILD)/scan/$(TOP).odb flow/place.tcl flow/spares.tcl flow/spare_plan.tcl flow/chains.tcl flow/scan_tree.tcl flow/checks.tcl flow/report.tcl $(FLOW_COMMON)
@@ -220,7 +220,7 @@ $(BUILD)/views/$(TOP).spares.txt: $(BUILD)/final/$(TOP).gds
 
 # Ports, pin layers, positions and order of the abstract against release 1.4's, from which
 # the block must not move: make pin-list writes such a list from another abstract.
-PIN_LIST ?= doc/abstract-pins-1.4.txt
+PIN_LIST ?= flow/pins-1.4.txt
 
 .PHONY: check-pins pin-list
 check-pins: views

@@ -146,45 +146,29 @@ foreach inst [dict values $macro_by_role] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Collect port names for each edge
-proc ports_matching {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
-      }
-    }
+# Place every signal pin where release 1.4's abstract has it
+# The chip's floorplan is built around that abstract, so each pin keeps its layer, place and
+# order whatever the netlist would ask of it. The first placement of these pins put inputs
+# west above the south row, outputs east, AXI south-west and the clocks at the north-east
+# corner; scripts/pin_list.py wrote the list from the released abstract.
+set placed_pins 0
+set pin_file [open $pin_plan]
+foreach line [split [read $pin_file] \n] {
+  lassign $line kind name direction use layer lx ly ux uy
+  if {$kind ne "pin" || $use in {POWER GROUND}} {
+    continue
   }
-  return $names
+  place_pin -pin_name $name -layer $layer -location [list [expr {($lx + $ux) / 2.0}] [expr {($ly + $uy) / 2.0}]] \
+    -pin_size [list [expr {$ux - $lx}] [expr {$uy - $ly}]]
+  incr placed_pins
 }
-
-# Put inputs west above the height of the south row, outputs east, AXI south-west of the south row
-# and the clocks at the north-east corner
-set west_low [expr {[lindex [dict get $macro_box [lindex $south_roles 0]] 3] + $macro_halo}]
-set west_high [expr {[lindex [dict get $macro_box [lindex $north_roles 0]] 1] - $macro_halo}]
-set south_low [expr {$core_lx + $macro_halo}]
-set south_high [expr {[lindex [dict get $macro_box [lindex $south_roles 0]] 0] - $macro_halo}]
-set east_low [expr {$store_uy + $macro_halo}]
-set clock_low [expr {$core_ux - $clock_pin_span}]
-set scan_inputs [lmap chain $scan_chains {string cat scan_in\[$chain\]}]
-set scan_outputs [lmap chain $scan_chains {string cat scan_out\[$chain\]}]
-set west_ports [lmap name [ports_matching $pins_west] {if {$name in $scan_inputs} continue; set name}]
-set east_ports [lmap name [ports_matching $pins_east] {if {$name in $scan_outputs} continue; set name}]
-set_io_pin_constraint -pin_names $west_ports -region "left:$west_low-$west_high"
-set_io_pin_constraint -pin_names $east_ports -region "right:$east_low-[expr {$core_uy - $clock_pin_span}]"
-set_io_pin_constraint -pin_names [ports_matching $pins_south] -region "bottom:$south_low-$south_high"
-set_io_pin_constraint -pin_names [ports_matching $pins_clock] -region "top:$clock_low-$core_ux"
-
-# Put each chain's scan_in and scan_out at one height, where the west and east pin edges overlap
-set scan_low [expr {max($west_low, $east_low)}]
-set scan_high [expr {min($west_high, $core_uy - $clock_pin_span)}]
-set_io_pin_constraint -pin_names $scan_inputs -region "left:$scan_low-$scan_high"
-set_io_pin_constraint -pin_names $scan_inputs -group -order
-set_io_pin_constraint -mirrored_pins [concat {*}[lmap input $scan_inputs output $scan_outputs {list $input $output}]]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+close $pin_file
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+    error "floorplan: port [$bterm getName] has no place in $pin_plan"
+  }
+}
+puts "floorplan: $placed_pins pins placed from $pin_plan"
 
 # Record the starting utilization of cells and macros, taps left out
 set cell_area 0.0

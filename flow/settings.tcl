@@ -107,8 +107,7 @@ set pins_west {rec_* edge_* rst_n scan_en scan_in*}
 set pins_east {out_* scan_out*}
 set pins_south {axi_a* axi_w* axi_b* axi_r*}
 set pins_clock {clk axi_clk}
-set pin_layers_horizontal M4
-set pin_layers_vertical M5
+set pin_plan [file join [file dirname [info script]] pins-1.4.txt]
 set clock_pin_span 12.0
 
 # Power grid

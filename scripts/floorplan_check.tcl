@@ -278,7 +278,7 @@ proc next_in_chain {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
