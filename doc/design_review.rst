@@ -304,3 +304,73 @@ configuration, ``loop_filter_front_dbf_disable``.
      - Those ends have +89.9 ps or more at FF in the flow, far above the
        14.3 ps floor; the sign-off's timing on the changed layout judges them.
      - the ECO configuration's timing check
+
+Release 1.5, the 1.1 GHz grade
+------------------------------
+
+The plan of release 1.5 (the grade's period, ``CTRL.dbf_disable`` taken into the RTL
+and a new full-layer build that stays a drop-in for release 1.4's abstract) was
+reviewed before the layout work and again on the first build of the new RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-32
+     - The floorplan placed the pins by the netlist's connections. On the first
+       build of the new RTL the pin check found 816 differences from release
+       1.4's abstract (pins moved and the order of the sides changed), so the
+       block was no longer a drop-in.
+     - serious
+     - The floorplan places every signal pin at its layer and place in a list
+       written from release 1.4's abstract, and an own check compares the
+       abstract of each build with that list.
+     - ``make check-pins`` in ``make signoff``, seen to fail on an abstract
+       with one pin moved by a track
+   * - DR-33
+     - A mask of the boundary strengths ahead of stage 0 would read the active
+       bit of the picture before for the first block of each picture, since
+       the active tables change at the edge that loads that block into
+       stage 0. Two pictures sent back to back with the bit at 1 and 0 would
+       each deblock one edge column wrongly.
+     - serious
+     - The input stage clears ``bs``, ``bs_cb`` and ``bs_cr`` of both edge
+       fields after the stage 0 register, as release 1.4 did in metal.
+     - ``test=stalls``, ``test=mapoff`` and ``test=resets`` with
+       ``case=dbf_pictures``, and the extra bench ``lff_dbf_tb``
+   * - DR-34
+     - Spare flops took the clock of most registers near their group, so only
+       one group (and in the first trial of this release none) held
+       ``axi_clk`` flops, and the reach check counted any group (DR-30).
+     - serious
+     - Groups are added until every register has a spare flop of its own
+       clock within the insertion reach, and ``make spare-check`` measures
+       that reach per clock.
+     - ``make spare-check`` in ``make signoff``, seen to fail on the previous
+       flow's placement
+   * - DR-35
+     - The timing repair buffers data nets with clock inverters (CKINVDC). On
+       the first build the last hop of chain 0 to ``scan_out[0]`` ran through
+       one, and the floorplan check, which followed only BUF, HB and INV
+       cells, reported the chain as unterminated.
+     - minor
+     - The chain check follows the same buffer and inverter families as the
+       scan-enable tree step.
+     - ``make check-final`` in ``make signoff``, and the scan flush of the
+       routed netlist
+   * - DR-36
+     - Scaling the port budgets with the period would hand the chip 9% less
+       time at every port, while the chip's own paths to the block do not
+       speed up with it.
+     - serious
+     - The budgets stay in absolute time (reconstruction and output 400 ps,
+       edge parameters 450 ps, AXI 1.1 ns), so the block's share of each port
+       path shrinks by the full 91 ps; the port paths are timed as a class of
+       their own from the first trial on.
+     - the sign-off's ``sdc`` and ``slack`` checks, and the ``port`` row of
+       the timing classes in the run record
