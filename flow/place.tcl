@@ -23,12 +23,21 @@ set mouth_ly [expr {$mouth_uy - $mouth_depth}]
 set mouth_blockage [create_blockage -region [list $mouth_lx $mouth_ly $mouth_ux $mouth_uy] -max_density $mouth_density]
 puts [format "place: density held to %d%% in %.2f %.2f %.2f %.2f" $mouth_density $mouth_lx $mouth_ly $mouth_ux $mouth_uy]
 
+# Hold down the density in the channel itself
+# At 909 ps the timing-driven placer filled 29% of the channel with logic that has no pin on
+# either macro, against 18% at 1.0 GHz, and L5's pin edge overflowed in five places (run r26).
+set channel_ux [expr {double([$macro_box($east_role) xMin]) / $dbu}]
+set channel_uy [expr {double([$macro_box($east_role) yMax]) / $dbu}]
+set channel_blockage [create_blockage -region [list $mouth_lx $mouth_uy $channel_ux $channel_uy] -max_density $mouth_density]
+puts [format "place: density held to %d%% in %.2f %.2f %.2f %.2f" $mouth_density $mouth_lx $mouth_uy $channel_ux $channel_uy]
+
 # Place globally
 global_placement -timing_driven -density $place_density
 
 # Drop the partial blockage before legalizing
 # Only the global placer needs it, and check_placement counts the taps under it as faults.
 odb::dbBlockage_destroy $mouth_blockage
+odb::dbBlockage_destroy $channel_blockage
 
 # Stitch scan chains by location
 source [file dirname [info script]]/chains.tcl

@@ -145,8 +145,9 @@ set place_density 0.45
 # with M3 at 0.15 one to three edges were left (run r11).
 set routing_reserve {M2 0.20 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
 # Cell density is held down under the channel that L4 and L5 share, from its mouth to
-# mouth_reach under L5. The placer counts the blocked share as filled and then applies its
-# own target, so a limit of 25% leaves about 20% cells.
+# mouth_reach under L5, and in the channel itself. The placer counts the blocked share as
+# filled and then applies its own target, so a limit of 25% leaves about 20% cells under the
+# mouth and 6% in the channel (run r26).
 set mouth_macros {L4 L5}
 set mouth_depth 45.0
 set mouth_reach 16.0
