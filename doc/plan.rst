@@ -12,8 +12,9 @@ that belong to them, and it
 * deblocks luma and chroma, vertical edges first,
 * hands finished 4x4 blocks to SAO/ALF in the order that this document defines.
 
-The block is one flat ASAP7 level, built for 1.0 GHz at the SS corner (0.63 V,
-100 C). This document is the reference for the RTL, the reference model and
+The block is one flat ASAP7 level, built for 1.1 GHz (a 909 ps ``clk`` period) at the
+SS corner (0.63 V, 100 C). Release 1.4 was built for 1.0 GHz; release 1.5 is the
+1.1 GHz grade of the same function, pins and outline. This document is the reference for the RTL, the reference model and
 the testbench. The ports and registers are specified in the interface
 description (see the Interface document), and the review of the plan
 is kept in the design review table.
@@ -59,7 +60,7 @@ Sizing and throughput
 The block has ``LANES = 8`` luma lanes and 4 chroma lanes. A 4x4 block
 (16 luma and 8 chroma samples) is accepted every two cycles, which is called a
 *slot*. At 1.0 GHz that is 8.0 x 10^9 luma samples a second, twice 8K at
-120 fps (7,680 x 4,320 x 120 = 3.98 x 10^9). The lane count has to keep a
+120 fps (7,680 x 4,320 x 120 = 3.98 x 10^9), and at the 1.1 GHz grade 8.8 x 10^9. The lane count has to keep a
 block on whole cycles and each 4-line decision segment on whole filter lines,
 so 4, 8 and 16 are the only possible values, and 8 is the only one in the
 accepted range of 6 to 10.
@@ -75,7 +76,8 @@ unit. The planned size is therefore 110,000 cells at synthesis and about
 An 8K picture takes 4,147,200 cycles at one block a slot. At twice 120 fps the
 picture period is 4,166,667 cycles, which leaves 19,467 cycles between
 pictures for the drain described below. The drain of an 8K picture takes about
-4,100 cycles, most of them for the line-buffer readout at one block a slot.
+4,100 cycles, most of them for the line-buffer readout at one block a slot. At the 1.1 GHz grade
+the picture period is 4,583,333 cycles; the gap limit stays at the 1.0 GHz figure.
 
 ``luma_per_lane_cycle`` is measured per picture as the luma samples accepted
 divided by ``LANES`` times the cycles of the picture's window. The window is
@@ -258,22 +260,14 @@ that the input stage already keeps:
   that enters before then still takes the pending commit; after it the core
   keeps its active bit, so the next picture is taken as the one before it.
 
-In release 1.4 the bit was added to the layout of release 1.3.1 in the metal
-layers alone, from 30 spare cells (section Spare cells). One spare ``axi_clk``
-register holds the shadow bit and one spare ``clk`` register the active bit.
-Each is loaded on the enable of the clock gate that loads the other bits of
-its set, through a multiplexer in front of its data input, since the spare
-registers take the ungated clock. Both take their reset value through that
-input, as every register of the block does, because the resets are
-synchronous. Four gates add the bit to the read data of ``CTRL``, since the
-read multiplexer has no select of ``CTRL`` alone. Twelve NOR
-gates clear the boundary strengths: the six of the left field at the
-stage-0 registers, and the six of the top field at the edge store's write-data
-pins, where each replaces the last inverter of the path. The two registers
-are stitched into the scan chains, the shadow bit into chain 15 and the
-active bit into chain 3, whose band holds it, so chains 3 and 15 are one
-register longer than in release 1.3.1. The edit list and its record give
-each cell.
+From release 1.5 the bit is part of the RTL. The shadow bit is bit 2 of the
+``CTRL`` field in the AXI unit, and the active bit is bit 2 of the active ``CTRL``
+register, loaded and cleared with the other active registers. The input stage
+clears the three boundary strengths of the left field as it leaves the stage 0
+register and of the top field on its way to the edge store. Each register sits in
+the scan chain of its clock, so chain 15 and one chain of ``clk`` hold one register
+more than in release 1.3.1. In release 1.4 the same logic was made in the metal
+layers alone on the layout of release 1.3.1, from 30 spare cells.
 
 Block-level architecture
 ------------------------
@@ -604,8 +598,8 @@ Clocks, resets and modes
 =========  ==============  ==============  ====================================
 Clock      Functional      Scan shift      Notes
 =========  ==============  ==============  ====================================
-clk        1.0 ns          5.0 ns          core, all pipeline and macros
-axi_clk    2.0 ns          5.0 ns          clk divided by 2 outside the block,
+clk        0.909 ns        5.0 ns          core, all pipeline and macros
+axi_clk    1.818 ns        5.0 ns          clk divided by 2 outside the block,
                                            rising edges aligned, timed as
                                            synchronous with clk
 =========  ==============  ==============  ====================================
@@ -771,6 +765,13 @@ Pins are on M4 on the west and east edges and on M5 on the south and north edges
 spans overlap, and each ``scan_out`` pin mirrors its ``scan_in`` pin across the block, so
 that chain *n* starts and ends at the same height. ``make check-floorplan`` checks the
 heights to 1 nm.
+
+The chip's floorplan is built around release 1.4's abstract, so from release 1.5 the
+floorplan places every signal pin at the layer and place that a list written from that
+abstract gives (``flow/pins-1.4.txt``, made by ``make pin-list``), whatever the
+netlist would ask of it. ``make check-pins`` compares the abstract of each build with
+the list: the outline, every pin's direction, layer and shape, and the order of the
+pins along each edge.
 
 Power grid
 ~~~~~~~~~~
@@ -1123,19 +1124,21 @@ are legalized with the rest. The core is cut into 40 um tiles. A tile with regis
 one group, and one more for each further 500 registers in it (three at most), each at the
 centroid of an equal share of its registers from west to east, so that the groups are
 densest where the logic is. A group is then added wherever a register is still more than
-34 um from one, so that every register has a group within 40 um (Manhattan distance to the
-group's centroid) once legalization and the clock tree have moved the cells. No group
+34 um from a group whose flops take the register's own clock, so that every register has
+a spare flop of its clock within 40 um (Manhattan distance to the group's centroid) once
+legalization and the clock tree have moved the cells. No group
 stands over a macro or its 2 um halo, or in the channel that L4 and L5 share, whose pin
 edges were the crowded ones in run r18. A group that would fall there stands 3 um outside
 the edge nearest its registers instead. The capture registers that the placer puts deep in
 that channel are therefore served from its mouth, within 70 um. ``make spare-check`` checks
-the content, ties, open outputs, keep-outs and both reaches on a database.
+the content, ties, open outputs, keep-outs and both reaches on a database, and the
+reach of each register to a spare flop of its own clock.
 
 Every input is tied low through the group's own TIELO cells and every output is open.
 The combinational cells, the tie cells and their nets are marked do-not-touch, so that
 no repair, sizing or buffer removal changes them. The flops are left free, since the
 tree builder stops at a flop that it may not touch. Each spare flop takes the ungated
-clock that most registers within 40 um of its group take (``clk`` or ``axi_clk``), so
+clock of its group (``clk`` or ``axi_clk``), so
 that the tree balances it and a change can use it without an edit of a clock net, which
 would move the arrival of every register on that leaf. The cost is 142 more clock pins
 on the tree, against some 22,000, and 0.17 mW at the workload, the spare flops' own
@@ -1145,11 +1148,14 @@ only their leakage, 0.1 uW in all. The spare flops stay out of the scan chains: 
 would be without spares. A flop taken into use is stitched into the chain of its clock
 and band in metal, between two registers of that chain next to it.
 
-Only group 70, beside the AXI read registers in the south, holds ``axi_clk`` flops, since
-the active registers of the core stand among the AXI shadow registers and outnumber
-them within 40 um of every other group. A change in the AXI domain therefore takes its
-register from group 70, about 80 um from the ``CTRL`` fields, and ``make spare-check``
-measures the reach to any group, not to a flop of the register's own clock.
+A group on the pattern takes the clock that most registers within 40 um of it take.
+The active registers of the core stand among the AXI shadow registers and outnumber them
+near most groups, so in release 1.4 only one group held ``axi_clk`` flops, about 80 um
+from the ``CTRL`` fields. From release 1.5 the groups added for the reach take the clock
+of the register that calls for them, so groups of ``axi_clk`` stand among the AXI
+registers. In run r26 the layout holds 76 groups (1,368 cells, 159.6 um2), 4 of them on
+``axi_clk``; the farthest ``axi_clk`` register is 27.8 um from an ``axi_clk`` spare flop
+and the farthest ``clk`` register in the core 33.4 um from a ``clk`` one.
 
 The flow writes the spare cells with their group, place and orientation to
 ``loop_filter_front.spares.txt`` beside the hand-off views. Every figure of cells and
