@@ -27,6 +27,7 @@ set classes {
   other      {1}
 }
 set aim [expr {[info exists ::env(SLACK_AIM)] ? $::env(SLACK_AIM) : 15.0}]
+set near [expr {[info exists ::env(SLVT_WINDOW)] ? $::env(SLVT_WINDOW) : 60.0}]
 
 # Return a pin's instance name, or the port
 proc cell_of {pin} {
@@ -79,21 +80,44 @@ foreach path $paths {
   if {$slack < $aim} {
     dict incr below_aim $name
   }
+
+  # Note the cells of the paths near the limit, to count their threshold flavours
+  if {$slack < $near} {
+    foreach point [$path points] {
+      set pin [$point pin]
+      if {![$pin is_top_level_port]} {
+        set path_cells($name,[get_full_name [$pin instance]]) [get_property [$pin instance] ref_name]
+      }
+    }
+  }
+}
+set cells_near [dict create]
+set slvt_near [dict create]
+foreach key [array names path_cells] {
+  set name [lindex [split $key ,] 0]
+  dict incr cells_near $name
+  if {[string match *_SL $path_cells($key)]} {
+    dict incr slvt_near $name
+  }
 }
 
 # Write the table
 set report $::env(STAGE_DIR)/timing_classes_$stage.txt
 set file [open $report w]
 puts $file "Setup slack by class, $stage, slow corner, [llength $paths] endpoints"
-puts $file [format "%-14s %8s %9s %9s %9s  %s" class ends "worst ps" "below 0" "below $aim" "worst path"]
+puts $file "Cells near: the cells of the paths within $near ps, and the SLVT share of them"
+puts $file [format "%-14s %8s %9s %9s %9s %8s %6s  %s" class ends "worst ps" "below 0" "below $aim" "near" "SLVT" "worst path"]
 foreach {name test} $classes {
   if {![dict exists $worst $name]} {
     continue
   }
   set zero [expr {[dict exists $below_zero $name] ? [dict get $below_zero $name] : 0}]
   set low [expr {[dict exists $below_aim $name] ? [dict get $below_aim $name] : 0}]
-  puts $file [format "%-14s %8d %9.1f %9d %9d  %s" $name [dict get $ends $name] [dict get $worst $name] $zero $low \
-    [dict get $example $name]]
+  set count [expr {[dict exists $cells_near $name] ? [dict get $cells_near $name] : 0}]
+  set slvt [expr {[dict exists $slvt_near $name] ? [dict get $slvt_near $name] : 0}]
+  set share [expr {$count ? [format "%.0f%%" [expr {100.0 * $slvt / $count}]] : "-"}]
+  puts $file [format "%-14s %8d %9.1f %9d %9d %8d %6s  %s" $name [dict get $ends $name] [dict get $worst $name] $zero $low \
+    $count $share [dict get $example $name]]
 }
 close $file
 puts "timing_classes: wrote $report"
