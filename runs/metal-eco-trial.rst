@@ -1,173 +1,152 @@
-Metal-only ECO trial on the 1.3 layout
-======================================
+Metal-only ECO trial on release 1.5's layout
+============================================
 
-The trial changed the layout of release 1.3, with its spare cells and decoupling fill, in metal
-alone, to show that a change can be made with the spare cells and routed without touching
-any mask below M1.
-The base was the final layout built at 16:17 on 24 December 2026 from commit 482b7ae,
-with 71 spare groups of 18 cells each. The change puts a pair of spare inverters before
-the data input of one register in each of three units, so the function stays as it is
-and the changed netlist must still prove equal to the RTL. The trial is not released.
+The trial changes the layout of release 1.5 (run r26, layout of commit 6bed5d2), a new build of
+every layer at 909 ps, in metal alone. It shows that a change can still be made with the
+spare cells and routed without touching any mask below M1, now that the build has spare
+flops on ``axi_clk`` beside the AXI registers. The base was the final layout of r26, with
+its spare cells and decoupling fill, 994,466 cells and 74 spare groups of 18 cells each,
+five of whose groups have their spare flops on ``axi_clk``. The change puts a pair of spare
+inverters before the data input of one register in each of three units and of the AXI
+registers, so the function stays as it is and the changed netlist must still prove equal
+to the RTL. The trial is not released.
 
 Change
 ------
 
 Each pair takes the first two inverters of a spare group, which are tied low through the
-group's TIELO cells. The registers were picked with at least 200 ps of setup slack on a
-data net with a single load, one next to a spare group and one 45.4 um from its nearest
-group, close to the largest such distance in the layout (47.4 um). The edit list is
-``runs/metal-eco-trial.edits``.
+group's TIELO cells. Every register was picked with at least 200 ps of setup slack on a
+data net with a single load, next to a spare group. The AXI register is clocked by
+``axi_clk`` and takes group 67, one of the groups whose spare flops are on ``axi_clk``.
+Distances run from the register's center to the mean of its group's cell centers, as the
+spare check measures them. The edit list is ``runs/metal-eco-trial.edits``.
 
-=====  ======================================================  ===========  ==========
-Unit   Register                                                Spare group  Distance
-=====  ======================================================  ===========  ==========
-vpass  ``u_vpass.u_luma_filter.g_line[1].u_line.line_s1[45]``  63           0.3 um
-lmcs   ``u_lmcs.g_lane[0].index_s1[0]``                        12           13.1 um
-hpass  ``u_hpass.merged_block[0][172]``                        27           45.4 um
-=====  ======================================================  ===========  ==========
+=====  ============================================  ===========  ========
+Unit   Register                                      Spare group  Distance
+=====  ============================================  ===========  ========
+vpass  ``u_vpass.window_luma[3][117]``               23           0.7 um
+lmcs   ``u_lmcs.g_lane[7].sample_s2[5]``             66           1.8 um
+hpass  ``u_hpass.merged_block[2][99]``               50           0.3 um
+axi    ``u_axi_regs.commit_req``                     67           0.6 um
+=====  ============================================  ===========  ========
 
 The run was::
 
-    make metal-eco EDITS=runs/metal-eco-trial.edits METAL_ECO_BASE=<copy of the 1.3 build> THREADS=4
-    make equivalence-metal THREADS=4
-    make check-base-layers BASE=<copy of the 1.3 build>/final CHANGED=build/metal-eco/final
-    signoff run signoff/loop_filter_front.toml -D build=build/metal-eco --only drc,lvs -j 4
+    make metal-eco EDITS=runs/metal-eco-trial.edits METAL_ECO_BASE=<r26 build> THREADS=4
+    make base-layers-digest BASE_GDS=<r26 build>/final/loop_filter_front.gds \
+        SOURCE="release 1.5, run r26, layout of commit 6bed5d2" DIGEST=eco/base-layers-1.5.digest
+    make check-base-layers CHANGED_GDS=build/metal-eco/final/loop_filter_front.gds
+    signoff run signoff/loop_filter_front.toml --only equiv,drc,lvs -D build=build/metal-eco -j 4
 
-The script applied the 30 edits, routed the 15 nets that they touched (the six new nets,
-the three data nets and the six tie nets) again in 4 s, and the router left no marker. Every
-one of the 997,384 cells kept its master, place, orientation, status and supplies. The
-whole target took 1 min 20 s at 4 threads.
+The script applied the 40 edits and routed the 20 nets that they touched (the eight new
+nets, the four data nets and the eight tie nets) again in 3 s, and the router left no
+marker. Every one of the 994,466 cells kept its master, place, orientation, status and
+supplies. The whole target took 1 min 18 s at 4 threads::
+
+    metal eco: 40 edits, 8 spare cells named in runs/metal-eco-trial.edits
+    metal eco: 20 nets routed again, 0 router markers
+    metal eco: all 994466 cells keep their master, place, orientation, status and supplies
 
 Timing
 ------
 
-The flow timed the base and the changed layout on extracted wires, each path through a
-changed net at its worst for each end. The table gives the functional mode. Shift mode
-gives the same hold slacks and a setup slack 4,000 ps higher on each path, since the
-shift clock is five times slower.
+The flow timed r26's layout and the changed layout on extracted wires, each path through
+a changed net at its worst for each end. The table gives the functional mode.
 
 =====  =============  ==============  =============  =============
 Unit   Setup at SS    Setup at FF     Hold at SS     Hold at FF
 =====  =============  ==============  =============  =============
-vpass  489.6 → 461.3  708.5 → 691.8   273.6 → 297.5  127.8 → 139.9
-lmcs   280.8 → 216.8  585.7 → 558.5   190.6 → 244.3  83.7 → 108.9
-hpass  769.1 → 551.7  864.8 → 775.6   72.4 → 222.1   25.8 → 101.2
+vpass  690.5 → 665.7  781.4 → 769.4   63.5 → 82.5    25.9 → 35.3
+lmcs   692.6 → 659.1  788.7 → 774.0   95.0 → 119.3   38.0 → 49.6
+hpass  672.3 → 640.8  772.2 → 757.8   80.5 → 104.4   29.8 → 40.9
+axi    632.3 → 597.8  735.5 → 719.9   77.1 → 104.3   24.1 → 37.0
 =====  =============  ==============  =============  =============
 
 All slacks are in ps, before and after the change. Every path meets +15 ps of setup and +3
-ps of hold. The pair far from its register costs 217 ps of setup at SS, because the data
-now runs about 45 um to the pair and 45 um back, the second half driven by an INVx1. The
-design's worst slacks did not move (setup +23.3 ps at SS, hold +8.1 ps at FF), and no
-slew, capacitance or fanout limit is broken::
+ps of hold, and each pair costs 12 to 35 ps of setup. The worst path to
+``u_axi_regs.commit_req`` starts at ``u_tables.commit_ack`` on ``clk``, so it is a
+crossing between the two related clocks. Shift mode gives the same hold slacks and, for
+the three units, a setup slack 4,091 ps higher on each path. In shift mode the AXI
+register's worst setup path starts at ``u_axi_regs.aw_addr[5]`` instead, at 4,170.1 →
+4,137.9 ps at SS and 4,582.7 → 4,568.1 ps at FF. The design's worst slacks did not move
+(setup +16.0 ps at SS, hold +7.3 ps at FF), and no slew, capacitance or fanout limit is
+broken::
 
-    changed func SS   design: setup    23.3 ps, hold   18.2 ps
-    changed func FF   design: setup   284.6 ps, hold    8.1 ps
+    changed func SS   design: setup    16.0 ps, hold   20.9 ps
+    changed func FF   design: setup   205.6 ps, hold    7.3 ps
     changed func: 0 paths through the changed nets below +15.0 ps setup or +3.0 ps hold
     changed func: limits: 0 slew, 0 capacitance, 0 fanout violations
     changed shift: 0 paths through the changed nets below +15.0 ps setup or +3.0 ps hold
     changed shift: limits: 0 slew, 0 capacitance, 0 fanout violations
 
-Checks
-------
+Base layers
+-----------
 
-The changed netlist was proved equal to the RTL from the state after both resets, as the
-routed netlist is, in about a minute::
+The digest of release 1.5 (``eco/base-layers-1.5.digest``) was written from r26's final
+GDS, which has 994,466 top instances of 277 cells with base layers. It is now the default
+of ``make check-base-layers``. The changed GDS matches it below M1, with the same 1,483,175
+shapes and 11 more via instances on M1 and above::
 
-    equivalence check: proving build/metal-eco/final/loop_filter_front.v equal to the RTL
-    equivalence check: PASS
+    base layers: M1 and above in the top cell: 1483175 shapes and 1551723 other instances in the digest, 1483175 and 1551734 in the layout
+    base layers: cells with base layers: 277 compared, 0 differ
+    base layers: tiles of 20 um with top instances: 178 compared, 0 differ
+    base layers: PASS, the layout matches the digest below M1 and can differ only in M1 and above and their vias
 
-The base-layer check found every cell and every layer below M1 unchanged, with 69 more
-shapes and 58 more via instances on M1 and above::
+The digest of release 1.3.1 fails on the same GDS, as it must, since r26 was placed anew::
 
-    base layers: DEF components: 0 removed, 0 added, 0 changed in cell, place, orientation or status
-    base layers: top instances: 997374 in the base, 0 missing, 0 new
-    base layers: M1 and above in the top cells: 1495189 shapes and 1561513 other instances in the base, 1495258 and 1561571 in the changed GDS
-    base layers: 279 cells with base layers compared, 0 differ
-    base layers: PASS, the changed layout differs from its base only in M1 and above and their vias
+    base layers: top instances of cells with base layers: count 1000808 in the digest, 994466 in the layout
+    base layers: cells with base layers: 283 compared, 20 differ
+    base layers: FAIL 472 digest lines differ below M1
 
-The sign-off command passed LVS and DRC on the changed folder::
+The 1.3.1 digest is kept, because the specification (Metal-only changes) names it.
 
-    PASS  lvs          7 of 7 items passed, 263 s
-    PASS  drc          3 of 3 items passed, 1418 s
+Sign-off
+--------
+
+The sign-off command judged the changed folder, whose ``synth`` link points to r26's
+synthesis, on its equiv, drc and lvs checks::
+
+    PASS  equiv        6 of 6 items passed, 72 s
+            note: compared only with scan_en = 0
+    PASS  lvs          7 of 7 items passed, 282 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  drc          3 of 3 items passed, 1423 s
             note: the deck ran on 180 of the die's 900 windows; --seed draws others
-
-Checks seen to fail
--------------------
-
-The base-layer check was run on the ECO stage's output for r18's planted faults (``make
-eco-fault``), streamed, against r18's final layout. It failed, listing the removed hold
-buffers, the delay cells put in their place and the cells given another threshold
-voltage, and the filler cells that moved with them::
-
-    base layers: DEF components: 100 removed, 112 added, 57 changed in cell, place, orientation or status
-    base layers: top instances: 1245540 in the base, 157 missing, 169 new
-    base layers: FAIL 595 differences below M1 or in the placed cells
-
-r18's final layout against itself passed. The metal ECO script refused an edit list with
-a ``move`` line and one that connected a pin to VDD before changing anything, and its
-timing step failed on a copy of r18's layout where an edit took a hold buffer out of the
-path to ``u_tables.pivot[83]`` (+1.7 ps of hold at FF).
+            note: 78671 markers lie in 13 rules that stock blocks break too, and are not judged
+    SIGNOFF PARTIAL loop_filter_front (not signed off): 3 passed
 
 Not checked
 -----------
 
-The DRC deck runs on 180 of the die's 900 windows. Those of the default draw hold every
-wire of the lmcs change and none of the other two, so the deck was run again with
-``--seed 3``, the one of three draws tried (seeds 2 to 4) whose windows hold the hpass
-pair. It passed with the pair, its tie nets and part of the wires to and from the register
-in its windows::
+The DRC deck ran with the sign-off's default draw only. ``scripts/eco_drc_windows.py``
+places the changed wires in its windows::
 
-    PASS  drc          3 of 3 items passed, 1334 s
+    eco drc windows: run default (180 windows): of 20 nets 5 lie fully, 5 partly and 10 not at all in the windows; 38.380 of 96.962 um of wire (39.6%), 126 of 305 vias, 74 of 160 pins
 
-The vpass change, at the north edge of the core, lies in no window of the four draws, so
-its wires and the rest of the hpass wires were checked only by the router, which left no
-marker.
+The lmcs change lies wholly in a window, with its data net and both tie nets. Of the vpass
+and axi changes only the tie nets and part of the axi data net lie in the windows, and the
+hpass change lies in none. Those wires were checked only by the router, which left no
+marker. No other draw (``--seed``) was run.
 
-The sign-off's timing, electrical, power and IR checks and the gate-level bench were not
-run on the changed folder, and the timing above is the flow's, which reads hold up to 3 ps
-above the sign-off at FF.
+The sign-off's timing, electrical, power and IR checks, its frozen check and the
+gate-level bench were not run on the changed folder, and the timing above is the flow's,
+which reads hold up to 3 ps above the sign-off at FF. The equivalence of the sign-off
+compares with ``scan_en`` at 0 only.
 
-Repeated on the r20 layout
---------------------------
+Earlier layouts
+---------------
 
-Release 1.3 is the layout of run r20, which differs from the base above only in the ECO
-stage's threshold step (13,327 cells swapped to another threshold, none moved). The same
-edit list applied to r20's final layout unchanged, since the nets and cells it names
-are the same::
+The trial was first made on release 1.3's layout with three inverter pairs (vpass, lmcs
+and hpass, the last 45.4 um from its group), and the same edit list was applied again to
+the layouts of r20 and r23 (release 1.3.1). On each, the base-layer check, the equivalence
+check, the timing at SS and FF in both modes, DRC with the default draw and LVS passed.
+On r23 the run gave::
 
-    metal eco: 30 edits, 6 spare cells named in runs/metal-eco-trial.edits
     metal eco: 15 nets routed again, 0 router markers
-    changed func: 0 paths through the changed nets below +15.0 ps setup or +3.0 ps hold
-    changed shift: 0 paths through the changed nets below +15.0 ps setup or +3.0 ps hold
-    base layers: 285 cells with base layers compared, 0 differ
     base layers: PASS, the changed layout differs from its base only in M1 and above and their vias
-    equivalence check: PASS
-    PASS  lvs          7 of 7 items passed, 353 s
-    PASS  drc          3 of 3 items passed, 2061 s
-
-The changed layout has 85 more shapes and 64 more vias on M1 and above than its base.
-The DRC ran with the sign-off's default draw only, so of the three changes its windows
-can hold only the lmcs one, as on the first base; the seed-3 draw was not repeated.
-
-Repeated on the r23 layout
---------------------------
-
-Release 1.3.1 is the layout of run r23, whose place stage and spare groups are those of
-r20 and whose SRAM clock feeds changed in the tree stage. The same edit list applied to
-a copy of r23's final layout unchanged::
-
-    metal eco: 30 edits, 6 spare cells named in runs/metal-eco-trial.edits
-    metal eco: 15 nets routed again, 0 router markers
-    changed func: 0 paths through the changed nets below +15.0 ps setup or +3.0 ps hold
-    changed shift: 0 paths through the changed nets below +15.0 ps setup or +3.0 ps hold
-    base layers: 268 cells with base layers compared, 0 differ
-    base layers: PASS, the changed layout differs from its base only in M1 and above and their vias
-    equivalence check: PASS
     PASS  lvs          7 of 7 items passed, 251 s
     PASS  drc          3 of 3 items passed, 1416 s
 
-The changed layout has 80 more shapes and 67 more vias on M1 and above than its base.
-The DRC ran with the sign-off's default draw, which holds only the lmcs change of the
-three, as before; it counted 83,220 markers in the rules that it does not judge, against
-83,218 on the r23 sign-off of the base. The seed-3 draw was not repeated.
-
+The base-layer check was seen to fail on r18's planted faults (595 differences), and the
+metal ECO script refused an edit list with a ``move`` line and one that connected a pin to
+VDD. The records of those runs are in this file's history.
