@@ -1054,11 +1054,10 @@ are lifted for each edit and set again after it.
 
 The changed folder is then judged like a build:
 
-* ``make equivalence-metal`` proves the changed netlist equal to the RTL.
 * ``make check-base-layers CHANGED_GDS=build/metal-eco/final/loop_filter_front.gds``
-  checks that a GDS keeps every base layer of release 1.3.1, as recorded in the committed
-  digest ``eco/base-layers-1.3.1.digest``, which ``make base-layers-digest`` wrote from the
-  GDS of run r23. Every layer of the kit's layer properties file other than M1 to M9 and V1
+  checks that a GDS keeps every base layer of release 1.5, as recorded in the committed
+  digest ``eco/base-layers-1.5.digest``, which ``make base-layers-digest`` wrote from the
+  GDS of run r26 (release 1.3.1's digest, from run r23, stays for that release). Every layer of the kit's layer properties file other than M1 to M9 and V1
   to V9 counts as a base layer. The digest holds SHA-256 hashes of the merged base-layer
   shapes of every cell, of the top cell's own base-layer shapes and of the top cell's
   instances by cell name and transformation (the SRAM abstracts included), also per cell
@@ -1069,7 +1068,8 @@ The changed folder is then judged like a build:
   to the database, would see a changed cell layout; this check does. The placement of
   every cell is judged by ``frozen``, and the project no longer compares the DEFs.
 * The sign-off command judges the folder with ``-D build=build/metal-eco``, for example
-  ``--only drc,lvs``.
+  ``--only equiv,drc,lvs``. Its ``equiv`` and ``rtl`` checks prove the changed netlist
+  against the RTL; the project keeps no equivalence job of its own for it.
 
 Scan
 ~~~~
