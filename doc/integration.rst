@@ -2,48 +2,39 @@ Integration notes
 =================
 
 ``loop_filter_front`` is a flat ASAP7 block of 293.49 x 293.49 um with nine
-fakeram7_256x256 macros and one fakeram7_2048x39 inside. It runs ``clk`` at
-1.0 GHz and ``axi_clk`` at 500 MHz, and it is fed on its own M9 straps from the
-decoder's bumps. The ports, beats and registers are specified in the Interface
-document and the function in the Loop-filter front end specification. Figures
-below come from the routed layout of run r18 and its views, which that run
-built, read back and signed off, unless a figure names another run. Release 1.3
-(run r20) adds spare cells, decaps and a metal-only change path to that layout,
-and release 1.3.1 (run r23) gives each SRAM clock buffer a feed buffer of its own;
-the clock figures below are those of r23, and the rest are in the README and the
-records of r20 and r23. Release 1.4 (run r24) adds ``CTRL.dbf_disable`` to the
-layout of release 1.3.1 in the metal layers alone; every mask below M1, the pins,
-the outline and the clock tree are those of release 1.3.1.
+fakeram7_256x256 macros and one fakeram7_2048x39 inside. Release 1.5 runs ``clk`` at
+1.1 GHz (909 ps) and ``axi_clk`` at 550 MHz (1,818 ps), and it is fed on its own M9
+straps from the decoder's bumps. The ports, beats and registers are specified in the
+Interface document and the function in the Loop-filter front end specification.
+Figures below come from the routed layout of run r26 and its views, which that run
+built, read back and signed off, unless a figure names another run.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is the layout of release 1.3.1 with one metal-only change of function:
-``CTRL`` bit 2, ``dbf_disable``. A picture whose active copy of the bit is 1 leaves
-the block with no sample changed by deblocking, while inverse mapping and chroma
-residual scaling follow ``CTRL`` bits 0 and 1 as before. The bit is a shadow
-register like the other ``CTRL`` bits: it resets to 0, reads back as written, is
-refused with SLVERR while a commit is pending, and takes effect at the picture
-whose first block enters after its commit. With the bit at 0 the block behaves
-exactly as release 1.3.1. The Interface document gives the outcome where a commit
-of the bit meets a picture start, a stall or a reset.
+Release 1.5 is the 1.1 GHz grade of the block. It is a drop-in for release 1.4: the
+same ports, outline, pin sides, pin layers, pin places and pin order, which ``make
+check-pins`` compares with release 1.4's abstract, and the same function. What
+changes for you is the clock period and the views, which all come from the new
+layout. The port budgets are the same in absolute time as before, so at the shorter
+period the block takes a smaller share of each port path.
 
-Software that drives release 1.3.1 needs no change: bit 2 of ``CTRL`` was ignored
-on write and read as 0 there, and 0 keeps deblocking on. Note that a core reset
-keeps the shadow bit, so the commit that the next picture needs for its size
-copies it again.
-
-Nothing at the ports changed. The views of release 1.4 come from the changed
-layout, in ``build/dbf_disable/views/``, with the same names as below; the spare
-list there leaves out the 30 spare cells that the change took into use.
+``CTRL`` bit 2, ``dbf_disable``, is part of the design from this release on, as it
+was in release 1.4 by a metal-only change. A picture whose active copy of the bit is
+1 leaves the block with no sample changed by deblocking, while inverse mapping and
+chroma residual scaling follow ``CTRL`` bits 0 and 1. The bit is a shadow register
+like the other ``CTRL`` bits: it resets to 0, reads back as written, is refused with
+SLVERR while a commit is pending, and takes effect at the picture whose first block
+enters after its commit. With the bit at 0 the block behaves as release 1.3.1.
+Software that drives release 1.3.1 needs no change. Note that a core reset keeps the
+shadow bit, so the commit that the next picture needs for its size copies it again.
 
 Views
 -----
 
-You take every view from the one build that passes sign-off. For release 1.3.1,
-which is commit 6d6fef7 (run r23, layout and views of commit bfd5123), the
-views are written to ``build/flow/views/``, and for release 1.4 to
-``build/dbf_disable/views/``:
+You take every view from the one build that passes sign-off. For release 1.5,
+which is commit be76294 (run r26, layout and views of commit 6bed5d2), the
+views are written to ``build/flow/views/``:
 
 ============  ===================================  ==============================================
 View          File                                 Notes
@@ -84,8 +75,8 @@ SS and FF, each SDC in a session that cannot source a file, and the GDS in
 KLayout. It fails when a view is missing or does not read, when the model and
 the block differ by more than 2 ps in any port's setup, hold or clock-to-output,
 or when the stand-alone constraints and the flow's own give port slacks more
-than 0.5 ps apart. Run r18 passed with at most 1.21 ps and 0.09 ps, run r23 with
-at most 1.39 ps and 0.10 ps.
+than 0.5 ps apart. Run r23 passed with at most 1.39 ps and 0.10 ps, run r26 with
+at most 0.84 ps and 0.06 ps.
 
 Note that the model's input setup and hold include the block's own derates (5%
 on cells and nets, 10% on the SRAMs), and its clock-to-output arcs do not. Apply
@@ -94,16 +85,16 @@ your derate to the model's delay arcs and not to its checks.
 Pins
 ----
 
-Pins are placed on the die's edges. Positions are pin centres in um from the
-die's south-west corner.
+Pins are placed on the die's edges, each at its place in release 1.4's abstract.
+Positions are pin centres in um from the die's south-west corner.
 
 =======  ============================================  =====  =====  ======================
 Edge     Ports                                         Pins   Layer  Span
 =======  ============================================  =====  =====  ======================
 West     ``rec_*``, ``edge_*``, ``rst_n``,              470    M4     y 88.24 to 203.15
          ``scan_en``, ``scan_in``
-East     ``out_*``, ``scan_out``                        274    M4     y 170.80 to 215.05
-South    ``axi_*`` but ``axi_clk``                      107    M5     x 4.24 to 121.36
+East     ``out_*``, ``scan_out``                        274    M4     y 170.80 to 209.77
+South    ``axi_*`` but ``axi_clk``                      107    M5     x 4.24 to 120.78
 North    ``axi_clk``, ``clk``                           2      M5     x 279.37 and 279.47
 =======  ============================================  =====  =====  ======================
 
@@ -125,24 +116,24 @@ from each clock pin to the register clock pins, without derates:
 =======  =======  ===========  ============  ===========  ==========
 Clock    Corner   Min (ps)     Mean (ps)     Max (ps)     Skew (ps)
 =======  =======  ===========  ============  ===========  ==========
-clk      SS       265.1        292.5         315.4        50.3
-clk      TT       210.9        231.5         250.4        39.6
-clk      FF       182.3        200.8         219.1        36.7
-axi_clk  SS       274.8        283.8         292.3        17.5
-axi_clk  TT       221.5        228.6         235.4        13.9
-axi_clk  FF       193.4        199.6         205.9        12.5
+clk      SS       262.0        287.3         303.9        41.9
+clk      TT       209.2        228.4         243.7        34.5
+clk      FF       183.2        198.8         214.6        31.4
+axi_clk  SS       270.9        275.5         278.2        7.3
+axi_clk  TT       218.3        221.0         224.1        5.8
+axi_clk  FF       190.0        192.2         195.8        5.8
 =======  =======  ===========  ============  ===========  ==========
 
-These come from the clock report of run r23 (``make clock-report`` with
+These come from the clock report of run r26 (``make clock-report`` with
 ``CLOCK_CORNER`` set to each corner, one session a corner, extracted wires).
-The minimum of ``clk`` is at an SRAM clock pin: the macros are clocked from
-27.4 ps before to 3.3 ps after the mean register at SS.
+The minimum of ``clk`` is at a spare flop; the macros are clocked from 21.1 ps
+before to 4.0 ps after the mean register at SS.
 
 You must deliver ``axi_clk`` to its pin within 15 ps of ``clk`` at its pin,
 early or late. The block's constraints time every crossing with that much
 inter-clock uncertainty on top of each clock's own 30 ps of setup and 8 ps of
-hold uncertainty, and run r23 meets them at sign-off in both modes and at every
-corner. The specification's Clocks section derives the figure from a divider
+hold uncertainty, and run r26 meets them at sign-off in both modes and at every
+corner (worst crossing +30.9 ps setup at SS, +5.4 ps hold at FF). The specification's Clocks section derives the figure from a divider
 that stands no more than about 100 ps of clock path from the block's pins. If
 your divider stands further out, add margin of your own at 10% of the unshared
 path.
@@ -181,9 +172,9 @@ The shared path is the pessimism that the timer takes back on an output check
 against a reference register. It is measured for each output as its slack
 with that credit less its slack without it, stated beside each line, and
 ports whose credits differ get a line of their own. At SS the arrivals are
-256.6 ps early and 296.3 ps late for ``clk``, derates included, and the shared
-path is 12.3 to 26.3 ps for the outputs. Every port slack under these files
-equals the flow's own to within 0.10 ps (run r23).
+250.7 ps early and 291.5 ps late for ``clk``, derates included, and the shared
+path is 12.6 to 27.9 ps for the outputs. Every port slack under these files
+equals the flow's own to within 0.06 ps (run r26).
 
 Resets
 ------
@@ -230,15 +221,15 @@ Pad                 16 um, with one or two M9 straps of its rail under it
 
 The specification's limit is a static drop of 3% in total for the block and
 the top. With ideal bumps at these places, the block's own worst drop in run
-r18 is:
+r26 is:
 
 ====  ==================  =============================  =======================
 Rail  Block's drop        Place                          Left for the top of 3%
 ====  ==================  =============================  =======================
-VDD   1.20%, 8.4 mV       (161.1, 37.5), above L2's      1.80%, 12.6 mV
-                          south end
-VSS   1.29%, 9.0 mV       (231.1, 225.2), beside L1's    1.71%, 12.0 mV
-                          back edge
+VDD   1.50%, 10.5 mV      (139.3, 205.5), at the foot    1.50%, 10.5 mV
+                          of C0
+VSS   1.41%, 9.85 mV      (3.1, 232.2), at the core's    1.59%, 11.1 mV
+                          west edge beside C2
 ====  ==================  =============================  =======================
 
 The drop rests on the SRAMs' stated power, which is an estimate. This plan
@@ -254,14 +245,17 @@ The block has full scan in 16 chains, and a chain never mixes clocks:
 Chain    Clock        Flops  ``scan_in`` (west) and ``scan_out`` (east), y
 =======  ===========  =====  =============================================
 0 - 14   ``clk``      1,404  172.716 to 174.060 um, in index order, 0.096
-                      each   um apart
-15       ``axi_clk``  864    174.156 um
+                      each,  um apart
+                      1,405
+                      in 7
+15       ``axi_clk``  865    174.156 um
 =======  ===========  =====  =============================================
 
 Each chain's ``scan_in`` and ``scan_out`` stand at the same height. The lengths
-are those of the placement log of run r18. Every scan flop has only
-an inverted output, so a chain inverts once at each flop, and with these even
-lengths a pattern leaves a chain as it entered. ``scan_en`` drives every scan
+are those of the final layout of run r26. Every scan flop has only
+an inverted output, so a chain inverts once at each flop. Chains 7 and 15 are
+one flop longer than the others for the two ``dbf_disable`` registers, so a
+pattern leaves those two chains inverted. ``scan_en`` drives every scan
 flop and every clock gate's test enable.
 
 In shift mode (``shift``) ``scan_en`` is held at 1 and both clocks run at
@@ -272,10 +266,10 @@ arrival. The AXI ports, ``scan_in[15]`` and ``scan_out[15]`` count against
 Power
 -----
 
-The block takes 121.5 mW in the sustained workload of the bench, from the
-workload's own activity (power check of run r18, at TT): 68.1 mW in the
-macros, 24.1 mW in combinational cells, 19.4 mW in registers, 9.85 mW in the
-clock tree, and 1.6 mW of it leakage.
+The block takes 127.2 mW at 1.1 GHz in the sustained workload of the bench, from
+the workload's own activity (power check of run r26, at TT): 70.8 mW in the
+macros, 24.4 mW in combinational cells, 21.4 mW in registers, 10.5 mW in the
+clock tree, and 1.5 mW of it leakage.
 
 From release 1.3 the free sites also hold the kit's DECAP cells, beside the
 clock cells, in the densest register bins and along the macros' supply edges
@@ -353,11 +347,12 @@ SRAM layout                            the GDS holds empty SRAM cells; merge the
 Model derates                          input checks include the block's derates, clock-to-output
                                        arcs do not
 ``scan_en`` tree                       5 cells from the port to the deepest scan flop, kept as
-                                       built; arrival 2,726.0 ps in shift mode at SS, 2,391.5 ps
+                                       built; arrival 2,729.6 ps in shift mode at SS, 2,377.8 ps
                                        of slack
-Hold margin                            the block's worst hold slack is +4.1 ps at FF in the
-                                       sign-off, at an SRAM input; time the top flat, where
-                                       the wires at the pins can take some of it
+Hold margin                            the block's worst hold slack is +4.2 ps at FF in the
+                                       sign-off, inside the vertical pass's luma filter; time
+                                       the top flat, where the wires at the pins can take some
+                                       of it
 Crossing tolerance                     ``axi_clk`` within 15 ps of ``clk`` at the pins, either
                                        way, timed at sign-off
 =====================================  ==========================================================

@@ -281,6 +281,26 @@ before routing, so those columns stay empty until a routed run exists.
      - DRC clean on the default draw and on the draws of seeds 2 to 10
      - 106,830 (patched RTL) / 121,087 and 1,278 spare, 30 of them in use
      - 18,822 (sign-off, spare cells included)
+   * - r25
+     - RTL of commit b3c703b, flow of commit 4007055, functional clocks at 909 and 1,818 ps
+     - first trial of the 1.1 GHz grade, routed; sign-off timing only
+     - +20.1 (sign-off; +10.7 at placement)
+     - 0.0
+     - +5.3 (sign-off, FF)
+     - 1 edge one track over (3 after the setup repair)
+     - 0 router markers; DRC not run
+     - 107,367 / 120,878 and 1,224 spare
+     - 18,319 (placed, spare cells apart)
+   * - r26
+     - commit cd1051a (``CTRL.dbf_disable`` in the RTL), layout of commit 6bed5d2 at 909 ps
+     - whole sign-off, SIGNOFF PASS (28 checks); release 1.5
+     - +20.2 (sign-off)
+     - 0.0
+     - +4.2 (sign-off, FF)
+     - 1 edge one track over (1 after the setup repair)
+     - 0 router markers; DRC clean on the default draw
+     - 107,450 / 120,916 and 1,332 spare
+     - 18,954 (sign-off, spare cells included)
 
 Each run's record is the document of the same name in this folder ("r01: first
 placement of the full design" and so on); run r13, which gave no verdict, is
