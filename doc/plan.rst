@@ -988,19 +988,21 @@ layouts (hold-offset record, section SRAM inputs on the r23 layout).
 =====================================  ========  ===============================================
 Margin                                 Value     Reason
 =====================================  ========  ===============================================
-Hold aim of repair                     8 ps      the floor plus 1 ps
-Hold floor for another round           7 ps      the 3 ps that sign-off must keep at FF and
+Hold aim of repair                     9.2 ps    the floor plus 1 ps
+Hold floor for another round           8.2 ps    the 3 ps that sign-off must keep at FF and
                                                  SS, plus the flow's worst offset over the
-                                                 sign-off on r17's 200 worst hold ends (2.96
-                                                 ps at FF), plus 1 ps for the cells and wires
-                                                 that repair adds; at SS the offset reached
-                                                 4.18 ps, where the flow reads 13 ps and more
+                                                 sign-off on r26's 200 worst hold ends (4.22
+                                                 ps at FF; r17: 2.96 ps), plus 1 ps for the
+                                                 cells and wires that repair adds; at SS the
+                                                 offset reached 4.12 ps, where the flow reads
+                                                 20 ps and more
 SRAM input hold aim                    15.3 ps   the SRAM input floor plus 1 ps
 SRAM input hold floor                  14.3 ps   the 3 ps that sign-off must keep, plus the
                                                  flow's worst offset over the sign-off on the
                                                  59 SRAM inputs that it read under 25 ps at FF
                                                  in r18 (10.25 ps), plus 1 ps for the cells
-                                                 and wires that repair adds
+                                                 and wires that repair adds; r26's 61 such
+                                                 inputs need 11.0 ps
 Slack kept when a threshold is raised  25 ps     the setup margin plus 10 ps, which leaves
                                                  the worst paths as they were (+19.1 ps in
                                                  the flow in r18); 227 of r18's SLVT cells

@@ -9,22 +9,23 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 set decap_script [file dirname [info script]]/decap.tcl
 
 # Margins on extracted wires
-# On the 200 worst hold ends of run r17 the flow read up to 2.96 ps more than the sign-off at FF
-# (99th percentile 2.71 ps, mean 0.86 ps), from the two extractions' clock wires and the loads
-# on the registers' outputs. The floor is the 3 ps that sign-off must keep, plus that offset, plus
-# 1 ps for the cells and wires that repair itself adds; repair aims 1 ps above it. The setup
-# margin is the specification's +15 ps at sign-off, which reads higher than the flow.
-set hold_margin_eco 8.0
-set hold_floor_eco 7.0
+# On the 200 worst hold ends of run r26 the flow read up to 4.22 ps more than the sign-off at FF
+# (99th percentile 3.43 ps, mean 1.25 ps; r17: 2.96 ps), from the two extractions' clock wires.
+# The floor is the 3 ps that sign-off must keep, plus that offset, plus 1 ps for the cells and
+# wires that repair itself adds; repair aims 1 ps above it. The setup margin is the
+# specification's +15 ps at sign-off, which reads higher than the flow.
+set hold_margin_eco 9.2
+set hold_floor_eco 8.2
 set setup_margin_eco 15.0
 set rounds_max 3
 
 # Hold floor of the SRAM inputs
 # The SRAM inputs that the flow read under 25 ps at FF in run r18 read up to 10.25 ps lower at
 # sign-off, mostly from the extraction of the macros' clock feeds, so their floor is 14.3 ps and
-# their aim 15.3 ps. The extra 7.3 ps is a hold uncertainty on the macros' clock pins in this
-# session only. The pin's figure replaces the clock's own 8 ps, so it is given as the sum.
-set sram_hold_extra 7.3
+# their aim 15.3 ps (run r26 needs 11.0 ps). The extra 6.1 ps over the registers' floor is a hold
+# uncertainty on the macros' clock pins in this session only. The pin's figure replaces the
+# clock's own 8 ps, so it is given as the sum.
+set sram_hold_extra 6.1
 set clock_hold_uncertainty 8.0
 
 # Slews are repaired to 10% under their limits, since the sign-off read a scan input 5% slower

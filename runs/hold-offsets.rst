@@ -431,6 +431,45 @@ largest offsets, on L5 and L1, lie on inputs that the flow reads at 87.6 ps
 and more, which the floor does not reach. At SS the SRAM inputs read 80 ps and more
 at sign-off.
 
+The r26 layout at 909 ps
+------------------------
+
+Release 1.5 is a new build of every layer, so both floors were derived again on run
+r26, with the same commands on its build and the record run's reports (the 200 worst
+ends of each mode and corner, and every SRAM input in func mode). OpenROAD on the
+sign-off's SPEF again gave the sign-off's slack on every end (within 0.001 ps). The
+summaries are in ``runs/hold-offsets/r26-*.txt``.
+
+======  ======  ==============  ===============  ============  ==========  ===========
+Mode    Corner  Sign-off worst  Flow, same       Worst offset  99th        Mean offset
+                                ends, worst                    percentile
+======  ======  ==============  ===============  ============  ==========  ===========
+func    FF      +4.205 ps       +5.679 ps        +4.218 ps     +3.427 ps   +1.246 ps
+func    SS      +20.758 ps      +20.891 ps       +4.117 ps     +2.023 ps   +0.485 ps
+======  ======  ==============  ===============  ============  ==========  ===========
+
+Shift mode gave the same ends and figures. On the registers the offset comes from the
+clock wires, as on r17: the capture clock's wires read 3.39 ps later in the flow on
+average and the launch clock's 2.80 ps earlier. The worst offset at FF, 4.22 ps, is
+above r17's 2.96 ps, on which the 7 ps floor rests, so the rule gives a floor of
+3 + 4.22 + 1 = 8.2 ps and an aim of 9.2 ps.
+
+===========================================  =====  ==========  =========
+SRAM inputs, FF, r26                         Ends   Worst       Mean
+                                                    offset      offset
+===========================================  =====  ==========  =========
+all                                          2,410  +11.25 ps   +0.47 ps
+read by the flow under 40 ps                 252    +8.31 ps
+read by the flow under 25 ps                 61     +6.96 ps
+read by the flow under 15 ps                 0
+===========================================  =====  ==========  =========
+
+The SRAM inputs need a floor of 3 + 6.96 + 1 = 11.0 ps (worst of the inputs under
+25 ps: ``u_mem.u_chroma2.u_macro/wd_in[80]``, flow +24.7 ps, sign-off +17.7 ps). The
+14.3 ps floor covers it and is kept. The ECO stage sets the SRAM floor as the
+registers' floor plus a hold uncertainty on the macros' clock pins, so that
+uncertainty goes from 7.3 to 6.1 ps with the registers' floor at 8.2 ps.
+
 Failing inputs
 --------------
 
