@@ -1,12 +1,18 @@
-r26: release 1.5, the 1.1 GHz grade
-====================================
+r26: first whole sign-off of the 1.1 GHz grade
+===============================================
 
-Run r26 is the whole sign-off of release 1.5. ``make signoff THREADS=4
+Run r26 is the first whole sign-off of release 1.5's layout. After it the hold
+floors were derived again on its layout (``runs/hold-offsets.rst``), the registers'
+floor was raised from 7 to 8.2 ps, and run r27, built with that floor, is the release
+(``runs/r27-release-1.5.rst``). Run r26 is kept as the layout on which the fixes below
+were judged. ``make signoff THREADS=4
 SIGNOFF_JOBS=10`` ran on the build of commit 6bed5d2's layout inputs (the build at 8
 threads took about 6 minutes; a build of the same inputs at 4 threads gave the same
 route and ECO reports), with the block's configuration ``loop_filter_front`` at 909 ps.
 It ended SIGNOFF PASS with 28 checks passed and none open, in 51 minutes with the
-project's own checks, and the record was committed as be76294.
+project's own checks, and the record was committed as be76294. A release run on the
+same build had passed 17 checks, none failed, when it was stopped to rebuild with the
+new floor.
 
 What changed from the first trial
 ---------------------------------

@@ -293,7 +293,7 @@ before routing, so those columns stay empty until a routed run exists.
      - 18,319 (placed, spare cells apart)
    * - r26
      - commit cd1051a (``CTRL.dbf_disable`` in the RTL), layout of commit 6bed5d2 at 909 ps
-     - whole sign-off, SIGNOFF PASS (28 checks); release 1.5
+     - whole sign-off, SIGNOFF PASS (28 checks); hold floor derived again on it
      - +20.2 (sign-off)
      - 0.0
      - +4.2 (sign-off, FF)
