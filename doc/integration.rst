@@ -6,7 +6,7 @@ fakeram7_256x256 macros and one fakeram7_2048x39 inside. Release 1.5 runs ``clk`
 1.1 GHz (909 ps) and ``axi_clk`` at 550 MHz (1,818 ps), and it is fed on its own M9
 straps from the decoder's bumps. The ports, beats and registers are specified in the
 Interface document and the function in the Loop-filter front end specification.
-Figures below come from the routed layout of run r26 and its views, which that run
+Figures below come from the routed layout of run r27 and its views, which that run
 built, read back and signed off, unless a figure names another run.
 
 Release 1.5
@@ -33,7 +33,7 @@ Views
 -----
 
 You take every view from the one build that passes sign-off. For release 1.5,
-which is commit be76294 (run r26, layout and views of commit 6bed5d2), the
+which is commit e5ea704 (run r27, layout and views of commit abcfdf3), the
 views are written to ``build/flow/views/``:
 
 ============  ===================================  ==============================================
@@ -75,8 +75,8 @@ SS and FF, each SDC in a session that cannot source a file, and the GDS in
 KLayout. It fails when a view is missing or does not read, when the model and
 the block differ by more than 2 ps in any port's setup, hold or clock-to-output,
 or when the stand-alone constraints and the flow's own give port slacks more
-than 0.5 ps apart. Run r23 passed with at most 1.39 ps and 0.10 ps, run r26 with
-at most 0.84 ps and 0.06 ps.
+than 0.5 ps apart. Run r23 passed with at most 1.39 ps and 0.10 ps, run r27 with
+at most 0.84 ps and 0.07 ps.
 
 Note that the model's input setup and hold include the block's own derates (5%
 on cells and nets, 10% on the SRAMs), and its clock-to-output arcs do not. Apply
@@ -116,24 +116,24 @@ from each clock pin to the register clock pins, without derates:
 =======  =======  ===========  ============  ===========  ==========
 Clock    Corner   Min (ps)     Mean (ps)     Max (ps)     Skew (ps)
 =======  =======  ===========  ============  ===========  ==========
-clk      SS       262.0        287.3         303.9        41.9
-clk      TT       209.2        228.4         243.7        34.5
-clk      FF       183.2        198.8         214.6        31.4
+clk      SS       262.0        287.3         303.8        41.9
+clk      TT       209.2        228.4         243.9        34.7
+clk      FF       183.2        198.8         214.8        31.6
 axi_clk  SS       270.9        275.5         278.2        7.3
 axi_clk  TT       218.3        221.0         224.1        5.8
 axi_clk  FF       190.0        192.2         195.8        5.8
 =======  =======  ===========  ============  ===========  ==========
 
-These come from the clock report of run r26 (``make clock-report`` with
+These come from the clock report of run r27 (``make clock-report`` with
 ``CLOCK_CORNER`` set to each corner, one session a corner, extracted wires).
 The minimum of ``clk`` is at a spare flop; the macros are clocked from 21.1 ps
-before to 4.0 ps after the mean register at SS.
+before to 3.9 ps after the mean register at SS.
 
 You must deliver ``axi_clk`` to its pin within 15 ps of ``clk`` at its pin,
 early or late. The block's constraints time every crossing with that much
 inter-clock uncertainty on top of each clock's own 30 ps of setup and 8 ps of
-hold uncertainty, and run r26 meets them at sign-off in both modes and at every
-corner (worst crossing +30.9 ps setup at SS, +5.4 ps hold at FF). The specification's Clocks section derives the figure from a divider
+hold uncertainty, and run r27 meets them at sign-off in both modes and at every
+corner (worst crossing +31.0 ps setup at SS, +8.1 ps hold at FF). The specification's Clocks section derives the figure from a divider
 that stands no more than about 100 ps of clock path from the block's pins. If
 your divider stands further out, add margin of your own at 10% of the unshared
 path.
@@ -172,9 +172,9 @@ The shared path is the pessimism that the timer takes back on an output check
 against a reference register. It is measured for each output as its slack
 with that credit less its slack without it, stated beside each line, and
 ports whose credits differ get a line of their own. At SS the arrivals are
-250.7 ps early and 291.5 ps late for ``clk``, derates included, and the shared
-path is 12.6 to 27.9 ps for the outputs. Every port slack under these files
-equals the flow's own to within 0.06 ps (run r26).
+250.3 ps early and 291.9 ps late for ``clk``, derates included, and the shared
+path is 12.6 to 27.0 ps for the outputs. Every port slack under these files
+equals the flow's own to within 0.07 ps (run r27).
 
 Resets
 ------
@@ -221,7 +221,7 @@ Pad                 16 um, with one or two M9 straps of its rail under it
 
 The specification's limit is a static drop of 3% in total for the block and
 the top. With ideal bumps at these places, the block's own worst drop in run
-r26 is:
+r27 is:
 
 ====  ==================  =============================  =======================
 Rail  Block's drop        Place                          Left for the top of 3%
@@ -252,7 +252,7 @@ Chain    Clock        Flops  ``scan_in`` (west) and ``scan_out`` (east), y
 =======  ===========  =====  =============================================
 
 Each chain's ``scan_in`` and ``scan_out`` stand at the same height. The lengths
-are those of the final layout of run r26. Every scan flop has only
+are those of the final layout of run r27. Every scan flop has only
 an inverted output, so a chain inverts once at each flop. Chains 7 and 15 are
 one flop longer than the others for the two ``dbf_disable`` registers, so a
 pattern leaves those two chains inverted. ``scan_en`` drives every scan
@@ -267,7 +267,7 @@ Power
 -----
 
 The block takes 127.2 mW at 1.1 GHz in the sustained workload of the bench, from
-the workload's own activity (power check of run r26, at TT): 70.8 mW in the
+the workload's own activity (power check of run r27, at TT): 70.8 mW in the
 macros, 24.4 mW in combinational cells, 21.4 mW in registers, 10.5 mW in the
 clock tree, and 1.5 mW of it leakage.
 
@@ -347,12 +347,12 @@ SRAM layout                            the GDS holds empty SRAM cells; merge the
 Model derates                          input checks include the block's derates, clock-to-output
                                        arcs do not
 ``scan_en`` tree                       5 cells from the port to the deepest scan flop, kept as
-                                       built; arrival 2,729.6 ps in shift mode at SS, 2,377.8 ps
+                                       built; arrival 2,730.0 ps in shift mode at SS, 2,377.4 ps
                                        of slack
-Hold margin                            the block's worst hold slack is +4.2 ps at FF in the
-                                       sign-off, inside the vertical pass's luma filter; time
-                                       the top flat, where the wires at the pins can take some
-                                       of it
+Hold margin                            the block's worst hold slack is +6.4 ps at FF in the
+                                       sign-off, on a scan input in the horizontal pass's
+                                       luma filter; time the top flat, where the wires at the
+                                       pins can take some of it
 Crossing tolerance                     ``axi_clk`` within 15 ps of ``clk`` at the pins, either
                                        way, timed at sign-off
 =====================================  ==========================================================

@@ -301,6 +301,16 @@ before routing, so those columns stay empty until a routed run exists.
      - 0 router markers; DRC clean on the default draw
      - 107,450 / 120,916 and 1,332 spare
      - 18,954 (sign-off, spare cells included)
+   * - r27
+     - commit cd1051a RTL, layout of commit abcfdf3 (registers' hold floor 8.2 ps)
+     - whole sign-off, SIGNOFF PASS (28 checks); release 1.5
+     - +20.2 (sign-off)
+     - 0.0
+     - +6.4 (sign-off, FF)
+     - 1 edge one track over (1 after the setup repair)
+     - 0 router markers; DRC clean on the default draw
+     - 107,450 / 120,916 and 1,332 spare
+     - 18,969 (sign-off, spare cells included)
 
 Each run's record is the document of the same name in this folder ("r01: first
 placement of the full design" and so on); run r13, which gave no verdict, is
