@@ -215,4 +215,5 @@ Not checked
 - The three builds before r26 were not signed off in full; the second was stopped
   after 19 minutes of its sign-off when the channel's density was found.
 
-The picture of the routed wires is ``runs/r26-layout.png``.
+The picture of the routed wires is that of r27 (``runs/r27-layout.png``), whose layout
+differs from r26's by the hold buffers of the raised floor.
