@@ -290,7 +290,7 @@ runs each step).
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | the RTL, one module per file; `rtl/sim/` holds simulation models of the macros and the clock gate |
-| `tb/` | the testbench, the four-state reset check and the scan flush |
+| `tb/` | the testbench, the deblocking-disable bench, the four-state reset check and the scan flush |
 | `model/` | the reference model, its generator and tests |
 | `tests/cases/` | generated stimulus and expected output |
 | `constraints/` | SDC for the functional and scan-shift modes |
@@ -298,4 +298,5 @@ runs each step).
 | `tools/` | tool commands, the synthesis script and the router's own checks |
 | `scripts/` | the project's own checks and pictures |
 | `signoff/` | sign-off configuration, locked limits and open items |
+| `eco/` | base-layer digests of releases 1.3.1 and 1.5, for metal-only changes |
 | `runs/` | run table, run records and `signoff.csv` |
