@@ -28,6 +28,19 @@ registers' hold floor 8.2 ps (r27)     +16.0        +9.0        1, then 1     +2
 Flow figures are the ECO stage's at SS (setup) and FF (hold). The floor cost 224 hold
 buffers and 15.4 um2, and it left the setup and the global route as they were.
 
+The stall, the SRAM reads and the crossings were read again after the clock tree of
+each build whose tree database was kept, since their clock-gate and macro clock pins
+arrive apart from the registers' mean (``make timing-classes``, worst setup slack at
+SS on estimated wires; the tree of r27 is r26's):
+
+==============================================  ==========  ==========  ==========
+Build, after the tree                           Stall       SRAM read   Crossing
+==============================================  ==========  ==========  ==========
+r25, trial                                      +155.6      +259.9      +56.6
+bit in the RTL, spare flops per clock           +154.5      +295.8      +40.1
+r26 and r27 (pins, channel density)             +177.5      +286.4      +48.9
+==============================================  ==========  ==========  ==========
+
 Sign-off
 --------
 
