@@ -55,7 +55,9 @@ and none open, and every own check of `make signoff` passed (record commit e5ea7
 The first trial, run r25, had built the present RTL and flow at 909 ps with no
 failing class (`runs/r25-first-trial.rst`); run r26 was the first whole sign-off of
 the new layout, on which the hold floor was derived again. Figures come from run r27
-(`runs/r27-release-1.5.rst`) unless the table names another run.
+(`runs/r27-release-1.5.rst`) unless the table names another run. CI passed on a clean
+clone of commit e5ea704 with an empty HOME in 12.7 minutes; the commits after it
+change documents only.
 
 | Target of release 1.5 | Limit | Result | Run |
 |---|---|---|---|
