@@ -193,13 +193,22 @@ Release run
 -----------
 
 The release run (``make release``, the block's configuration with the release bars, on
-the same build) is recorded in the README.
+the same build at commit e5ea704, ``SIGNOFF_JOBS=10``, 61 minutes) passed, so the block
+is released as 1.5::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS loop_filter_front: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A further DRC draw of the same layout (``--only drc --seed 2``, its own output folder)
+was clean.
 
 Not checked
 -----------
 
-- The DRC deck ran on the 180 windows of the sign-off's default draw only, on the
-  layout and on the metal-only trial's changed layout.
+- The DRC deck ran on the 180 windows of the sign-off's default draw and of the seed 2
+  draw on the layout, and on the default draw only on the metal-only trial's changed
+  layout.
 - The hold offsets were measured on r26's layout, not again on r27's.
 - ``make port-slacks`` was not run on this layout; the views' read-back compared the
   models with the block.

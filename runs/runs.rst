@@ -303,12 +303,12 @@ before routing, so those columns stay empty until a routed run exists.
      - 18,954 (sign-off, spare cells included)
    * - r27
      - commit cd1051a RTL, layout of commit abcfdf3 (registers' hold floor 8.2 ps)
-     - whole sign-off, SIGNOFF PASS (28 checks); release 1.5
+     - whole sign-off, SIGNOFF PASS (28 checks); release run SIGNOFF PASS (29 checks, record 17 of 17); release 1.5
      - +20.2 (sign-off)
      - 0.0
      - +6.4 (sign-off, FF)
      - 1 edge one track over (1 after the setup repair)
-     - 0 router markers; DRC clean on the default draw
+     - 0 router markers; DRC clean on the default draw and the seed 2 draw
      - 107,450 / 120,916 and 1,332 spare
      - 18,969 (sign-off, spare cells included)
 

@@ -87,7 +87,7 @@ change documents only.
 | ECO stage on planted faults | each mended | 7 of 7 | r27 `eco-fault` |
 | Cells, cell area, hold buffers against release 1.4 | given, each change explained | 124,078 function cells (+1,183) and 18,814.0 um2 (+137.7); 2,085 hold buffers (+448); reasons in the record | r27 |
 | Die area | at most 86,200 um2 (goal) | 86,136.4 um2 | r27 `goals` |
-| Sign-off | SIGNOFF PASS, then the release bars | SIGNOFF PASS, 28 checks; the release run on the same build had not finished at this commit | r27 |
+| Sign-off | SIGNOFF PASS, then the release bars | SIGNOFF PASS, 28 checks; release run on the same build SIGNOFF PASS, 29 checks, record 17 of 17 | r27; release run at e5ea704 |
 
 ### Releases 1.4 and 1.3.1
 
@@ -133,7 +133,7 @@ Open, each with its reason in the run records:
   tree carries the north row's channels of release 1.2 (9% more clock wire) and 148
   spare flops. The item stands in `signoff/pending`.
 - The sign-off's DRC deck ran on the 180 windows of its default draw, 20% of the
-  die. The metal-only trial's changed wires lay 39.6% in those windows, and the rest
+  die, and on those of one further draw (seed 2), both clean. The metal-only trial's changed wires lay 39.6% in those windows, and the rest
   was checked only by the router, which left no marker.
 - A commit carried out at the clock edge at which a core reset begins can be lost
   (design review DR-24). This is the behaviour of every active register since
@@ -162,7 +162,10 @@ Open, each with its reason in the run records:
 
 Release 1.5 is commit e5ea704, which records run r27; its layout and views are those
 of commit abcfdf3, since the commits between add records and documents that no
-layout stage reads. Release 1.4 is commit 7b2f2ce (run r24, layouts of commit
+layout stage reads. The release run (`make release`, the block's configuration with
+the release bars, on the same build at commit e5ea704, 10 jobs, 61 minutes) ended
+**SIGNOFF PASS** with 29 checks passed and the record matched (17 of 17), so the block
+is **released as 1.5**. Release 1.4 is commit 7b2f2ce (run r24, layouts of commit
 0dde76b), release 1.3.1 is commit 6d6fef7 (run r23, layout of commit bfd5123),
 release 1.3 is commit a04d6ad (run r20, layout of commit 29c6dff), release 1.2 is
 commit 4b17c2f (run r18, layout of commit 61b1b0c), release 1.1 is commit 243f14d
@@ -185,7 +188,7 @@ commit 4b17c2f (run r18, layout of commit 61b1b0c), release 1.1 is commit 243f14
 | axi_clk insertion / skew, SS | 301.6 / 17.0 ps | 299.7 / 12.4 ps | 295.0 / 22.9 ps | 298.6 / 17.0 ps | 292.3 / 17.5 ps | 292.4 / 17.5 ps | 278.2 / 7.3 ps |
 | scan_en depth | 9 | 11 | 5 | 5 | 5 | 5 | 5 |
 | Global-route edges over | 0 | 0 | 4, one track each | 2, one track each | 1, one track (2 after repair) | as 1.3.1 (metal-only change, router left no marker) | 1, one track (1 after repair) |
-| Sign-off | SIGNOFF PASS, release PASS | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS on both configurations (28 and 29 checks), release PASS (30 checks, record 17 of 17) | SIGNOFF PASS (28 checks); release run not finished at this commit |
+| Sign-off | SIGNOFF PASS, release PASS | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS, release PASS (29 checks, record 17 of 17) | SIGNOFF PASS on both configurations (28 and 29 checks), release PASS (30 checks, record 17 of 17) | SIGNOFF PASS (28 checks), release PASS (29 checks, record 17 of 17) |
 
 The views of each release are in `build/flow/views/` after a build of its commit
 (those of release 1.4 in `build/dbf_disable/views/`), with the same names:
