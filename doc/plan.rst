@@ -1059,8 +1059,9 @@ The changed folder is then judged like a build:
 * ``make check-base-layers CHANGED_GDS=build/metal-eco/final/loop_filter_front.gds``
   checks that a GDS keeps every base layer of release 1.5, as recorded in the committed
   digest ``eco/base-layers-1.5.digest``, which ``make base-layers-digest`` wrote from the
-  GDS of run r26 (release 1.3.1's digest, from run r23, stays for that release). Every layer of the kit's layer properties file other than M1 to M9 and V1
-  to V9 counts as a base layer. The digest holds SHA-256 hashes of the merged base-layer
+  GDS of run r27 (release 1.3.1's digest, from run r23, stays for that release). Every
+  layer of the kit's layer properties file other than M1 to M9 and V1 to V9 counts as a
+  base layer. The digest holds SHA-256 hashes of the merged base-layer
   shapes of every cell, of the top cell's own base-layer shapes and of the top cell's
   instances by cell name and transformation (the SRAM abstracts included), also per cell
   and per 20 um tile, so that a failure names the layer, cell or area that differs. It
@@ -1155,9 +1156,9 @@ The active registers of the core stand among the AXI shadow registers and outnum
 near most groups, so in release 1.4 only one group held ``axi_clk`` flops, about 80 um
 from the ``CTRL`` fields. From release 1.5 the groups added for the reach take the clock
 of the register that calls for them, so groups of ``axi_clk`` stand among the AXI
-registers. In run r26 the layout holds 76 groups (1,368 cells, 159.6 um2), 4 of them on
-``axi_clk``; the farthest ``axi_clk`` register is 27.8 um from an ``axi_clk`` spare flop
-and the farthest ``clk`` register in the core 33.4 um from a ``clk`` one.
+registers. In run r27 the layout holds 74 groups (1,332 cells, 155.4 um2), 5 of them on
+``axi_clk``; the farthest ``axi_clk`` register is 23.9 um from an ``axi_clk`` spare flop
+and the farthest ``clk`` register in the core 33.0 um from a ``clk`` one.
 
 The flow writes the spare cells with their group, place and orientation to
 ``loop_filter_front.spares.txt`` beside the hand-off views. Every figure of cells and
