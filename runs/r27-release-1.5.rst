@@ -63,6 +63,15 @@ Setup, func            +20.2       +143.3      +204.1
 Hold, func and shift   +21.2       +14.0       +6.4
 =====================  ==========  ==========  ==========
 
+Exceptions
+----------
+
+The two exceptions that the sign-off counts are the case analysis on ``scan_en`` in
+each mode (0 in ``func``, 1 in ``shift``); neither SDC holds a multicycle, false path or
+delay limit, so none had to be read again at the new period. The only multicycle path is
+the flow's own on ``scan_en`` in shift mode at 5 ns (``flow/setup.tcl``), which the
+shorter functional period does not touch.
+
 Worst slack by class
 --------------------
 

@@ -133,8 +133,11 @@ Open, each with its reason in the run records:
   tree carries the north row's channels of release 1.2 (9% more clock wire) and 148
   spare flops. The item stands in `signoff/pending`.
 - The sign-off's DRC deck ran on the 180 windows of its default draw, 20% of the
-  die, and on those of one further draw (seed 2), both clean. The metal-only trial's changed wires lay 39.6% in those windows, and the rest
-  was checked only by the router, which left no marker.
+  die, and on those of one further draw (seed 2), both clean. The metal-only trial's
+  changed wires lay 39.6% in the default draw's windows, and the rest was checked
+  only by the router, which left no marker.
+- The hold offsets behind the raised floor were measured on r26's layout and not
+  again on r27's; r27 kept +6.4 ps at FF at sign-off.
 - A commit carried out at the clock edge at which a core reset begins can be lost
   (design review DR-24). This is the behaviour of every active register since
   release 1.3.1; the specification states it and the design is not changed.
