@@ -69,8 +69,12 @@ Exceptions
 The two exceptions that the sign-off counts are the case analysis on ``scan_en`` in
 each mode (0 in ``func``, 1 in ``shift``); neither SDC holds a multicycle, false path or
 delay limit, so none had to be read again at the new period. The only multicycle path is
-the flow's own on ``scan_en`` in shift mode at 5 ns (``flow/setup.tcl``), which the
-shorter functional period does not touch.
+the flow's own, in its functional sessions: ``scan_en`` is left free there and its paths
+get five ``clk`` cycles, so that repair sees the shift timing (``flow/setup.tcl``). It was
+read again: five cycles of 909 ps are 4.55 ns, less than the 5 ns shift period that they
+stand for, so the flow now times ``scan_en`` more tightly than shift needs (the comment
+there still speaks of one shift period). The sign-off holds ``scan_en`` constant in both
+modes, and the clock report times it in shift mode: 2,377.4 ps of setup slack.
 
 Worst slack by class
 --------------------
