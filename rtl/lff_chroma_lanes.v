@@ -22,20 +22,26 @@ module lff_chroma_lanes (
   wire        apply      = cres_enable && rec_data[369];
   wire        switch     = blk_valid && vpdu_first && !phase;
 
-  wire [63:0] magnitude;
+  wire [43:0] magnitude;
   wire [3:0]  negative;
 
+  // Clip each residual to -1024..1023 and take its magnitude
   genvar j;
   generate
     for (j = 0; j < 4; j = j + 1) begin : g_magnitude
-      assign negative[j]              = residual[j * 16 + 15];
-      assign magnitude[j * 16 +: 16] = negative[j] ? 16'd0 - residual[j * 16 +: 16] : residual[j * 16 +: 16];
+      wire signed [15:0] word  = residual[j * 16 +: 16];
+      wire               below = word < -16'sd1024;
+      wire               above = word > 16'sd1023;
+
+      assign negative[j]             = word[15];
+      assign magnitude[j * 11 +: 11] = below ? 11'd1024 : above ? 11'd1023 :
+                                       negative[j] ? 11'd0 - word[10:0] : word[10:0];
     end
   endgenerate
 
   // Delay the residuals until the scale of a new VPDU is ready
   localparam DELAY = 6;
-  localparam GROUP = 110;
+  localparam GROUP = 90;
 
   wire [GROUP * (DELAY + 1) - 1:0] delay_line;
 
@@ -58,10 +64,10 @@ module lff_chroma_lanes (
 
   wire [GROUP - 1:0] delayed = delay_line[DELAY * GROUP +: GROUP];
   wire [39:0]        prediction_delayed = delayed[39:0];
-  wire [63:0]        magnitude_delayed  = delayed[103:40];
-  wire [3:0]         negative_delayed   = delayed[107:104];
-  wire               apply_delayed      = delayed[108];
-  wire               switch_ahead       = delay_line[(DELAY - 1) * GROUP + 109];
+  wire [43:0]        magnitude_delayed  = delayed[83:40];
+  wire [3:0]         negative_delayed   = delayed[87:84];
+  wire               apply_delayed      = delayed[88];
+  wire               switch_ahead       = delay_line[(DELAY - 1) * GROUP + 89];
 
   // Take the new scale as the first Cb group of a VPDU reaches the multipliers
   wire       gclk_scale;
@@ -83,8 +89,8 @@ module lff_chroma_lanes (
   clock_gate u_cg_low (.clk(clk), .en((advance && !phase) || rst_q), .test_en(scan_en), .gclk(gclk_low));
   clock_gate u_cg_out (.clk(clk), .en((advance && phase) || rst_q), .test_en(scan_en), .gclk(gclk_out));
 
-  reg [95:0] product_low;
-  reg [95:0] product_high;
+  reg [75:0] product_low;
+  reg [75:0] product_high;
   reg [43:0] unscaled;
   reg [39:0] prediction_product;
   reg [3:0]  negative_product;
@@ -94,9 +100,9 @@ module lff_chroma_lanes (
 
   always @(posedge gclk_product) begin
     for (s = 0; s < 4; s = s + 1) begin
-      product_low[s * 24 +: 24]  <= magnitude_delayed[s * 16 +: 16] * scale_active[7:0];
-      product_high[s * 24 +: 24] <= magnitude_delayed[s * 16 +: 16] * scale_active[15:8];
-      unscaled[s * 11 +: 11]     <= magnitude_delayed[s * 16 +: 16] > 16'd2047 ? 11'd2047 : magnitude_delayed[s * 16 +: 11];
+      product_low[s * 19 +: 19]  <= magnitude_delayed[s * 11 +: 11] * scale_active[7:0];
+      product_high[s * 19 +: 19] <= magnitude_delayed[s * 11 +: 11] * scale_active[15:8];
+      unscaled[s * 11 +: 11]     <= magnitude_delayed[s * 11 +: 11];
     end
     prediction_product <= prediction_delayed;
     negative_product   <= negative_delayed;
@@ -108,10 +114,10 @@ module lff_chroma_lanes (
 
   generate
     for (j = 0; j < 4; j = j + 1) begin : g_round
-      wire [32:0] scaled = {9'd0, product_low[j * 24 +: 24]} + {1'd0, product_high[j * 24 +: 24], 8'd0} + 33'd1024;
+      wire [27:0] scaled = {9'd0, product_low[j * 19 +: 19]} + {1'd0, product_high[j * 19 +: 19], 8'd0} + 28'd1024;
 
-      assign value_next[j * 11 +: 11] = !apply_product          ? unscaled[j * 11 +: 11] :
-                                        scaled[32:22] != 11'd0 ? 11'd2047 :
+      assign value_next[j * 11 +: 11] = !apply_product         ? unscaled[j * 11 +: 11] :
+                                        scaled[27:22] != 6'd0 ? 11'd2047 :
                                         scaled[21:11];
     end
   endgenerate

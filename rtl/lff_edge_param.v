@@ -2,7 +2,7 @@
 
 module lff_edge_param (
   input  [1:0] bs,
-  input  [5:0] qp,
+  input  [6:0] qp,
   input  [4:0] beta_off,
   input  [4:0] tc_off,
   output [8:0] beta,
@@ -119,9 +119,10 @@ module lff_edge_param (
     endcase
   endfunction
 
-  // Offset the QP and clip the table indices
-  wire signed [8:0] beta_index = $signed({3'd0, qp}) + $signed({beta_off, 1'b0});
-  wire signed [8:0] tc_index   = $signed({3'd0, qp}) + $signed({6'd0, bs, 1'b0}) - 9'sd2 + $signed({tc_off, 1'b0});
+  // Offset the QP and clip the table indices; the QP code is the QP plus 64
+  wire signed [6:0] qp_value   = {~qp[6], qp[5:0]};
+  wire signed [8:0] beta_index = qp_value + $signed({beta_off, 1'b0});
+  wire signed [8:0] tc_index   = qp_value + $signed({6'd0, bs, 1'b0}) - 9'sd2 + $signed({tc_off, 1'b0});
 
   wire [5:0] beta_clipped = beta_index < 0 ? 6'd0 : beta_index > 9'sd63 ? 6'd63 : beta_index[5:0];
   wire [6:0] tc_clipped   = tc_index < 0 ? 7'd0 : tc_index > 9'sd65 ? 7'd65 : tc_index[6:0];

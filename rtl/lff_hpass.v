@@ -224,10 +224,27 @@ module lff_hpass (
   wire [8:0] beta_weak;
   wire [9:0] tc_weak;
 
-  lff_edge_param u_param_luma (.bs(next_field[1:0]),   .qp(next_field[13:8]),  .beta_off(dbf_offsets[4:0]),   .tc_off(dbf_offsets[9:5]),   .beta(beta_luma), .tc(tc_luma));
-  lff_edge_param u_param_cb   (.bs(next_field[15:14]), .qp(next_field[24:19]), .beta_off(dbf_offsets[14:10]), .tc_off(dbf_offsets[19:15]), .beta(beta_cb),   .tc(tc_cb));
-  lff_edge_param u_param_cr   (.bs(next_field[17:16]), .qp(next_field[30:25]), .beta_off(dbf_offsets[24:20]), .tc_off(dbf_offsets[29:25]), .beta(beta_cr),   .tc(tc_cr));
-  lff_edge_param u_param_weak (.bs(field_b[1:0]),      .qp(field_b[13:8]),      .beta_off(dbf_offsets[4:0]),   .tc_off(dbf_offsets[9:5]),   .beta(beta_weak), .tc(tc_weak));
+  wire [1:0] edge_bs;
+  wire [2:0] edge_lenp;
+  wire [2:0] edge_lenq;
+  wire [6:0] edge_qp;
+  wire [1:0] edge_bs_cb;
+  wire [1:0] edge_bs_cr;
+  wire       edge_clarge;
+  wire [6:0] edge_qp_cb;
+  wire [6:0] edge_qp_cr;
+  wire [1:0] weak_bs;
+  wire [6:0] weak_qp;
+
+  lff_edge_field u_field (.field(next_field), .bs(edge_bs), .lenp(edge_lenp), .lenq(edge_lenq), .qp(edge_qp),
+                          .bs_cb(edge_bs_cb), .bs_cr(edge_bs_cr), .clarge(edge_clarge), .qp_cb(edge_qp_cb), .qp_cr(edge_qp_cr));
+  lff_edge_field u_field_weak (.field(field_b), .bs(weak_bs), .lenp(), .lenq(), .qp(weak_qp),
+                               .bs_cb(), .bs_cr(), .clarge(), .qp_cb(), .qp_cr());
+
+  lff_edge_param u_param_luma (.bs(edge_bs),    .qp(edge_qp),    .beta_off(dbf_offsets[4:0]),   .tc_off(dbf_offsets[9:5]),   .beta(beta_luma), .tc(tc_luma));
+  lff_edge_param u_param_cb   (.bs(edge_bs_cb), .qp(edge_qp_cb), .beta_off(dbf_offsets[14:10]), .tc_off(dbf_offsets[19:15]), .beta(beta_cb),   .tc(tc_cb));
+  lff_edge_param u_param_cr   (.bs(edge_bs_cr), .qp(edge_qp_cr), .beta_off(dbf_offsets[24:20]), .tc_off(dbf_offsets[29:25]), .beta(beta_cr),   .tc(tc_cr));
+  lff_edge_param u_param_weak (.bs(weak_bs),    .qp(weak_qp),    .beta_off(dbf_offsets[4:0]),   .tc_off(dbf_offsets[9:5]),   .beta(beta_weak), .tc(tc_weak));
 
   // Load the window in phase 0 of slot 1
   wire gclk_window;
@@ -264,22 +281,22 @@ module lff_hpass (
       window_block[b] <= next_block[b];
     window_valid       <= next_valid & {4{~rst_q}};
     window_field_b     <= field_b;
-    filter_luma_bs     <= next_field[1:0];
-    filter_luma_lenp   <= next_field[4:2];
-    filter_luma_lenq   <= next_field[7:5];
+    filter_luma_bs     <= edge_bs;
+    filter_luma_lenp   <= edge_lenp;
+    filter_luma_lenq   <= edge_lenq;
     filter_luma_tc     <= tc_luma;
     filter_luma_beta   <= beta_luma;
-    filter_cb_bs       <= next_field[15:14];
+    filter_cb_bs       <= edge_bs_cb;
     filter_cb_tc       <= tc_cb;
     filter_cb_beta     <= beta_cb;
-    filter_cr_bs       <= next_field[17:16];
+    filter_cr_bs       <= edge_bs_cr;
     filter_cr_tc       <= tc_cr;
     filter_cr_beta     <= beta_cr;
-    filter_clarge      <= next_field[18];
+    filter_clarge      <= edge_clarge;
     filter_ctu_edge    <= step1[CTU_EDGE];
     filter_ctu_chroma  <= step1[CTU_EDGE];
     filter_edge_on     <= next_valid[1] & next_valid[2];
-    filter_weak_bs     <= field_b[1:0];
+    filter_weak_bs     <= weak_bs;
     filter_weak_tc     <= tc_weak;
     filter_weak_beta   <= beta_weak;
     filter_weak_on     <= step1[BOTTOM] & next_valid[2] & next_valid[3];

@@ -345,8 +345,8 @@ module lff_input (
   wire [30:0] left_field;
   wire [30:0] top_field;
 
-  assign left_field = (p == 11'd0) ? 31'd0 : (p[1:0] != 2'd0) ? {edge_hold[30:18], 4'd0, edge_hold[13:0]} : edge_hold[30:0];
-  assign top_field  = (y_full == 11'd0) ? 31'd0 : (yp[1:0] != 2'd0) ? {edge_hold[62:50], 4'd0, edge_hold[45:32]} : edge_hold[62:32];
+  assign left_field = (p == 11'd0) ? 31'd0 : (p[1:0] != 2'd0) ? {14'd0, edge_hold[16:0]} : edge_hold[30:0];
+  assign top_field  = (y_full == 11'd0) ? 31'd0 : (yp[1:0] != 2'd0) ? {14'd0, edge_hold[48:32]} : edge_hold[62:32];
 
   // Load stage 0 at the end of every slot
   wire gclk_s0;
@@ -402,13 +402,13 @@ module lff_input (
   assign es_wr_en   = s0_blk & ~phase;
   assign es_wr_addr = {s0_n_par, s0_y[4:0], s0_x[4:0]};
 
-  // In a picture whose deblocking is disabled every boundary strength is 0: bs is bits 1:0,
-  // bs_cb bits 15:14 and bs_cr bits 17:16 of both edge fields. The active CTRL changes at the
-  // edge that loads the picture's first block into stage 0, so the mask follows stage 0.
-  wire [30:0] bs_kept = dbf_disable ? 31'h7ffc_3ffc : 31'h7fff_ffff;
+  // In a picture whose deblocking is disabled every boundary strength is 0, which a QP code of 0
+  // gives (qp bits 13:7, qp_cb 23:17 and qp_cr 30:24 of both edge fields). The active CTRL changes
+  // at the edge that loads the picture's first block into stage 0, so the mask follows stage 0.
+  wire [30:0] edge_kept = dbf_disable ? 31'h0001_c07f : 31'h7fff_ffff;
 
-  assign s0_left    = s0_left_field & bs_kept;
-  assign es_wr_data = s0_top & bs_kept;
+  assign s0_left    = s0_left_field & edge_kept;
+  assign es_wr_data = s0_top & edge_kept;
 
   // Line-buffer word steps: one position, 16 positions (half a CTU) and 32 positions
   wire [1:0] slot_next     = (cur_s == 2'd2) ? 2'd0 : cur_s + 2'd1;

@@ -207,9 +207,22 @@ module lff_vpass (
   wire [8:0] beta_cr;
   wire [9:0] tc_cr;
 
-  lff_edge_param u_param_luma (.bs(next_field2[1:0]),   .qp(next_field2[13:8]),  .beta_off(dbf_offsets[4:0]),   .tc_off(dbf_offsets[9:5]),   .beta(beta_luma), .tc(tc_luma));
-  lff_edge_param u_param_cb   (.bs(next_field2[15:14]), .qp(next_field2[24:19]), .beta_off(dbf_offsets[14:10]), .tc_off(dbf_offsets[19:15]), .beta(beta_cb),   .tc(tc_cb));
-  lff_edge_param u_param_cr   (.bs(next_field2[17:16]), .qp(next_field2[30:25]), .beta_off(dbf_offsets[24:20]), .tc_off(dbf_offsets[29:25]), .beta(beta_cr),   .tc(tc_cr));
+  wire [1:0] edge_bs;
+  wire [2:0] edge_lenp;
+  wire [2:0] edge_lenq;
+  wire [6:0] edge_qp;
+  wire [1:0] edge_bs_cb;
+  wire [1:0] edge_bs_cr;
+  wire       edge_clarge;
+  wire [6:0] edge_qp_cb;
+  wire [6:0] edge_qp_cr;
+
+  lff_edge_field u_field (.field(next_field2), .bs(edge_bs), .lenp(edge_lenp), .lenq(edge_lenq), .qp(edge_qp),
+                          .bs_cb(edge_bs_cb), .bs_cr(edge_bs_cr), .clarge(edge_clarge), .qp_cb(edge_qp_cb), .qp_cr(edge_qp_cr));
+
+  lff_edge_param u_param_luma (.bs(edge_bs),    .qp(edge_qp),    .beta_off(dbf_offsets[4:0]),   .tc_off(dbf_offsets[9:5]),   .beta(beta_luma), .tc(tc_luma));
+  lff_edge_param u_param_cb   (.bs(edge_bs_cb), .qp(edge_qp_cb), .beta_off(dbf_offsets[14:10]), .tc_off(dbf_offsets[19:15]), .beta(beta_cb),   .tc(tc_cb));
+  lff_edge_param u_param_cr   (.bs(edge_bs_cr), .qp(edge_qp_cr), .beta_off(dbf_offsets[24:20]), .tc_off(dbf_offsets[29:25]), .beta(beta_cr),   .tc(tc_cr));
 
   // Samples that the edge may change, for the merge after the filters
   wire        edge_on;
@@ -226,14 +239,14 @@ module lff_vpass (
   wire [7:0]  mask_cr;
 
   assign edge_on     = next_valid[1] & next_valid[2];
-  assign len_p       = (next_field2[4:2] == 3'd0) ? 3'd1 : next_field2[4:2];
-  assign len_q       = (next_field2[7:5] == 3'd0) ? 3'd1 : next_field2[7:5];
+  assign len_p       = (edge_lenp == 3'd0) ? 3'd1 : edge_lenp;
+  assign len_q       = (edge_lenq == 3'd0) ? 3'd1 : edge_lenq;
   assign span_p      = (len_p > 3'd3) ? len_p : (len_q > 3'd3) ? 3'd3 : len_p;
   assign span_q      = (len_q > 3'd3) ? len_q : (len_p > 3'd3) ? 3'd3 : len_q;
-  assign luma_on     = edge_on & (next_field2[1:0] != 2'd0);
-  assign cb_on       = edge_on & ((next_field2[15:14] == 2'd2) | ((next_field2[15:14] == 2'd1) & next_field2[18]));
-  assign cr_on       = edge_on & ((next_field2[17:16] == 2'd2) | ((next_field2[17:16] == 2'd1) & next_field2[18]));
-  assign chroma_span = next_field2[18] ? 2'd3 : 2'd1;
+  assign luma_on     = edge_on & (edge_bs != 2'd0);
+  assign cb_on       = edge_on & ((edge_bs_cb == 2'd2) | ((edge_bs_cb == 2'd1) & edge_clarge));
+  assign cr_on       = edge_on & ((edge_bs_cr == 2'd2) | ((edge_bs_cr == 2'd1) & edge_clarge));
+  assign chroma_span = edge_clarge ? 2'd3 : 2'd1;
 
   genvar n;
   generate
@@ -281,19 +294,19 @@ module lff_vpass (
     window_mask_luma <= mask_luma;
     window_mask_cb   <= mask_cb;
     window_mask_cr   <= mask_cr;
-    filter_luma_bs   <= next_field2[1:0];
-    filter_luma_lenp <= next_field2[4:2];
-    filter_luma_lenq <= next_field2[7:5];
+    filter_luma_bs   <= edge_bs;
+    filter_luma_lenp <= edge_lenp;
+    filter_luma_lenq <= edge_lenq;
     filter_luma_tc   <= tc_luma;
     filter_luma_beta <= beta_luma;
     filter_luma_on   <= edge_on;
-    filter_cb_bs     <= next_field2[15:14];
+    filter_cb_bs     <= edge_bs_cb;
     filter_cb_tc     <= tc_cb;
     filter_cb_beta   <= beta_cb;
-    filter_cr_bs     <= next_field2[17:16];
+    filter_cr_bs     <= edge_bs_cr;
     filter_cr_tc     <= tc_cr;
     filter_cr_beta   <= beta_cr;
-    filter_clarge    <= next_field2[18];
+    filter_clarge    <= edge_clarge;
     filter_chroma_on <= edge_on;
   end
 
