@@ -32,14 +32,36 @@ def register_words(picture):
     return words
 
 
+QP_CODE_OFFSET = 64
+
+
+def _qp_code(bs, qp):
+    """QP code of one component: 0 for bS 0, else the QP plus 64."""
+    if bs == 0:
+        return 0
+    if not 1 <= qp + QP_CODE_OFFSET <= 127 or bs not in (1, 2):
+        raise ValueError(f"bS {bs} with QP {qp} has no edge code")
+    return qp + QP_CODE_OFFSET
+
+
+def _strength(code, bs2):
+    """bS and QP of a QP code; codes 1 to 51 are reserved and read like the others."""
+    if code == 0:
+        return 0, 0
+    return 1 + bs2, code - QP_CODE_OFFSET
+
+
 def edge_word(field, pstart=0):
-    return (field.bs | field.lenp << 2 | field.lenq << 5 | field.qp << 8 | field.bs_cb << 14
-            | field.bs_cr << 16 | field.clarge << 18 | field.qp_cb << 19 | field.qp_cr << 25 | pstart << 31)
+    return (int(field.bs == 2) | field.lenp << 1 | field.lenq << 4 | _qp_code(field.bs, field.qp) << 7
+            | int(field.bs_cb == 2) << 14 | int(field.bs_cr == 2) << 15 | field.clarge << 16
+            | _qp_code(field.bs_cb, field.qp_cb) << 17 | _qp_code(field.bs_cr, field.qp_cr) << 24 | pstart << 31)
 
 
 def edge_field(word):
-    return EdgeField(word & 3, word >> 2 & 7, word >> 5 & 7, word >> 8 & 0x3F, word >> 14 & 3,
-                     word >> 16 & 3, word >> 18 & 1, word >> 19 & 0x3F, word >> 25 & 0x3F)
+    bs, qp = _strength(word >> 7 & 0x7F, word & 1)
+    bs_cb, qp_cb = _strength(word >> 17 & 0x7F, word >> 14 & 1)
+    bs_cr, qp_cr = _strength(word >> 24 & 0x7F, word >> 15 & 1)
+    return EdgeField(bs, word >> 1 & 7, word >> 4 & 7, qp, bs_cb, bs_cr, word >> 16 & 1, qp_cb, qp_cr)
 
 
 def rec_beat(luma, cb_pred, cr_pred, cb_res, cr_res, pstart, cres, ssrc):

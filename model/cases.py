@@ -10,10 +10,12 @@ from pathlib import Path
 
 from .beats import out_beat, picture_beats, register_words
 from .deblock import EdgeField, Offsets, filter_chroma, thresholds
-from .lmcs import BINS, ORG_CW, clip3, conforming, derive_tables, piece_index, random_tables, with_spare_bins
+from .lmcs import (BINS, ORG_CW, LmcsTables, clip3, conforming, derive_tables, piece_index, random_tables,
+                   with_spare_bins)
 from .machines import Machines, compare
-from .picture import check_legality, deblock, reconstruct, vpdu_average
-from .stimulus import COARSE, Style, TransformUnit, make_picture
+from .picture import (Reconstruction, chroma_edge_active, check_legality, deblock, deblocking_fields,
+                      luma_edge_active, reconstruct, vpdu_average)
+from .stimulus import COARSE, QP_LOW, Style, TransformUnit, make_picture
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -115,6 +117,27 @@ def dbf_pictures():
         pictures.append(make_picture(64, 8, 1010 + k, NOISY, lmcs_enable=int(k % 3 != 0),
                                      dbf_disable=1 - k % 2))
     return pictures
+
+
+@case("cres_clip", "Chroma residuals past -1024 and 1023, scaled by CHROMA_SCALE words from 0 to 65535, "
+                   "with deblocking disabled and enabled.")
+def cres_clip():
+    pictures = [residual_clip_example()]
+    for k in range(4):
+        scales = CLIP_SCALES[k::4]
+        pictures.append(residual_clip_picture(1200 + k, scales, lmcs_enable=k % 2, dbf_disable=int(k < 2)))
+    return pictures
+
+
+@case("low_qp", "Luma and chroma edge QPs from -12 to -1, alone and beside positive ones, with offsets "
+                "of +8 to +12.")
+def low_qp():
+    return [low_qp_example(),
+            make_picture(128, 64, 1301, LOWEST_QP, offsets=Offsets(*[12] * 6)),
+            make_picture(128, 64, 1302, LOW_QP, offsets=_high_offsets(1302)),
+            make_picture(128, 64, 1303, MIXED_QP, offsets=_high_offsets(1303)),
+            make_picture(64, 8, 1304, LOW_QP, offsets=Offsets(*[8] * 6), dbf_disable=1),
+            make_picture(64, 32, 1305, MIXED_QP, lmcs_enable=0, offsets=_high_offsets(1305))]
 
 
 # Helpers of the definitions
@@ -323,6 +346,207 @@ def chroma_clip_picture():
     return picture
 
 
+# Residual clip pictures
+
+CLIP_SCALES = (0, 1, 700, 1024, 1365, 1999, 2000, 2047, 2048, 2049, 2731, 4095, 9999, 32768, 65534, 65535)
+CLIP_RESIDUALS = (-32768, 32767, -1025, 1024, -1026, 1025, -1024, 1023)
+CLIP_CHECKED = (-32768, 32767, -1025, 1024)
+
+
+def residual_clip_example():
+    """CTRL 0x6, CHROMA_SCALE 1024: CbP 600 and CbR -1500 give 88, CrP 100 and CrR 1500 give 612."""
+    picture = make_picture(64, 8, 1200, lmcs_enable=0, cres_enable=1, dbf_disable=1,
+                           tables=LmcsTables(chroma_scale=[1024] * BINS))
+    for plane, value in ((picture.cb_pred, 600), (picture.cb_res, -1500), (picture.cr_pred, 100),
+                         (picture.cr_res, 1500)):
+        for row in plane:
+            row[:] = [value] * len(row)
+    picture.cres = [[1] * picture.wb for _ in range(picture.hb)]
+    return picture
+
+
+def _clip_residual(rng):
+    kind = rng.random()
+    if kind < 0.4:
+        return rng.choice(CLIP_RESIDUALS)
+    if kind < 0.8:
+        return rng.choice((rng.randint(-32768, -1025), rng.randint(1024, 32767)))
+    return rng.randint(-1023, 1023)
+
+
+def residual_clip_picture(seed, scales, lmcs_enable, dbf_disable):
+    """256x16 with one scale per VPDU and chroma residuals mostly past the clip limits.
+
+    VPDU 0 has no neighbours and takes piece 8. The luma column left of VPDU u
+    selects a piece of its own for u = 1 to 3. Each prediction puts the clipped
+    result inside 0 to 1023 where it can, so the clip shows in the output.
+    """
+    rng = random.Random(seed)
+    pieces = [8] + rng.sample([i for i in range(BINS) if i != 8], 3)
+    chroma_scale = [rng.randint(0, 0xFFFF) for _ in range(BINS)]
+    for piece, scale in zip(pieces, scales):
+        chroma_scale[piece] = scale
+    picture = make_picture(256, 16, seed, lmcs_enable=lmcs_enable, dbf_disable=dbf_disable,
+                           tables=LmcsTables(chroma_scale=chroma_scale))
+
+    # select the piece of each VPDU
+    for u in range(1, 4):
+        for row in picture.luma:
+            row[64 * u - 1] = ORG_CW * pieces[u] + rng.randint(0, ORG_CW - 1)
+
+    # draw residuals and predictions
+    for pred, res in ((picture.cb_pred, picture.cb_res), (picture.cr_pred, picture.cr_res)):
+        for y in range(len(res)):
+            for x in range(len(res[y])):
+                residual = _clip_residual(rng)
+                magnitude = min(1023, (abs(clip3(-1024, 1023, residual)) * scales[x // 32] + 1024) >> 11)
+                res[y][x] = residual
+                pred[y][x] = rng.randint(magnitude, 1023) if residual < 0 else rng.randint(0, 1023 - magnitude)
+    picture.cres = [[int(rng.random() < 0.875) for _ in row] for row in picture.cres]
+    return picture
+
+
+def unclipped_reconstruction(picture, recon):
+    """Chroma reconstructed without the residual clip, with the whole residual scaled."""
+    planes = []
+    sources = ((picture.cb_pred, picture.cb_res, recon.cb), (picture.cr_pred, picture.cr_res, recon.cr))
+    for pred, res, plane in sources:
+        rows = [list(row) for row in plane]
+        for cy, row in enumerate(rows):
+            for cx in range(len(row)):
+                if picture.cres_enable and picture.cres[cy // 2][cx // 2]:
+                    residual = res[cy][cx]
+                    magnitude = (abs(residual) * recon.scales[(cy // 32, cx // 32)] + 1024) >> 11
+                    row[cx] = clip3(0, 1023, pred[cy][cx] + (-magnitude if residual < 0 else magnitude))
+        planes.append(rows)
+    return Reconstruction(recon.luma, planes[0], planes[1], recon.scales)
+
+
+def _changed(first, second):
+    return sum(a != b for row, other in zip(first, second) for a, b in zip(row, other))
+
+
+def clip_coverage(pictures):
+    """What the residual clip case must reach: scaled residuals past the limits, scales and changed output."""
+    counts = Counter()
+    for picture in pictures:
+        recon = reconstruct(picture)
+        unclipped = unclipped_reconstruction(picture, recon)
+        final, unclipped_final = deblock(picture, recon), deblock(picture, unclipped)
+        for name in ("cb", "cr"):
+            counts[f"{name} reconstructed"] += _changed(getattr(recon, name), getattr(unclipped, name))
+            counts[f"{name} output"] += _changed(getattr(final, name), getattr(unclipped_final, name))
+        if not picture.dbf_disable:
+            counts["deblocked output"] += (_changed(final.cb, unclipped_final.cb)
+                                           + _changed(final.cr, unclipped_final.cr))
+        for cy, row in enumerate(picture.cb_res):
+            for cx in range(len(row)):
+                if not (picture.cres_enable and picture.cres[cy // 2][cx // 2]):
+                    continue
+                scale = recon.scales[(cy // 32, cx // 32)]
+                band = ("0" if scale == 0 else "65535" if scale == 0xFFFF else
+                        "below" if scale < 2048 else "above")
+                for residual in (row[cx], picture.cr_res[cy][cx]):
+                    if residual in CLIP_CHECKED:
+                        counts[(residual, band)] += 1
+    changed = [f"{counts[f'{name} {kind}']} {name} {kind}" for kind in ("reconstructed", "output")
+               for name in ("cb", "cr")]
+    print(f"  changed by the residual clip: {', '.join(changed)}, "
+          f"{counts['deblocked output']} in deblocked pictures")
+    print("  scaled residuals by scale (0 / below 2048 / above 2048 / 65535): " + ", ".join(
+        f"{residual} {'/'.join(str(counts[(residual, band)]) for band in ('0', 'below', 'above', '65535'))}"
+        for residual in CLIP_CHECKED))
+    missing = [f"{name} {kind}" for name in ("cb", "cr") for kind in ("reconstructed", "output")
+               if not counts[f"{name} {kind}"]]
+    if not counts["deblocked output"]:
+        missing.append("changed output in a deblocked picture")
+    missing += [f"residual {residual} at scale {band}" for residual in CLIP_CHECKED
+                for band in ("0", "below", "above", "65535") if not counts[(residual, band)]]
+    return missing
+
+
+# Low QP pictures
+
+LOW_QP = Style(qp=-6, qp_spread=4.0, intra=0.5, steps=(0, 0, 1, -1, 2, -2, 3, -4, 6), noise=(0, 0, 1, 1, 2),
+               field_noise=True, noise_qp=(-63, 63))
+LOWEST_QP = replace(LOW_QP, qp=-10)
+MIXED_QP = Style(qp=2, qp_spread=8.0, intra=0.5, steps=(0, 0, 1, -1, 2, -2, 3, -4, 6, -10), noise=(0, 1, 1, 2, 3),
+                 field_noise=True, noise_qp=(-63, 63))
+
+
+def _high_offsets(seed):
+    rng = random.Random(seed)
+    return Offsets(*(rng.randint(8, 12) for _ in range(6)))
+
+
+def low_qp_example():
+    """64x8, offsets +8, QpY -1 and one luma step of 20 at x = 8 with bS 2: beta' is 0, so nothing changes."""
+    picture = make_picture(64, 8, 1300, lmcs_enable=0, cres_enable=0, offsets=Offsets(*[8] * 6))
+    picture.luma = [[500] * 8 + [520] * 56 for _ in range(8)]
+    for plane, value in ((picture.cb_pred, 512), (picture.cr_pred, 512), (picture.cb_res, 0), (picture.cr_res, 0)):
+        for row in plane:
+            row[:] = [value] * len(row)
+    quiet = EdgeField(0, 1, 1, -1, 0, 0, 0, -1, -1)
+    picture.left = [[quiet] * picture.wb for _ in range(picture.hb)]
+    picture.top = [[quiet] * picture.wb for _ in range(picture.hb)]
+    for y_block in range(picture.hb):
+        picture.left[y_block][2] = EdgeField(2, 3, 3, -1, 0, 0, 0, -1, -1)
+    return picture
+
+
+def _with_fields(picture, change):
+    return replace(picture, left=[[change(field) for field in row] for row in picture.left],
+                   top=[[change(field) for field in row] for row in picture.top])
+
+
+def clamped_fields(picture):
+    """Copy of the picture whose edge QPs below 0 are taken as 0."""
+    return _with_fields(picture, lambda field: field._replace(qp=max(0, field.qp), qp_cb=max(0, field.qp_cb),
+                                                              qp_cr=max(0, field.qp_cr)))
+
+
+def without_low_qp(picture):
+    """Copy of the picture whose components with an edge QP below 0 have bS 0."""
+    return _with_fields(picture, lambda field: field._replace(bs=field.bs * (field.qp >= 0),
+                                                              bs_cb=field.bs_cb * (field.qp_cb >= 0),
+                                                              bs_cr=field.bs_cr * (field.qp_cr >= 0)))
+
+
+def low_qp_coverage(pictures):
+    """What the low QP case must reach: every QP -12 to -1 on filtered edges, and output that a clamp changes."""
+    edges, counts = Counter(), Counter()
+    for picture in pictures:
+        left, top = deblocking_fields(picture)
+        for y_block in range(picture.hb):
+            for x_block in range(picture.wb):
+                for field, position in ((left[y_block][x_block], x_block), (top[y_block][x_block], y_block)):
+                    if luma_edge_active(field, position):
+                        edges[("luma", field.qp)] += 1
+                    for component, name, qp in ((0, "cb", field.qp_cb), (1, "cr", field.qp_cr)):
+                        if chroma_edge_active(field, position, component):
+                            edges[(name, qp)] += 1
+        recon = reconstruct(picture)
+        final, clamped = deblock(picture, recon), deblock(clamped_fields(picture), recon)
+        unfiltered = deblock(without_low_qp(picture), recon)
+        for name in ("luma", "cb", "cr"):
+            counts[name] += _changed(getattr(final, name), getattr(clamped, name))
+            counts[f"{name} filtered"] += _changed(getattr(final, name), getattr(unfiltered, name))
+    for name in ("luma", "cb", "cr"):
+        below = sum(count for (component, qp), count in edges.items() if component == name and qp < 0)
+        above = sum(count for (component, qp), count in edges.items() if component == name and qp >= 0)
+        print(f"  {name}: {below} edge segments below QP 0, {above} at 0 or above, "
+              f"{counts[f'{name} filtered']} output samples filtered at QPs below 0, "
+              f"{counts[name]} that QPs clamped at 0 would change")
+    missing = [f"{name} QP {qp}" for name in ("luma", "cb", "cr") for qp in range(QP_LOW, 0)
+               if not edges[(name, qp)]]
+    missing += [f"{name} QP 0 or above" for name in ("luma", "cb", "cr")
+                if not any(count for (component, qp), count in edges.items() if component == name and qp >= 0)]
+    missing += [f"{name} output changed by the clamp" for name in ("luma", "cb", "cr") if not counts[name]]
+    missing += [f"{name} output filtered below QP 0" for name in ("luma", "cb", "cr")
+                if not counts[f"{name} filtered"]]
+    return missing
+
+
 # Running a case
 
 def past_last_bin(picture):
@@ -426,7 +650,9 @@ must ignore carry random values: the whole edge field on the picture boundary,
 the chroma fields of edges off the chroma grid, and ``ssrc`` on every block
 but the first of a VPDU. In the other cases those fields hold what the
 generator derives (bS 0 on the picture boundary), and every block of a VPDU
-carries the VPDU's ``ssrc``.
+carries the VPDU's ``ssrc``. The random QP codes of these fields lie in 0 and
+64 to 127, except in ``low_qp``, where they cover all 128 codes, the reserved
+codes 1 to 51 included.
 
 The cases ``workload``, ``stalls``, ``sizes`` and ``wide`` hold pictures whose
 last CTU row is cut by the bottom edge and lies below a full CTU row. Their
@@ -490,6 +716,57 @@ Run                                                 What it adds
 ``+test=resets +seed=3 +verilator+rand+reset+2``    both resets from a random start, with the bit
                                                     set or a commit of it pending
 ==================================================  ==============================================
+
+Residual clip
+-------------
+
+The case ``cres_clip`` holds chroma residuals beyond -1024 and 1023, the range
+to which a residual is clipped before chroma residual scaling (ITU-T H.266
+clause 8.7.5.3). Its first picture is 64x8 with ``CTRL`` 0x6, ``LMCS_BINS``
+0xF0, ``LMCS_PIVOT[i]`` of ``64*i``, ``CHROMA_SCALE`` 1024 in every piece and
+``cres`` set on every block. Every Cb sample has prediction 600 and residual
+-1500, and every Cr sample prediction 100 and residual 1500, so the output is
+Cb 88 and Cr 612 (0 and 850 without the clip).
+
+Four 256x16 pictures follow. VPDU 0 of each has no neighbours and takes piece 8,
+and the luma column to the left of VPDUs 1 to 3 selects a piece of its own, so
+each VPDU has its own scale. Together they use the ``CHROMA_SCALE`` words 0, 1,
+700, 1024, 1365, 1999, 2000, 2047, 2048, 2049, 2731, 4095, 9999, 32768, 65534
+and 65535. Four residuals in ten are -32768, 32767, a limit or one or two past
+it, four lie anywhere past the limits, and the rest lie inside them. Each
+prediction is drawn so that the clipped result falls inside 0 to 1023 where it
+can, so the clip shows in the output. The first two of these pictures have
+deblocking disabled, the second and fourth have mapping on, and ``cres`` is set
+on seven blocks in eight. When you regenerate the case, the generator prints the
+chroma samples that the clip changes before and after deblocking, and the scaled
+samples with residual -32768, 32767, -1025 and 1024 at a scale of 0, below 2048,
+above 2048 and 65535. It stops if any of these counts is 0.
+
+Edge QPs below 0
+----------------
+
+The case ``low_qp`` holds edge QPs from -12 to -1, which 10-bit video allows
+(ITU-T H.266 clause 8.8.3). Its first picture is 64x8 with ``CTRL`` 0,
+``DBF_OFFSETS`` 0x1084_2108 (+8 in all six fields) and QP -1 on every edge.
+Luma is 500 left of x = 8 and 520 from there on, and chroma is flat at 512. The
+only edges with a bS above 0 are the left edges at x = 8, with bS 2 and both
+lengths 3. There the beta index Q is -1 + 16 = 15, which gives beta' 0, so the
+output equals the input. A QP of 0 would filter the edge to
+500 500 501 503 | 517 519 520 520 at x = 4 to 11.
+
+Three 128x64 pictures follow with coding-unit QPs drawn around -10, -6 and 2. The
+first has every offset at +12, and the other two have offsets from +8 to +12.
+The third mixes negative and positive QPs, so that many edges average a QP of
+either sign. A 64x8 picture with deblocking disabled and a 64x32 picture with
+mapping off end the case. When you regenerate the case, the generator prints for
+luma, Cb and Cr the filtered edge segments below QP 0 and at 0 or above, the
+output samples that the filters change at QPs below 0, and the output samples
+that QPs clamped at 0 would change. It stops if a component has no filtered edge
+at one of the QPs -12 to -1 or at 0 or above, or if any count is 0.
+
+The bench sends ``cres_clip`` with random output stalls and source gaps
+(``+test=stalls +seed=5``) and ``low_qp`` with steady traffic
+(``+test=mapoff``).
 
 Cases
 -----
@@ -686,6 +963,14 @@ def main(argv=None):
             missing = scale_coverage(pictures, stats)
             if missing:
                 raise SystemExit(f"scale case misses: {', '.join(missing)}")
+        if name == "cres_clip":
+            missing = clip_coverage(pictures)
+            if missing:
+                raise SystemExit(f"cres_clip case misses: {', '.join(missing)}")
+        if name == "low_qp":
+            missing = low_qp_coverage(pictures)
+            if missing:
+                raise SystemExit(f"low_qp case misses: {', '.join(missing)}")
         if name == "dbf_pictures":
             missing = disable_coverage(pictures)
             if missing:

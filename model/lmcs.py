@@ -98,5 +98,6 @@ def inverse_lut(tables):
 
 
 def scale_residual(residual, scale):
+    residual = clip3(-1024, 1023, residual)
     magnitude = (abs(residual) * scale + 1024) >> 11
     return -magnitude if residual < 0 else magnitude

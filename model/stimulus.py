@@ -25,7 +25,11 @@ class Style:
     slope: float = 0.8
     large_residual: float = 0.05
     field_noise: bool = False
+    noise_qp: tuple = (0, 63)
 
+
+# QpY and QpC of 10-bit video go down to -QpBdOffset
+QP_LOW = -12
 
 FINE = Style()
 COARSE = Style(leaf=(1.0, 0.9, 0.7, 0.6, 0.55, 0.55, 0.55, 0.5, 0.45, 0.4, 0.4),
@@ -128,9 +132,9 @@ def _flag(rng, chance):
 def dress(unit, rng, style, base_qp, global_mv):
     unit.intra = unit.w * unit.h <= 16 or rng.random() < style.intra
     unit.subblock = not unit.intra and unit.w >= 8 and unit.h >= 8 and rng.random() < style.subblock
-    unit.qp = clip3(0, 63, round(rng.gauss(base_qp, style.qp_spread)))
-    unit.qp_cb = clip3(0, 63, unit.qp + rng.randint(-4, 4))
-    unit.qp_cr = clip3(0, 63, unit.qp + rng.randint(-4, 4))
+    unit.qp = clip3(QP_LOW, 63, round(rng.gauss(base_qp, style.qp_spread)))
+    unit.qp_cb = clip3(QP_LOW, 63, unit.qp + rng.randint(-4, 4))
+    unit.qp_cr = clip3(QP_LOW, 63, unit.qp + rng.randint(-4, 4))
     if not unit.intra:
         unit.ref = rng.choice((0, 0, 1))
         unit.mv = tuple(g + rng.choice((0, 0, 0, 2, 5, 9, 16, -3, -12)) for g in global_mv)
@@ -285,30 +289,33 @@ class Layout:
         return EdgeField(bs, lenp, lenq, qp, bs_cb, bs_cr, clarge, qp_cb, qp_cr)
 
 
-def random_field(rng):
+def random_field(rng, qp_range=(0, 63)):
     return EdgeField(rng.randint(0, 2), rng.choice((1, 2, 3, 5, 7)), rng.choice((1, 2, 3, 5, 7)),
-                     rng.randint(0, 63), rng.randint(0, 2), rng.randint(0, 2), rng.randint(0, 1),
-                     rng.randint(0, 63), rng.randint(0, 63))
+                     rng.randint(*qp_range), rng.randint(0, 2), rng.randint(0, 2), rng.randint(0, 1),
+                     rng.randint(*qp_range), rng.randint(*qp_range))
 
 
-def _with_noisy_chroma(field, rng):
+def _with_noisy_chroma(field, rng, qp_range):
     return field._replace(bs_cb=rng.randint(0, 2), bs_cr=rng.randint(0, 2), clarge=rng.randint(0, 1),
-                          qp_cb=rng.randint(0, 63), qp_cr=rng.randint(0, 63))
+                          qp_cb=rng.randint(*qp_range), qp_cr=rng.randint(*qp_range))
 
 
-def edge_fields(layout, rng, field_noise):
-    """Left and top fields of every block. Ignored fields carry noise when field_noise is set."""
+def edge_fields(layout, rng, field_noise, noise_qp=(0, 63)):
+    """Left and top fields of every block. Ignored fields carry noise when field_noise is set.
+
+    A noise QP from -63 to -13 gives a reserved QP code, which the block reads as any other.
+    """
     left = [[None] * layout.wb for _ in range(layout.hb)]
     top = [[None] * layout.wb for _ in range(layout.hb)]
     for y_block in range(layout.hb):
         for x_block in range(layout.wb):
             for fields, vertical, position in ((left, True, x_block), (top, False, y_block)):
                 if position == 0:
-                    field = random_field(rng) if field_noise else EdgeField()
+                    field = random_field(rng, noise_qp) if field_noise else EdgeField()
                 else:
                     field = layout.edge(x_block, y_block, vertical)
                     if field_noise and position % 4 != 0:
-                        field = _with_noisy_chroma(field, rng)
+                        field = _with_noisy_chroma(field, rng, noise_qp)
                 fields[y_block][x_block] = field
     return left, top
 
@@ -405,7 +412,7 @@ def make_picture(width, height, seed, style=FINE, lmcs_enable=1, cres_enable=1, 
     if adjust is not None:
         adjust(units, rng)
     layout = Layout(width, height, units)
-    left, top = edge_fields(layout, rng, style.field_noise)
+    left, top = edge_fields(layout, rng, style.field_noise, style.noise_qp)
 
     luma = _texture((height, width), units, rng, np_rng, style, 1, 1023, lambda u: u.luma_tus,
                     rng.randint(255, 767))

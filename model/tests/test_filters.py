@@ -163,4 +163,6 @@ def test_residual_scaling(progress):
     progress("residual scaling keeps the sign")
     assert scale_residual(-100, 1472) == -72
     assert scale_residual(100, 1472) == 72
-    assert scale_residual(-32768, 16384) == -262144
+
+    # the residual is clipped to -1024 first: (1024 * 16384 + 1024) >> 11 = 8192
+    assert scale_residual(-32768, 16384) == -8192
