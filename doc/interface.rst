@@ -58,8 +58,9 @@ All three streams use valid/ready: a beat transfers in a cycle where both are
 * ``rec_ready`` and ``edge_ready`` are 1 when the core is out of reset, not
   stalled (``stall_q`` is 0), and the input stage can take the stream's next
   beat. Each stream is accepted up to one beat ahead of the other, so the two
-  may arrive in different cycles. A block enters the pipeline when both its
-  beats are in, at most one block a slot (two cycles).
+  may arrive in different cycles. A block enters stage 0 at the first
+  unstalled slot end after the clock edge that took the later of its two
+  beats, and at most one block enters a slot (two cycles).
 * ``rec_ready`` and ``edge_ready`` are 0 for the first block of a picture
   until the previous picture has been sent in full (the drain).
 * ``out_valid`` is 1 when a finished block is on ``out_data``. It may stay 1
@@ -95,6 +96,10 @@ Bits            Field   Meaning
 ``383:372``     -       reserved, 0
 ==============  ======  ===================================================
 
+Every residual value is legal. The block clips every residual to -1024 to 1023
+ahead of the scaling (specification, section Chroma residual scaling and
+reconstruction).
+
 Edge beat (``edge_data``)
 -------------------------
 
@@ -104,23 +109,33 @@ Edge beat (``edge_data``)
 =========  ============  ==================================================
 Bits       Field         Meaning
 =========  ============  ==================================================
-``1:0``    bs            luma boundary strength, 0 to 2
-``4:2``    lenp          luma maxFilterLengthP: 1, 2, 3, 5 or 7
-``7:5``    lenq          luma maxFilterLengthQ: 1, 2, 3, 5 or 7
-``13:8``   qp            luma QP of the edge, ``(QpP + QpQ + 1) >> 1``
-``15:14``  bs_cb         Cb boundary strength, 0 to 2
-``17:16``  bs_cr         Cr boundary strength, 0 to 2
-``18``     clarge        chroma maxFilterLength is 3 on both sides
-``24:19``  qp_cb         Cb QP of the edge, as the reference decoder derives
-                         it for deblocking (0 to 63)
-``30:25``  qp_cr         Cr QP of the edge
+``0``      bs2           luma boundary strength is 2 where set and 1 where
+                         clear, read only where ``qp`` is not 0
+``3:1``    lenp          luma maxFilterLengthP: 1, 2, 3, 5 or 7
+``6:4``    lenq          luma maxFilterLengthQ: 1, 2, 3, 5 or 7
+``13:7``   qp            luma QP code: the edge's luma QP
+                         ``(QpP + QpQ + 1) >> 1`` plus 64, so 52 to 127 for
+                         QP -12 to 63; 0 where the luma boundary strength
+                         is 0
+``14``     bs2_cb        Cb boundary strength is 2 where set and 1 where
+                         clear, read only where ``qp_cb`` is not 0
+``15``     bs2_cr        Cr boundary strength is 2 where set and 1 where
+                         clear, read only where ``qp_cr`` is not 0
+``16``     clarge        chroma maxFilterLength is 3 on both sides
+``23:17``  qp_cb         Cb QP code: the edge's Cb QP as the reference
+                         decoder derives it for deblocking, plus 64; 0
+                         where the Cb boundary strength is 0
+``30:24``  qp_cr         Cr QP code, as ``qp_cb``
 ``31``     pstart        left field: first block of a picture; top field:
                          reserved, 0
 =========  ============  ==================================================
 
-The chroma fields are read only where a chroma edge can lie (``X mod 4 = 0``
-for the left field, ``Y mod 4 = 0`` for the top field). The fields of an edge
-on the picture boundary are ignored. There is one edge beat for every
+Codes 1 to 51 are reserved, and the block reads any code ``c`` as QP
+``c - 64``. The chroma fields (bits 30:14) are read only where a chroma edge
+can lie (``X mod 4 = 0`` for the left field, ``Y mod 4 = 0`` for the top
+field). The fields of an edge on the picture boundary are ignored. While the
+active ``CTRL.dbf_disable`` is 1 every boundary strength is taken as 0
+(specification, section Deblocking disable). There is one edge beat for every
 reconstruction beat, and both carry the picture-start bit on a picture's first
 block.
 
@@ -144,12 +159,12 @@ defines. Every block of a picture leaves exactly once.
 Registers
 ---------
 
-The registers are 32 bits wide at word addresses of the AXI4-Lite port.
-``axi_wstrb`` must be all ones; a write with another strobe is refused with
-SLVERR. An address with no register reads 0 with an OKAY response and refuses
-writes with SLVERR, and so does a write to a read-only register. Bits outside
-a register's fields are ignored on write and read as 0. Signed fields are two's
-complement.
+The registers are 32 bits wide at word addresses of the AXI4-Lite port. An
+address whose two low bits are not 0 has no register. ``axi_wstrb`` must be
+all ones; a write with another strobe is refused with SLVERR. An address with
+no register reads 0 with an OKAY response and refuses writes with SLVERR, and
+so does a write to a read-only register. Bits outside a register's fields are
+ignored on write and read as 0. Signed fields are two's complement.
 
 ==============  ===============  ====  ============================================
 Address         Name             Acc   Fields
@@ -192,26 +207,40 @@ Write address before write data, or the        both orders are accepted; the
 other way round                                write completes when both are in
 Write to a shadow register or to COMMIT        refused with SLVERR, register
 while a commit is pending                      unchanged
-COMMIT written with 0                          no effect, OKAY
+COMMIT written with 0                          no effect, OKAY; refused with
+                                               SLVERR while a commit is pending
 Commit pending at a picture start              tables copied at the clock edge
                                                at which the first block enters
-                                               stage 0 with both beats in; the
-                                               picture uses the new tables. A
-                                               commit written at that edge goes
-                                               to the next picture
+                                               stage 0 (section Handshakes);
+                                               the picture uses the new tables.
+                                               A commit written at that edge
+                                               goes to the next picture
 Commit written during a picture                copied at the next picture's start
 Core reset with a commit pending               the commit stays pending and is
                                                carried out at the next picture
-                                               start after the reset
-AXI reset with a commit pending                the commit is dropped; the core
-                                               keeps its active tables
+                                               start after the reset. After a
+                                               core reset, software reads
+                                               COMMIT. At 0 it commits its set
+                                               again; at 1 the kept commit
+                                               loads the next picture, and an
+                                               AXI reset drops it when another
+                                               set is wanted
+AXI reset with a commit pending                the request is cleared at the
+                                               first axi_clk edge after the one
+                                               at which axi_rst_n is first
+                                               sampled low; a first block that
+                                               enters at or before that edge
+                                               still takes the pending commit.
+                                               Otherwise the commit is dropped
+                                               and the core keeps its active
+                                               tables
 Reset pin falls in the cycle of a transfer     the transfer is taken and then
                                                discarded (its domain resets in
                                                the next cycle)
 Edge beat of a picture's first block           the picture takes the committed
 accepted before, with or after its             ``dbf_disable`` in every block;
 reconstruction beat                            the copy is made when the block
-                                               enters with both beats in
+                                               enters stage 0
 Pictures sent back to back, with               each picture takes the bit
 ``dbf_disable`` changed between them           committed for it; the next
                                                picture's first block waits for
@@ -219,21 +248,19 @@ Pictures sent back to back, with               each picture takes the bit
                                                two values
 Core reset with ``dbf_disable`` set            the active bit is cleared and the
                                                shadow bit kept; the commit that
-                                               the next picture needs for its
-                                               size copies the bit again
+                                               loads the next picture copies
+                                               the bit again
 Core reset with a commit of ``dbf_disable``    the commit stays pending; the next
 pending                                        picture takes the committed bit
 Core reset that begins at the copy edge        the copy is undone; the commit is
                                                lost (reads 0) if the next clk
                                                edge is an axi_clk edge, else it
                                                stays pending
-AXI reset with ``dbf_disable`` set, or with a  the shadow bit is cleared and the
-commit of it pending                           commit dropped at the second
-                                               axi_clk edge after the reset pin
-                                               is first sampled low; a first
-                                               block that enters before then
-                                               takes the commit, and otherwise
-                                               the core keeps its active bit
+AXI reset with ``dbf_disable`` set, or with a  the shadow bit is cleared at the
+commit of it pending                           edge that clears the request, and
+                                               a pending commit of it is taken
+                                               or dropped as in the row AXI
+                                               reset with a commit pending
 =============================================  ==================================
 
 The AXI slave holds one write and one read in flight. ``axi_bvalid`` and

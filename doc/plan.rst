@@ -83,14 +83,15 @@ the picture period is 4,583,333 cycles; the gap limit stays at the 1.0 GHz figur
 divided by ``LANES`` times the cycles of the picture's window. The window is
 counted in whole slots, from the slot in which the picture's first block enters
 stage 0 to the slot in which its last block enters, both included. A block
-enters at the end of the first slot after both its beats were taken, and at
-most one block enters a slot, so the figure cannot exceed 1.0. The core reset
-clears the slot phase, so the first cycle after it opens a slot, and the phase
-advances in every cycle in which ``stall_q`` is 0. The input never throttles
-inside a picture, so the figure is 1.0 whenever the source is always valid and
-the sink always ready. ``picture_gap_cycles`` counts the cycles between the last
-slot of one picture's window and the first slot of the next, so that a window
-and the gap after it add up to the picture period.
+enters stage 0 at the first unstalled slot end after the clock edge that took
+the later of its two beats. At most one block enters a slot, so the figure
+cannot exceed 1.0. The core reset clears the slot phase, so the first cycle
+after it opens a slot, and the phase advances in every cycle in which
+``stall_q`` is 0. The input never throttles inside a picture, so the figure
+is 1.0 whenever the source is always valid and the sink always ready.
+``picture_gap_cycles`` counts the cycles between the last slot of one
+picture's window and the first slot of the next, so that a window and the gap
+after it add up to the picture period.
 
 Function
 --------
@@ -114,12 +115,17 @@ luma sample):
 Chroma residual scaling and reconstruction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every chroma sample is reconstructed as
-``Clip3(0, 1023, pred + res')``. ``res'`` is the 16-bit signed residual
-``res`` unchanged, unless both ``CTRL.cres_enable`` and the block's
-``cres`` control bit are 1, in which case
-``res' = sign(res) * ((abs(res) * scale + 1024) >> 11)`` with the VPDU's
-``scale``.
+Every chroma sample is reconstructed as ``Clip3(0, 1023, pred + res')`` from
+its prediction ``pred`` and its 16-bit signed residual ``r``, which may take
+any value. The residual is first clipped, ``res = Clip3(-1024, 1023, r)``.
+``res'`` is ``res`` unchanged, unless both ``CTRL.cres_enable`` and the
+block's ``cres`` control bit are 1, in which case
+``res' = Sign(res) * ((Abs(res) * scale + 1024) >> 11)`` with the VPDU's
+``scale``. This is the reconstruction of ITU-T H.266, clause 8.7.5.3 (picture
+reconstruction with luma dependent chroma residual scaling process for chroma
+samples), for 10-bit video. The clause clips only a residual that it scales.
+The block clips every residual, which changes no unscaled result because
+``pred`` lies in 0 to 1023.
 
 The scale of a VPDU comes from its neighbours, as in the reference decoder's
 derivation for a coding unit that contains the VPDU's top-left sample:
@@ -194,10 +200,12 @@ leaves out:
 * In a picture whose deblocking is disabled (``CTRL.dbf_disable`` at 1 in the
   active set, from release 1.4) every edge is taken with ``bS = 0`` for luma,
   Cb and Cr, so no sample is changed by deblocking.
-* ``tC`` and ``beta`` come from the clause's tables with
-  ``qP + 2*(bS-1) + 2*tc_offset_div2`` and ``qP + 2*beta_offset_div2`` for
-  luma, Cb and Cr, with the offsets of ``DBF_OFFSETS``. Luma-adaptive
-  deblocking and palette coding are not supported.
+* ``beta`` and ``tC`` come from the clause's tables at
+  ``Q = Clip3(0, 63, qP + 2*beta_offset_div2)`` and
+  ``Q = Clip3(0, 65, qP + 2*(bS-1) + 2*tc_offset_div2)`` for luma, Cb and
+  Cr, with the offsets of ``DBF_OFFSETS``. ``qP`` is the edge's QP of the
+  component, from -12 to 63, and is not clamped before these sums.
+  Luma-adaptive deblocking and palette coding are not supported.
 
 Legal edge parameters are those that the reference decoder derives for a legal
 partition of the picture into coding, transform and subblock units. They have
@@ -220,17 +228,17 @@ residual scaling still follow ``CTRL`` bits 0 and 1.
 The active bit is applied to the edge fields as a block enters the pipeline.
 Stage 0 holds the block's left field, which travels with the block to the
 vertical pass, and its top field, which is written to the edge store for the
-horizontal pass. While the active bit is 1, the three boundary strengths of
-both fields (``bs``, ``bs_cb`` and ``bs_cr``) leave stage 0 as 0. The filters
-and the drain read nothing else that could change a sample, so every edge of
-the picture, the edges finished in its drain included, is left unfiltered.
+horizontal pass. While the active bit is 1, the three QP codes of both fields
+(``qp``, ``qp_cb`` and ``qp_cr``, bits 13:7, 23:17 and 30:24) leave stage 0 as
+0, which makes the luma, Cb and Cr boundary strengths 0. The filters and the
+drain read nothing else that could change a sample, so every edge of the
+picture, the edges finished in its drain included, is left unfiltered.
 
 The copy is made at the clock edge at which the picture's first block enters
-stage 0, which is the first unstalled slot end at which both of its beats are
-in. A commit counts for that picture if ``COMMIT.request`` was written at an
-earlier ``clk`` edge, that is, if its write response was raised before that
-edge. A commit written at the entry edge itself, or later, goes to the next
-picture. The picture that a commit applies to then follows from the order
+stage 0 (section Sizing and throughput gives that edge). A commit counts for
+that picture if ``COMMIT.request`` was written at an earlier ``clk`` edge,
+that is, if its write response was raised before that edge. A commit written
+at the entry edge itself, or later, goes to the next picture. The picture that a commit applies to then follows from the order
 that the input stage already keeps:
 
 * Whether the edge beat of the first block was accepted before, with or after
@@ -244,27 +252,29 @@ that the input stage already keeps:
 * A stall at the picture start delays the acceptance of the first block, and
   the copy with it.
 * A core reset clears the active bit and the active picture size, and keeps
-  the shadow bit. The next picture needs a commit for its size, and that
-  commit copies the shadow bit again, so a bit left at 1 disables the next
-  picture too unless software writes it to 0 first. A commit pending at the
-  reset stays pending and is carried out at the next picture start.
+  the shadow bit. A commit pending at the reset stays pending and is carried
+  out at the next picture start. After a core reset, software reads
+  ``COMMIT``. At 0 it commits its set again; at 1 the kept commit loads the
+  next picture, and an AXI reset drops it when another set is wanted. The
+  commit that loads the next picture copies the shadow bit, so a bit left at 1
+  disables that picture too unless software writes it to 0 before it commits.
 * A copy made at the ``clk`` edge at which ``rst_n`` is first sampled low is
   undone by the reset in the next cycle. If that next edge is also an
   ``axi_clk`` edge, the AXI side takes the acknowledge and ends the request,
   so the commit reads as done and is lost; otherwise it stays pending. This
-  holds for every active register, not only this bit, and software commits
-  again after every core reset in any case, since the reset clears the
-  picture size.
-* An AXI reset clears the shadow bit and the request at the second
-  ``axi_clk`` edge after ``axi_rst_n`` is first sampled low. A first block
-  that enters before then still takes the pending commit; after it the core
-  keeps its active bit, so the next picture is taken as the one before it.
+  holds for every active register, not only this bit, and software that
+  follows the procedure of the bullet above reads 0 and commits again.
+* An AXI reset clears the shadow bit and the request at the first
+  ``axi_clk`` edge after the one at which ``axi_rst_n`` is first sampled low;
+  a first block that enters at or before that edge still takes the pending
+  commit. Otherwise the commit is dropped and the core keeps its active bit,
+  so the next picture is taken as the one before it.
 
 From release 1.5 the bit is part of the RTL. The shadow bit is bit 2 of the
 ``CTRL`` field in the AXI unit, and the active bit is bit 2 of the active ``CTRL``
 register, loaded and cleared with the other active registers. The input stage
-clears the three boundary strengths of the left field as it leaves the stage 0
-register and of the top field on its way to the edge store. Each register sits in
+clears the three QP codes of the left field as it leaves the stage 0 register
+and of the top field on its way to the edge store. Each register sits in
 the scan chain of its clock, so chain 15 and one chain of ``clk`` hold one register
 more than in release 1.3.1. In release 1.4 the same logic was made in the metal
 layers alone on the layout of release 1.3.1, from 30 spare cells.
@@ -492,9 +502,10 @@ row 127 of CTU column ``cx`` (TL/BL half in bits 15:0, TR/BR half in 31:16 of
 ``L4``), written after the CTU's bottom VPDUs and read before the next CTU
 row's TL.
 
-The edge store (``fakeram7_2048x39``) holds the top-edge field (bits 30:0 of
-``edge_data[63:32]``) of every block, at address ``1024*(n mod 2) +
-32*y' + (X mod 32)`` for the ``n``-th CTU of the picture in input order. The
+The edge store (``fakeram7_2048x39``) holds the top-edge field of every block,
+bits 30:0 of ``edge_data[63:32]`` as stage 0 leaves them, in bits 30:0 of a
+word (bits 38:31 are written 0). The address is ``1024*(n mod 2) + 32*y' +
+(X mod 32)`` for the ``n``-th CTU of the picture in input order. The
 horizontal pass reads a block's top-edge field one step before it filters that
 edge and keeps it in the context.
 
@@ -619,8 +630,9 @@ Reset          Minimum     Effect
                cycles      the active tables (LMCS off, offsets 0); the AXI
                            domain keeps running, and a pending commit is
                            carried out at the next picture start
-``axi_rst_n``  2 axi_clk   clears the shadow registers and a pending commit;
-               cycles      the core keeps its active tables and keeps running
+``axi_rst_n``  2 axi_clk   clears the shadow registers and a pending commit
+               cycles      (section Deblocking disable gives the edge); the
+                           core keeps its active tables and keeps running
 =============  ==========  =================================================
 
 After a core reset the input discards reconstruction beats until one with the
