@@ -50,9 +50,10 @@ def mapoff():
             make_picture(256, 128, 203, lmcs_enable=1, cres_enable=0)]
 
 
-@case("lengths", "Large coding units so that every length pair and filter type fires in both directions.")
+@case("lengths", "Large coding units so that every length pair and filter type fires in both directions, "
+                 "then edge QPs from -12 to -1 with offsets of +8 to +12.")
 def lengths():
-    return [make_picture(256, 256, 300 + k, COARSE) for k in range(3)]
+    return [make_picture(256, 256, 300 + k, COARSE) for k in range(3)] + low_qp_pictures()
 
 
 @case("stalls", "Three mid-size pictures for random output stalls, the last with a cut second CTU row.")
@@ -88,14 +89,15 @@ def wide():
 
 
 @case("scale", "128x128, 128x64 and 64x128 coding units with scale sources 1 to 3, the 2-line chroma "
-                "decision case, full-range LMCS words and chroma samples clipped at their lower bound.")
+                "decision case, full-range LMCS words, chroma samples clipped at their lower bound, and "
+                "chroma residuals past -1024 and 1023 under CHROMA_SCALE words from 0 to 65535.")
 def scale():
     return [make_picture(384, 256, 701, adjust=_chroma_coded_large_units, forced=LARGE_UNITS,
                          tables=_spare_tables(701)),
             chroma_segment_picture(),
             full_range_picture(128, 128, 703, lowest=0x8000),
             full_range_picture(128, 64, 704, lowest=0, min_bin=2, max_bin=13, pivot_shift=80),
-            chroma_clip_picture()]
+            chroma_clip_picture()] + residual_clip_pictures()
 
 
 @case("resets", "Four small pictures for resets in mid-traffic.")
@@ -119,9 +121,7 @@ def dbf_pictures():
     return pictures
 
 
-@case("cres_clip", "Chroma residuals past -1024 and 1023, scaled by CHROMA_SCALE words from 0 to 65535, "
-                   "with deblocking disabled and enabled.")
-def cres_clip():
+def residual_clip_pictures():
     pictures = [residual_clip_example()]
     for k in range(4):
         scales = CLIP_SCALES[k::4]
@@ -129,9 +129,7 @@ def cres_clip():
     return pictures
 
 
-@case("low_qp", "Luma and chroma edge QPs from -12 to -1, alone and beside positive ones, with offsets "
-                "of +8 to +12.")
-def low_qp():
+def low_qp_pictures():
     return [low_qp_example(),
             make_picture(128, 64, 1301, LOWEST_QP, offsets=Offsets(*[12] * 6)),
             make_picture(128, 64, 1302, LOW_QP, offsets=_high_offsets(1302)),
@@ -651,8 +649,8 @@ the chroma fields of edges off the chroma grid, and ``ssrc`` on every block
 but the first of a VPDU. In the other cases those fields hold what the
 generator derives (bS 0 on the picture boundary), and every block of a VPDU
 carries the VPDU's ``ssrc``. The random QP codes of these fields lie in 0 and
-64 to 127, except in ``low_qp``, where they cover all 128 codes, the reserved
-codes 1 to 51 included.
+64 to 127, except in the last six pictures of ``lengths``, where they cover all
+128 codes, the reserved codes 1 to 51 included.
 
 The cases ``workload``, ``stalls``, ``sizes`` and ``wide`` hold pictures whose
 last CTU row is cut by the bottom edge and lies below a full CTU row. Their
@@ -720,15 +718,15 @@ Run                                                 What it adds
 Residual clip
 -------------
 
-The case ``cres_clip`` holds chroma residuals beyond -1024 and 1023, the range
-to which a residual is clipped before chroma residual scaling (ITU-T H.266
-clause 8.7.5.3). Its first picture is 64x8 with ``CTRL`` 0x6, ``LMCS_BINS``
+The last five pictures of ``scale`` hold chroma residuals beyond -1024 and
+1023, the range to which a residual is clipped before chroma residual scaling
+(ITU-T H.266 clause 8.7.5.3). The first of them is 64x8 with ``CTRL`` 0x6, ``LMCS_BINS``
 0xF0, ``LMCS_PIVOT[i]`` of ``64*i``, ``CHROMA_SCALE`` 1024 in every piece and
 ``cres`` set on every block. Every Cb sample has prediction 600 and residual
 -1500, and every Cr sample prediction 100 and residual 1500, so the output is
 Cb 88 and Cr 612 (0 and 850 without the clip).
 
-Four 256x16 pictures follow. VPDU 0 of each has no neighbours and takes piece 8,
+Four 256x16 pictures follow it. VPDU 0 of each has no neighbours and takes piece 8,
 and the luma column to the left of VPDUs 1 to 3 selects a piece of its own, so
 each VPDU has its own scale. Together they use the ``CHROMA_SCALE`` words 0, 1,
 700, 1024, 1365, 1999, 2000, 2047, 2048, 2049, 2731, 4095, 9999, 32768, 65534
@@ -737,7 +735,7 @@ it, four lie anywhere past the limits, and the rest lie inside them. Each
 prediction is drawn so that the clipped result falls inside 0 to 1023 where it
 can, so the clip shows in the output. The first two of these pictures have
 deblocking disabled, the second and fourth have mapping on, and ``cres`` is set
-on seven blocks in eight. When you regenerate the case, the generator prints the
+on seven blocks in eight. When you regenerate ``scale``, the generator prints the
 chroma samples that the clip changes before and after deblocking, and the scaled
 samples with residual -32768, 32767, -1025 and 1024 at a scale of 0, below 2048,
 above 2048 and 65535. It stops if any of these counts is 0.
@@ -745,8 +743,8 @@ above 2048 and 65535. It stops if any of these counts is 0.
 Edge QPs below 0
 ----------------
 
-The case ``low_qp`` holds edge QPs from -12 to -1, which 10-bit video allows
-(ITU-T H.266 clause 8.8.3). Its first picture is 64x8 with ``CTRL`` 0,
+The last six pictures of ``lengths`` hold edge QPs from -12 to -1, which 10-bit
+video allows (ITU-T H.266 clause 8.8.3). The first of them is 64x8 with ``CTRL`` 0,
 ``DBF_OFFSETS`` 0x1084_2108 (+8 in all six fields) and QP -1 on every edge.
 Luma is 500 left of x = 8 and 520 from there on, and chroma is flat at 512. The
 only edges with a bS above 0 are the left edges at x = 8, with bS 2 and both
@@ -758,15 +756,14 @@ Three 128x64 pictures follow with coding-unit QPs drawn around -10, -6 and 2. Th
 first has every offset at +12, and the other two have offsets from +8 to +12.
 The third mixes negative and positive QPs, so that many edges average a QP of
 either sign. A 64x8 picture with deblocking disabled and a 64x32 picture with
-mapping off end the case. When you regenerate the case, the generator prints for
+mapping off end the case. When you regenerate ``lengths``, the generator prints for
 luma, Cb and Cr the filtered edge segments below QP 0 and at 0 or above, the
 output samples that the filters change at QPs below 0, and the output samples
 that QPs clamped at 0 would change. It stops if a component has no filtered edge
 at one of the QPs -12 to -1 or at 0 or above, or if any count is 0.
 
-The bench sends ``cres_clip`` with random output stalls and source gaps
-(``+test=stalls +seed=5``) and ``low_qp`` with steady traffic
-(``+test=mapoff``).
+The bench sends both cases with steady traffic (``+test=scale`` and
+``+test=lengths``).
 
 Cases
 -----
@@ -956,21 +953,13 @@ def main(argv=None):
             raise SystemExit(f"{name} case has no luma sample or no chroma scale past the last bin")
         if name == "lengths":
             print_coverage(stats)
-            missing = missing_coverage(stats)
+            missing = missing_coverage(stats) + low_qp_coverage(pictures)
             if missing:
                 raise SystemExit(f"lengths case misses: {', '.join(missing)}")
         if name == "scale":
-            missing = scale_coverage(pictures, stats)
+            missing = scale_coverage(pictures, stats) + clip_coverage(pictures)
             if missing:
                 raise SystemExit(f"scale case misses: {', '.join(missing)}")
-        if name == "cres_clip":
-            missing = clip_coverage(pictures)
-            if missing:
-                raise SystemExit(f"cres_clip case misses: {', '.join(missing)}")
-        if name == "low_qp":
-            missing = low_qp_coverage(pictures)
-            if missing:
-                raise SystemExit(f"low_qp case misses: {', '.join(missing)}")
         if name == "dbf_pictures":
             missing = disable_coverage(pictures)
             if missing:

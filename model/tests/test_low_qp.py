@@ -77,8 +77,8 @@ def test_example_picture(progress):
 
 
 def test_case_covers_low_qps(progress):
-    progress("low_qp: every QP -12 to -1 on filtered luma, Cb and Cr edges, and output a clamp changes")
-    assert cases.low_qp_coverage(cases.low_qp()) == []
+    progress("lengths: every QP -12 to -1 on filtered luma, Cb and Cr edges, and output a clamp changes")
+    assert cases.low_qp_coverage(cases.low_qp_pictures()) == []
 
 
 def test_coverage_fails_without_low_qps(progress):
@@ -89,17 +89,17 @@ def test_coverage_fails_without_low_qps(progress):
 
 
 def test_check_fails_with_qps_clamped_at_zero(monkeypatch, progress):
-    progress("low_qp: a model that takes QPs below 0 as 0 must fail the replay")
+    progress("lengths: a model that takes QPs below 0 as 0 must fail the replay")
     original = deblock.thresholds
     monkeypatch.setattr(deblock, "thresholds", lambda qp, *rest: original(max(0, qp), *rest))
-    _, problems = check.replay(cases.CASES_DIR / "low_qp", progress)
+    _, problems = check.replay(cases.CASES_DIR / "lengths", progress)
     progress(problems[0] if problems else "no difference")
-    assert problems and "(picture 0," in problems[0]
+    assert problems and "(picture 3," in problems[0]
 
 
 def test_disabled_picture_ignores_low_qps(progress):
     progress("a low-QP picture with dbf_disable is only reconstructed")
-    source = cases.low_qp()[4]
+    source = cases.low_qp_pictures()[4]
     assert source.dbf_disable == 1
     recon = reconstruct(source)
     final = golden(source)

@@ -52,8 +52,8 @@ def test_example_picture(progress):
 
 
 def test_case_covers_the_clip(progress):
-    progress("cres_clip: scaled residuals past both limits under every scale band, changed output")
-    assert cases.clip_coverage(cases.cres_clip()) == []
+    progress("scale: scaled residuals past both limits under every scale band, changed output")
+    assert cases.clip_coverage(cases.residual_clip_pictures()) == []
 
 
 def test_coverage_fails_without_large_residuals(progress):
@@ -67,7 +67,7 @@ def test_coverage_fails_without_large_residuals(progress):
     assert "cb output" in missing and "residual -32768 at scale below" in missing
 
 
-@pytest.mark.parametrize("name", ["cres_clip", "scale"])
+@pytest.mark.parametrize("name", ["scale", "workload"])
 def test_check_fails_without_the_clip(name, monkeypatch, progress):
     progress(f"{name}: a model that scales the whole residual must fail the replay")
     monkeypatch.setattr(picture, "scale_residual", unclipped)
