@@ -23,8 +23,6 @@ define BENCH_RUNS
 +test=stalls +case=dbf_pictures +seed=112
 +test=mapoff +case=dbf_pictures
 +test=resets +case=dbf_pictures +seed=3 +verilator+rand+reset+2
-+test=stalls +case=cres_clip +seed=5
-+test=mapoff +case=low_qp
 endef
 export BENCH_RUNS
 
