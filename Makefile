@@ -444,11 +444,11 @@ metal-eco:
 		cat $(METAL_ECO_DIR)/base/timing_$${mode}_base.txt $(METAL_ECO_DIR)/final/timing_$${mode}_changed.txt || status=1; \
 	done; exit $$status
 
-# Check a changed GDS against the base-layer digest of a release, by default release 1.5's (run r26)
+# Check a changed GDS against the base-layer digest of a release, by default release 1.6's (run r29)
 # make check-base-layers CHANGED_GDS=build/metal-eco/final/loop_filter_front.gds
 # make base-layers-digest BASE_GDS=gds SOURCE="release, run and commit" DIGEST=eco/base-layers-VERSION.digest
 LAYER_MAP ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
-DIGEST ?= eco/base-layers-1.5.digest
+DIGEST ?= eco/base-layers-1.6.digest
 CHANGED_GDS ?= $(METAL_ECO_DIR)/final/$(TOP).gds
 
 .PHONY: base-layers-digest
