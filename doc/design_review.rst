@@ -374,3 +374,68 @@ reviewed before the layout work and again on the first build of the new RTL.
        their own from the first trial on.
      - the sign-off's ``sdc`` and ``slack`` checks, and the ``port`` row of
        the timing classes in the run record
+
+Release 1.6, H.266 ranges
+-------------------------
+
+Release 1.5's data path was read again against ITU-T H.266 for the full range of
+legal 10-bit input, and its documents for rules that were left open. The rows
+below come from that reading and from the first sign-off of the new RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-37
+     - The chroma scaling lanes took the magnitude of the whole 16-bit
+       residual into the product with the scale. H.266 clips the residual to
+       -1024..1023 first, so with scale 1024 a Cb prediction of 600 and a
+       residual of -1500 gave 0 instead of 88, and a Cr prediction of 100 and
+       a residual of 1500 gave 850 instead of 612.
+     - serious
+     - The lanes clip every residual to -1024..1023 ahead of the product,
+       which also narrows the delay line and the multipliers to 11 bits. The
+       specification's formula and the model clip in the same place.
+     - ``test=scale`` (its last five pictures), the model's tests
+   * - DR-38
+     - The edge fields carried the QPs as 6-bit unsigned numbers, so QpY and
+       QpC from -12 to -1 could not be sent. With every offset at +8 and an
+       edge QP of -1 sent as 0, a luma step of 500 to 520 was filtered to
+       500 500 501 503 | 517 519 520 520, where beta' is 0 and nothing changes.
+     - serious
+     - Each field holds a 7-bit QP code per component (the QP plus 64, 0 for
+       bS 0) and one bit for bS 2, in the same 31 bits, so the edge beat stays
+       64 bits and the edge store 39. The thresholds take qP unclamped.
+     - ``test=lengths`` (its last six pictures), the model's tests
+   * - DR-39
+     - A decoder that codes the edge fields as for release 1.5 sends a bS of
+       0 as a QP code of 0 only by chance, so most of its edges come out
+       wrong, although the pins and the beat width are unchanged.
+     - serious
+     - The Interface document gives the new coding, and the integration notes
+       list it as the one change that the decoder side must follow.
+     - the Interface document's edge-beat table; every bench run, which the
+       RTL of release 1.5 fails
+   * - DR-40
+     - The documents stated five rules two ways or left them open: the entry
+       edge of a block, COMMIT written with 0 while a commit is pending,
+       addresses whose two low bits are not 0, what software does after a
+       core reset that keeps a commit pending, and the ``axi_clk`` edge at
+       which an AXI reset drops a pending commit.
+     - minor
+     - Each rule has one wording, in the place where a reader looks for it,
+       matching what the RTL does.
+     - ``test=axi`` for COMMIT written with 0 while a commit is pending; the
+       other four have no bench run of their own
+   * - DR-41
+     - The first sign-off of the new RTL failed its design check, since the
+       two new bench runs made 14, and the sign-off takes at most 12.
+     - minor
+     - The new pictures end the ``scale`` and ``lengths`` cases, whose earlier
+       pictures are unchanged.
+     - the sign-off's ``design`` check

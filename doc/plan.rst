@@ -13,9 +13,8 @@ that belong to them, and it
 * hands finished 4x4 blocks to SAO/ALF in the order that this document defines.
 
 The block is one flat ASAP7 level, built for 1.1 GHz (a 909 ps ``clk`` period) at the
-SS corner (0.63 V, 100 C). Release 1.4 was built for 1.0 GHz; release 1.5 is the
-1.1 GHz grade of the same function, pins and outline. This document is the reference for the RTL, the reference model and
-the testbench. The ports and registers are specified in the interface
+SS corner (0.63 V, 100 C), with the pins and outline of release 1.4. This document
+is the reference for the RTL, the reference model and the testbench. The ports and registers are specified in the interface
 description (see the Interface document), and the review of the plan
 is kept in the design review table.
 
@@ -275,8 +274,7 @@ From release 1.5 the bit is part of the RTL. The shadow bit is bit 2 of the
 register, loaded and cleared with the other active registers. The input stage
 clears the three QP codes of the left field as it leaves the stage 0 register
 and of the top field on its way to the edge store. Each register sits in
-the scan chain of its clock, so chain 15 and one chain of ``clk`` hold one register
-more than in release 1.3.1. In release 1.4 the same logic was made in the metal
+the scan chain of its clock. In release 1.4 the same logic was made in the metal
 layers alone on the layout of release 1.3.1, from 30 spare cells.
 
 Block-level architecture
@@ -1069,9 +1067,9 @@ are lifted for each edit and set again after it.
 The changed folder is then judged like a build:
 
 * ``make check-base-layers CHANGED_GDS=build/metal-eco/final/loop_filter_front.gds``
-  checks that a GDS keeps every base layer of release 1.5, as recorded in the committed
-  digest ``eco/base-layers-1.5.digest``, which ``make base-layers-digest`` wrote from the
-  GDS of run r27 (release 1.3.1's digest, from run r23, stays for that release). Every
+  checks that a GDS keeps every base layer of release 1.6, as recorded in the committed
+  digest ``eco/base-layers-1.6.digest``, which ``make base-layers-digest`` wrote from the
+  GDS of run r29 (the digests of releases 1.3.1 and 1.5 stay for those releases). Every
   layer of the kit's layer properties file other than M1 to M9 and V1 to V9 counts as a
   base layer. The digest holds SHA-256 hashes of the merged base-layer
   shapes of every cell, of the top cell's own base-layer shapes and of the top cell's
@@ -1168,9 +1166,9 @@ The active registers of the core stand among the AXI shadow registers and outnum
 near most groups, so in release 1.4 only one group held ``axi_clk`` flops, about 80 um
 from the ``CTRL`` fields. From release 1.5 the groups added for the reach take the clock
 of the register that calls for them, so groups of ``axi_clk`` stand among the AXI
-registers. In run r27 the layout holds 74 groups (1,332 cells, 155.4 um2), 5 of them on
-``axi_clk``; the farthest ``axi_clk`` register is 23.9 um from an ``axi_clk`` spare flop
-and the farthest ``clk`` register in the core 33.0 um from a ``clk`` one.
+registers. In run r29 the layout holds 74 groups (1,332 cells, 155.4 um2), 4 of them on
+``axi_clk``; the farthest ``axi_clk`` register is 29.0 um from an ``axi_clk`` spare flop
+and the farthest ``clk`` register in the core 34.0 um from a ``clk`` one.
 
 The flow writes the spare cells with their group, place and orientation to
 ``loop_filter_front.spares.txt`` beside the hand-off views. Every figure of cells and

@@ -311,6 +311,26 @@ before routing, so those columns stay empty until a routed run exists.
      - 0 router markers; DRC clean on the default draw and the seed 2 draw
      - 107,450 / 120,916 and 1,332 spare
      - 18,969 (sign-off, spare cells included)
+   * - r28
+     - commit aadebc3 (residual clip and 7-bit QP codes in the RTL), layout of the same commit at 909 ps
+     - whole sign-off, SIGNOFF FAIL on the design check alone (14 bench runs, at most 12); every other check passed
+     - +19.7 (sign-off)
+     - 0.0
+     - +6.8 (sign-off, FF)
+     - 1 edge one track over (1 after the setup repair)
+     - 0 router markers; DRC clean on the default draw
+     - 106,227 / 120,020 and 1,332 spare
+     - 18,751 (sign-off, spare cells included)
+   * - r29
+     - commit f5ba261 (the new pictures in two of the 12 bench runs), layout of commit aadebc3
+     - whole sign-off, SIGNOFF PASS (28 checks); release 1.6
+     - +19.7 (sign-off)
+     - 0.0
+     - +6.8 (sign-off, FF)
+     - 1 edge one track over (1 after the setup repair)
+     - 0 router markers; DRC clean on the default draw
+     - 106,227 / 120,020 and 1,332 spare
+     - 18,751 (sign-off, spare cells included)
 
 Each run's record is the document of the same name in this folder ("r01: first
 placement of the full design" and so on); run r13, which gave no verdict, is
