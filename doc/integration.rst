@@ -2,38 +2,44 @@ Integration notes
 =================
 
 ``loop_filter_front`` is a flat ASAP7 block of 293.49 x 293.49 um with nine
-fakeram7_256x256 macros and one fakeram7_2048x39 inside. Release 1.5 runs ``clk`` at
+fakeram7_256x256 macros and one fakeram7_2048x39 inside. Release 1.6 runs ``clk`` at
 1.1 GHz (909 ps) and ``axi_clk`` at 550 MHz (1,818 ps), and it is fed on its own M9
 straps from the decoder's bumps. The ports, beats and registers are specified in the
 Interface document and the function in the Loop-filter front end specification.
-Figures below come from the routed layout of run r27 and its views, which that run
-built, read back and signed off, unless a figure names another run.
+Figures below come from the routed layout of run r29 and its views, which that run
+read back and signed off, unless a figure names another run.
 
-Release 1.5
+Release 1.6
 -----------
 
-Release 1.5 is the 1.1 GHz grade of the block. It is a drop-in for release 1.4: the
-same ports, outline, pin sides, pin layers, pin places and pin order, which ``make
-check-pins`` compares with release 1.4's abstract, and the same function. What
-changes for you is the clock period and the views, which all come from the new
-layout. The port budgets are the same in absolute time as before, so at the shorter
-period the block takes a smaller share of each port path.
+Release 1.6 has the clock, ports, outline, pin sides, pin layers, pin places and pin
+order of release 1.5, which ``make check-pins`` compares with release 1.4's abstract.
+Its function follows ITU-T H.266 over the whole range of legal 10-bit input. Chroma
+residuals beyond -1024 and 1023 are clipped before chroma residual scaling, and edge
+QPs from -12 to 63 reach the deblocking thresholds.
 
-``CTRL`` bit 2, ``dbf_disable``, is part of the design from this release on, as it
-was in release 1.4 by a metal-only change. A picture whose active copy of the bit is
-1 leaves the block with no sample changed by deblocking, while inverse mapping and
-chroma residual scaling follow ``CTRL`` bits 0 and 1. The bit is a shadow register
-like the other ``CTRL`` bits: it resets to 0, reads back as written, is refused with
-SLVERR while a commit is pending, and takes effect at the picture whose first block
-enters after its commit. With the bit at 0 the block behaves as release 1.3.1.
-Software that drives release 1.3.1 needs no change. Note that a core reset keeps the
-shadow bit, so the commit that the next picture needs for its size copies it again.
+The edge beat carries the QPs in a new coding, and this is the one change that
+your decoder must follow. Each 32-bit field holds per component a 7-bit QP code,
+the QP plus 64, which is 0 where that component's boundary strength is 0, and one
+bit that selects a boundary strength of 2 over 1. The lengths, ``clarge`` and
+``pstart`` keep their meaning at new places. The Interface document's edge-beat
+table gives every bit. A decoder that sends release 1.5's coding gets wrong output
+at most edges. The reconstruction beat, the output beat, the registers and their
+rules are those of release 1.5, and the views come from the new layout.
+
+``CTRL`` bit 2, ``dbf_disable``, is a shadow register like the other ``CTRL`` bits: it
+resets to 0, reads back as written, is refused with SLVERR while a commit is
+pending, and takes effect at the picture whose first block enters after its commit.
+A picture whose active copy of the bit is 1 leaves the block with no sample changed
+by deblocking, while inverse mapping and chroma residual scaling follow ``CTRL``
+bits 0 and 1. After a core reset, software reads ``COMMIT`` and commits again when it
+reads 0 (Interface document, Requests that meet).
 
 Views
 -----
 
-You take every view from the one build that passes sign-off. For release 1.5,
-which is commit e5ea704 (run r27, layout and views of commit abcfdf3), the
+You take every view from the one build that passes sign-off. For release 1.6,
+which is commit 8b48e44 (run r29, layout and views of commit aadebc3), the
 views are written to ``build/flow/views/``:
 
 ============  ===================================  ==============================================
@@ -75,8 +81,8 @@ SS and FF, each SDC in a session that cannot source a file, and the GDS in
 KLayout. It fails when a view is missing or does not read, when the model and
 the block differ by more than 2 ps in any port's setup, hold or clock-to-output,
 or when the stand-alone constraints and the flow's own give port slacks more
-than 0.5 ps apart. Run r23 passed with at most 1.39 ps and 0.10 ps, run r27 with
-at most 0.84 ps and 0.07 ps.
+than 0.5 ps apart. Run r27 passed with at most 0.84 ps and 0.07 ps, run r29 with
+at most 0.81 ps and 0.08 ps.
 
 Note that the model's input setup and hold include the block's own derates (5%
 on cells and nets, 10% on the SRAMs), and its clock-to-output arcs do not. Apply
@@ -108,7 +114,7 @@ Clocks
 ``axi_clk`` must be made from ``clk`` outside the block, divided by two with
 rising edges aligned. The block has no synchronizer and times every path
 between the two clocks as synchronous. Inside the block ``axi_clk`` is padded
-until its mean latency equals that of ``clk``.
+at its pin until its mean latency is within 15 ps of that of ``clk``.
 
 Balance the block's clocks with their neighbours by these insertion delays,
 from each clock pin to the register clock pins, without derates:
@@ -116,27 +122,27 @@ from each clock pin to the register clock pins, without derates:
 =======  =======  ===========  ============  ===========  ==========
 Clock    Corner   Min (ps)     Mean (ps)     Max (ps)     Skew (ps)
 =======  =======  ===========  ============  ===========  ==========
-clk      SS       262.0        287.3         303.8        41.9
-clk      TT       209.2        228.4         243.9        34.7
-clk      FF       183.2        198.8         214.8        31.6
-axi_clk  SS       270.9        275.5         278.2        7.3
-axi_clk  TT       218.3        221.0         224.1        5.8
-axi_clk  FF       190.0        192.2         195.8        5.8
+clk      SS       260.4        286.9         311.0        50.6
+clk      TT       203.8        225.3         245.1        41.3
+clk      FF       174.4        193.9         211.5        37.1
+axi_clk  SS       262.6        274.0         281.7        19.1
+axi_clk  TT       211.1        219.0         225.0        13.9
+axi_clk  FF       184.3        190.3         195.7        11.4
 =======  =======  ===========  ============  ===========  ==========
 
-These come from the clock report of run r27 (``make clock-report`` with
+These come from the clock report of run r29 (``make clock-report`` with
 ``CLOCK_CORNER`` set to each corner, one session a corner, extracted wires).
-The minimum of ``clk`` is at a spare flop; the macros are clocked from 21.1 ps
-before to 3.9 ps after the mean register at SS.
+The minimum of ``clk`` is at an SRAM clock pin (L5), and the macros are clocked
+from 26.5 ps before to 6.8 ps after the mean register at SS.
 
 You must deliver ``axi_clk`` to its pin within 15 ps of ``clk`` at its pin,
 early or late. The block's constraints time every crossing with that much
 inter-clock uncertainty on top of each clock's own 30 ps of setup and 8 ps of
-hold uncertainty, and run r27 meets them at sign-off in both modes and at every
-corner (worst crossing +31.0 ps setup at SS, +8.1 ps hold at FF). The specification's Clocks section derives the figure from a divider
-that stands no more than about 100 ps of clock path from the block's pins. If
-your divider stands further out, add margin of your own at 10% of the unshared
-path.
+hold uncertainty, and run r29 meets them at sign-off in both modes and at every
+corner (worst crossing +31.7 ps setup at SS, +8.1 ps hold at FF). The
+specification's Clocks section derives the figure from a divider that stands no
+more than about 100 ps of clock path from the block's pins. If your divider
+stands further out, add margin of your own at 10% of the unshared path.
 
 Port budgets
 ------------
@@ -172,9 +178,9 @@ The shared path is the pessimism that the timer takes back on an output check
 against a reference register. It is measured for each output as its slack
 with that credit less its slack without it, stated beside each line, and
 ports whose credits differ get a line of their own. At SS the arrivals are
-250.3 ps early and 291.9 ps late for ``clk``, derates included, and the shared
-path is 12.6 to 27.0 ps for the outputs. Every port slack under these files
-equals the flow's own to within 0.07 ps (run r27).
+251.0 ps early and 291.2 ps late for ``clk``, derates included, and the shared
+path is 12.8 to 30.7 ps for the outputs. Every port slack under the functional
+files equals the flow's own to within 0.08 ps (run r29).
 
 Resets
 ------
@@ -221,15 +227,15 @@ Pad                 16 um, with one or two M9 straps of its rail under it
 
 The specification's limit is a static drop of 3% in total for the block and
 the top. With ideal bumps at these places, the block's own worst drop in run
-r27 is:
+r29 is:
 
 ====  ==================  =============================  =======================
 Rail  Block's drop        Place                          Left for the top of 3%
 ====  ==================  =============================  =======================
-VDD   1.50%, 10.5 mV      (139.3, 205.5), at the foot    1.50%, 10.5 mV
-                          of C0
-VSS   1.41%, 9.85 mV      (3.1, 232.2), at the core's    1.59%, 11.1 mV
-                          west edge beside C2
+VDD   1.47%, 10.3 mV      (269.7, 216.8), just east      1.53%, 10.7 mV
+                          of L1
+VSS   1.05%, 7.37 mV      (231.0, 246.8), between L0     1.95%, 13.6 mV
+                          and L1, halfway up the row
 ====  ==================  =============================  =======================
 
 The drop rests on the SRAMs' stated power, which is an estimate. This plan
@@ -241,21 +247,20 @@ Scan
 
 The block has full scan in 16 chains, and a chain never mixes clocks:
 
-=======  ===========  =====  =============================================
-Chain    Clock        Flops  ``scan_in`` (west) and ``scan_out`` (east), y
-=======  ===========  =====  =============================================
-0 - 14   ``clk``      1,404  172.716 to 174.060 um, in index order, 0.096
-                      each,  um apart
-                      1,405
-                      in 7
-15       ``axi_clk``  865    174.156 um
-=======  ===========  =====  =============================================
+=======  ===========  ==============  =============================================
+Chain    Clock        Flops           ``scan_in`` (west) and ``scan_out`` (east), y
+=======  ===========  ==============  =============================================
+0 - 14   ``clk``      1,393 or 1,394  172.716 to 174.060 um, in index order, 0.096
+                                      um apart
+15       ``axi_clk``  865             174.156 um
+=======  ===========  ==============  =============================================
 
 Each chain's ``scan_in`` and ``scan_out`` stand at the same height. The lengths
-are those of the final layout of run r27. Every scan flop has only
-an inverted output, so a chain inverts once at each flop. Chains 7 and 15 are
-one flop longer than the others for the two ``dbf_disable`` registers, so a
-pattern leaves those two chains inverted. ``scan_en`` drives every scan
+are those of the final layout of run r29. Chains 1, 3, 6, 8, 11 and 13 hold
+1,394 flops and the other ``clk`` chains 1,393. Every scan flop has only
+an inverted output, so a chain inverts once at each flop, and a chain of odd
+length leaves a pattern inverted. These are chain 15 and the nine chains of
+1,393 flops (0, 2, 4, 5, 7, 9, 10, 12 and 14). ``scan_en`` drives every scan
 flop and every clock gate's test enable.
 
 In shift mode (``shift``) ``scan_en`` is held at 1 and both clocks run at
@@ -266,14 +271,14 @@ arrival. The AXI ports, ``scan_in[15]`` and ``scan_out[15]`` count against
 Power
 -----
 
-The block takes 127.2 mW at 1.1 GHz in the sustained workload of the bench, from
-the workload's own activity (power check of run r27, at TT): 70.8 mW in the
-macros, 24.4 mW in combinational cells, 21.4 mW in registers, 10.5 mW in the
+The block takes 125.8 mW at 1.1 GHz in the sustained workload of the bench, from
+the workload's own activity (power check of run r29, at TT): 70.7 mW in the
+macros, 23.6 mW in combinational cells, 21.0 mW in registers, 10.5 mW in the
 clock tree, and 1.5 mW of it leakage.
 
 From release 1.3 the free sites also hold the kit's DECAP cells, beside the
 clock cells, in the densest register bins and along the macros' supply edges
-(36,677 cells, 8,189.1 um2 in run decap). The kit has no Liberty view of them,
+(37,800 cells, 8,805.6 um2 in run r29). The kit has no Liberty view of them,
 so their leakage is in none of the figures above and their capacitance is in
 no drop or noise figure that you receive. The netlist view leaves them out.
 
@@ -347,12 +352,12 @@ SRAM layout                            the GDS holds empty SRAM cells; merge the
 Model derates                          input checks include the block's derates, clock-to-output
                                        arcs do not
 ``scan_en`` tree                       5 cells from the port to the deepest scan flop, kept as
-                                       built; arrival 2,730.0 ps in shift mode at SS, 2,377.4 ps
+                                       built; arrival 2,752.1 ps in shift mode at SS, 2,368.7 ps
                                        of slack
-Hold margin                            the block's worst hold slack is +6.4 ps at FF in the
-                                       sign-off, on a scan input in the horizontal pass's
-                                       luma filter; time the top flat, where the wires at the
-                                       pins can take some of it
+Hold margin                            the block's worst hold slack is +6.8 ps at FF in the
+                                       sign-off, on a scan input of the vertical pass, fed
+                                       from its chroma filter; time the top flat, where the
+                                       wires at the pins can take some of it
 Crossing tolerance                     ``axi_clk`` within 15 ps of ``clk`` at the pins, either
                                        way, timed at sign-off
 =====================================  ==========================================================

@@ -149,6 +149,17 @@ for metal-only changes (``eco/base-layers-1.6.digest``, from the GDS that r28 an
 judged), and ``make check-base-layers`` passes on that GDS and fails on it against release
 1.5's digest.
 
+Release run
+-----------
+
+The release run (``make release``, the block's configuration with the release bars, on
+the same build at commit 8b48e44, ``SIGNOFF_JOBS=10``, 56 minutes) passed, so the block
+is released as 1.6::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS loop_filter_front: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 What was not run
 ----------------
 
