@@ -163,8 +163,9 @@ is released as 1.6::
 What was not run
 ----------------
 
-- The DRC deck ran on its default draw of 180 windows only; release 1.5's second draw
-  (seed 2) was not repeated on this layout.
+- The DRC deck ran on its default draw of 180 windows in r29, and after the release run
+  on a second draw (``signoff run ... --only drc --seed 2 -j 4``, 31 minutes), both
+  clean; the other windows were checked only by the router.
 - The hold offsets behind the floors were not measured again; the floors of release 1.5
   stand (registers 8.2 ps, SRAM inputs 14.3 ps).
 - ``make port-slacks`` and ``make timing-classes`` were not run on this layout, and the

@@ -328,7 +328,7 @@ before routing, so those columns stay empty until a routed run exists.
      - 0.0
      - +6.8 (sign-off, FF)
      - 1 edge one track over (1 after the setup repair)
-     - 0 router markers; DRC clean on the default draw
+     - 0 router markers; DRC clean on the default draw and the seed 2 draw
      - 106,227 / 120,020 and 1,332 spare
      - 18,751 (sign-off, spare cells included)
 

@@ -54,7 +54,8 @@ again from the new RTL with no setting changed.
 Run r29 (`make signoff` at commit f5ba261 on the layout of commit aadebc3, sign-off
 at 10 jobs, own checks at 8 threads) ended **SIGNOFF PASS** with 28 checks passed and
 none open, and every own check of `make signoff` passed. Figures come from run r29
-(`runs/r29-release-1.6.rst`).
+(`runs/r29-release-1.6.rst`). CI passed on a clean clone of commit 515ff79 with an
+empty HOME in 12.1 minutes; the commits after it change documents only.
 
 | Target of release 1.6 | Limit | Result | Run |
 |---|---|---|---|
@@ -79,7 +80,7 @@ none open, and every own check of `make signoff` passed. Figures come from run r
 | Equivalence, routed netlist to synthesis and RTL | proved | pass (`equiv` 6 of 6, `rtl` 7 of 7) | r29 |
 | Pins against release 1.4's abstract | the same ports, layers, places and order | 855 of 855 pins and the outline equal | r29 `check-pins` |
 | Global route | no more edges over than release 1.3.1 (one, two after repair) | one edge one track over after the first global route and after the repair, 24.2 um from the nearest spare cell | r29 route stage, `overflow-spares` |
-| Detailed routing, DRC, LVS | clean | 0 router markers; DRC clean on the default draw; LVS clean | r29 `routing`, `drc`, `lvs` |
+| Detailed routing, DRC, LVS | clean | 0 router markers; DRC clean on the default draw and on the seed 2 draw; LVS clean | r29 `routing`, `drc`, `lvs`; `drc` with `--seed 2` |
 | Views read back | every view, model within 2 ps of the block | 15 of 15 views; models within 0.81 ps, stand-alone SDC within 0.08 ps | r29 `check-views` |
 | Spare cells | a spare flop of each register's own clock within 40 um (70 um in the L4/L5 channel) | 74 groups, 1,332 cells (4 groups on `axi_clk`); farthest `axi_clk` register 29.0 um, `clk` 34.0 um | r29 `spare-check` |
 | Metal-only change path | a base-layer digest of the release | `eco/base-layers-1.6.digest`; the check passes on the release's GDS and fails on it against release 1.5's digest | `make check-base-layers` on r29's GDS |
@@ -139,8 +140,9 @@ Open, each with its reason in the run records:
   tree carries the north row's channels of release 1.2 (9% more clock wire) and 148
   spare flops. The item stands in `signoff/pending`.
 - The sign-off's DRC deck ran on the 180 windows of its default draw, 20% of the
-  die, clean. Release 1.5's second draw (seed 2) was not repeated on this layout, and
-  the metal-only trial was not repeated on it either.
+  die, and on those of one further draw (`--only drc --seed 2`, after the release
+  run), both clean; the rest of the die was checked only by the router, which left no
+  marker. The metal-only trial was not repeated on this layout.
 - The hold floors (registers 8.2 ps, SRAM inputs 14.3 ps) rest on offsets measured
   on r26's layout and not again on r29's; r29 kept +6.8 ps at FF at sign-off.
   `make port-slacks` was not rerun.
